@@ -1,0 +1,297 @@
+Nisqually-PTD specification
+===========================
+
+Nisqually-PTD is the processor-trace decode slice of the trace-probe ASIC. It takes one 40 Gb/s trace port, keeps the trace of
+up to 32 host cores apart, decodes it into branch records and sends them east to the image-walk block, which walks the program
+image and returns call and return marks. The chip has four slices, one per trace port. The block is hardened flat in ASAP7 at
+800 MHz on the slow corner (SS, 0.63 V, 100 C), with about 50,000 placed cells and 18 SRAM macros. What is seen at the ports
+is in the Interface specification; this document gives the structure, the budgets and the floorplan behind it.
+
+Data flow
+---------
+
+Words arrive from the PCS at 625 MHz, 64 bits with a 6-bit core tag, and are never held off. The ingest registers write them
+into an elastic buffer, which the core clock reads at up to one word per cycle. The dispatcher reads every word as it comes, so
+the elastic buffer never fills, and sorts it by tag into that core's queue in the reassembly buffer. Tags are interleaved over
+the two lanes (tag[0] picks the lane, tag[5:1] the core in it), so any contiguous set of active tags splits evenly.
+
+Each lane picks a core that has data, round-robin, reads one word of it and parses it in two cycles of four bytes. A one-word
+prefetch hides the cycle that a read loses when it meets a dispatcher write to the same bank. A packet can continue into the
+core's next word, so its partial bytes are saved in the core's carry state and the lane can change core at every word.
+Packets become TNT, target, context and sync records. The formatter packs the records of both lanes and of the return path into
+256-bit output records and writes them into the output buffer, which drains through the east port.
+
+The image-walk block reads our records and returns marks. A push mark writes a return address onto the core's return stack. A
+pop mark reads the top of the stack and delivers the address as a return record through a return queue that is served ahead of
+the output buffer.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - nisqually_ptd
+     - \-
+     - Top: port registers are in the units, the top only connects them
+   * - ptd_rx_ingest
+     - clk_rx
+     - West port registers
+   * - ptd_elastic_buffer
+     - both
+     - Two 128x64 two-clock macros, Gray pointers, reset handshake
+   * - ptd_dispatch
+     - clk_core
+     - Per-core queues and entry kinds, sync search, drop and gap, configuration routing
+   * - ptd_config
+     - clk_core
+     - Dispatch and global configuration registers
+   * - ptd_lane (2)
+     - clk_core
+     - Core scheduler, 4-byte parser, TNT merge, last IP and context per core
+   * - ptd_return_stack (2)
+     - clk_core
+     - Per-core stack pointers and counts, and the lane's four 256x64 macros
+   * - ptd_mark_in
+     - clk_core
+     - East mark port registers and steering to the lanes
+   * - ptd_formatter
+     - clk_core
+     - Slot packing, output buffer with bypass, return queue, status record, east output stage
+   * - ptd_pass_through
+     - clk_core
+     - Two-stage capture-write bus, north to south
+   * - ptd_occ (2)
+     - own domain
+     - On-chip clock controller at each functional root
+   * - ptd_sram_256x64, ptd_sram_128x64, ptd_regfile_128x64, ptd_clock_gate, ptd_clock_mux, ptd_sync, ptd_reset_sync
+     - \-
+     - Wrappers for macros, clock gates, clock muxes and synchronizers
+
+CORES_PER_LANE sets the size. It is 16 here (tags 0 to 31), and 12 to 20 are accepted with the throughput unchanged. It
+changes the per-core flop arrays and the number of return-stack macros, one per four cores.
+
+Memories
+--------
+
+Every macro is one of the kit's fakeram or fakeregfile views, which have typical timing only (218 ps clock to output, 50 ps
+setup and hold). Timing that rests on them is an estimate, and they get a 10% derate. Each macro sits behind a wrapper with its
+own behavioural model, because the kit's models are empty or have other ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Master
+     - Count
+     - Organization
+   * - Elastic buffer
+     - fakeregfile_128x64
+     - 2
+     - 128 words; data in one, tag in the other
+   * - Reassembly buffer
+     - fakeram7_128x64
+     - 4
+     - Two per lane, banked by word parity, 16 words per core
+   * - Return stacks
+     - fakeram_256x64
+     - 8
+     - Four per lane, one per four cores, 64 entries per core
+   * - Output buffer
+     - fakeram_256x64
+     - 4
+     - 256 records, one macro per 64-bit slot
+
+The single-port macros carry one access per cycle. In the reassembly buffer the dispatcher's write wins and the lane's read
+waits a cycle. In the output buffer the read has priority while a backlog drains, except while some core queue is more than
+half full, when the write wins so that a few busy cores cannot overflow their queues during a long drain.
+
+Last IP and context
+-------------------
+
+Each core's last IP (64 bits), IP-valid bit, paging context (16 bits), decode controls and carry state are flops behind a
+per-core clock gate. An update reads the core's entry through a 16:1 multiplexer, merges the payload bytes, checks IP valid and
+writes back in one cycle, so two updates of one core in back-to-back cycles need no bypass. Two IP packets that end in the same
+4-byte window are merged in the same cycle, the second over the first's result, with one write.
+
+The requirement says that a pop mark supplies the target to "that core's IP". We read this as the core's current IP as the
+block reports it, which is the return record, and not the last IP that compresses later IP packets. The last IP is the
+compression base that the trace format defines, and only IP packets write it, in stream order. A pop arrives at least about 10
+cycles after the TNT record that holds the return, because the record must pass the formatter, the east port and the
+image-walk block first. If a pop wrote the last IP, a later IP packet of the same core would decode against either the old
+base or the return target depending on the neighbour's latency.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - clk_core
+     - chip PLL, port clk_core
+     - 1.25 ns
+     - 38 ps
+     - 8 ps
+     - decode, output, marks, pass-through
+   * - clk_rx
+     - PCS, port clk_rx
+     - 1.6 ns
+     - 48 ps
+     - 8 ps
+     - ingest and the write side of the elastic buffer
+   * - scan_clk
+     - test pin, port scan_clk
+     - 10 ns
+     - 300 ps
+     - 8 ps
+     - shift only
+
+clk_rx and clk_core are asynchronous. The crossings are the elastic buffer's Gray pointers, its reset request and
+acknowledge, and in shift mode the OCC programming bits. scan_en is synchronized into each OCC's window logic. Each crossing is
+constrained by a maximum delay with the hold check removed, and the reason stands beside the constraint.
+
+Each OCC has three stages. A static multiplexer on test_mode picks the functional clock or the test clock, so the functional
+path has no clock gate on it. The test clock is scan_clk ANDed with scan_en, ORed with the functional clock through a clock
+gate. The gate's enable is the pulse window ANDed with the inverse of scan_en, so case analysis on scan_en blocks it in shift,
+and its test enable is tied low. The pulse window is counted on the raw functional clock. No generated clock is created at the
+OCC outputs: the master clocks propagate through them, and each mode selects its path by case analysis on test_mode and scan_en.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a two-flop reset synchronizer.
+Datapath flops use the synchronized reset synchronously or have none, because the kit's scan flops have no asynchronous reset.
+
+The elastic buffer's pointers are never cleared by a reset directly, because a Gray pointer that jumps to zero changes several
+bits at once and the other side could read a wrong value. A reset of either domain raises a request that the other domain sees
+only through two ordinary flops, so the surviving domain's logic never changes asynchronously. The clk_rx side stops taking
+words at once. The clk_core side may go on reading until it clears, because the write pointer stays valid until the
+acknowledge. It then clears its read pointer and its copy of the write pointer and acknowledges, and the clk_rx side clears its
+write pointer only when it sees the acknowledge. The dispatcher then marks every core out of sync.
+
+The minimum reset length is 16 clk_rx cycles (25.6 ns). The handshake needs the request synchronizer (up to 3 edges of the
+receiving clock), the clear and acknowledge (1 edge), and the acknowledge synchronizer (up to 3 edges of the other clock),
+which is about 4 clk_core plus 4 clk_rx cycles, or 11.4 ns, so the minimum length leaves more than twice that.
+
+Modes
+-----
+
+The modes are func, shift and capture, selected at the ports (Interface specification, Modes). In capture each OCC passes its
+programmed pulse pair of its own clock, one domain per pattern. The two programming bits of each OCC are hold flops at the head
+of that domain's first scan chain, so they load in shift and keep their value in capture.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+The port carries one 8-byte word every 1.6 ns, or 5.0 GB/s. Each lane parses 4 bytes per cycle at 800 MHz, 3.2 GB/s, so the
+two lanes give 6.4 GB/s for any packet mix, and the dispatcher reads 6.4 GB/s. A single core is limited to its lane's 3.2 GB/s.
+A balanced load asks 2.5 GB/s of each lane, 78% of its rate.
+
+The east port carries one record of four slots per cycle, 3.2 G slots per second. A word of ordinary trace (TNT bits merged per
+word, an IP packet every few words) asks one to two slots. An IP-dense stretch of 3-byte IP packets between short TNT packets
+asks six slots per word, 4.7 slots per cycle at the port rate, which is more than the output can take. Such a stretch is
+absorbed by the per-core queues (512 words) and the output buffer (256 records), and the average rate must stay below four slots
+per cycle.
+
+Pop latency
+~~~~~~~~~~~
+
+A pop must be queued within 5 core cycles of the mark's port register. The mark is registered at edge 0, the core's pointer and
+count are read and the SRAM address is presented in cycle 1, the SRAM reads at edge 2 (218 ps typical, 240 ps with the 10%
+derate), and the return record is written into the return queue at edge 3, which leaves two cycles of margin.
+
+Last-IP loop
+~~~~~~~~~~~~
+
+The loop is a flop, the 16:1 read, two chained byte merges, the IP-valid check and the clock-gate enable and write, within
+1.25 ns less 38 ps of uncertainty and 5% OCV.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Clock
+     - External delay
+     - Left inside (period less delay and uncertainty)
+   * - rx_*
+     - clk_rx
+     - input 640 ps
+     - 912 ps
+   * - rec_ready
+     - clk_core
+     - input 620 ps
+     - 592 ps
+   * - rec_valid, rec_data
+     - clk_core
+     - output 560 ps
+     - 652 ps
+   * - mark_*
+     - clk_core
+     - input 560 ps
+     - 652 ps
+   * - cap_in_*
+     - clk_core
+     - input 500 ps
+     - 712 ps
+   * - cap_out_*
+     - clk_core
+     - output 680 ps
+     - 532 ps
+
+The capture-write bus has a full cycle between its stages across the die, with stage 1 by the north pins and stage 2 by the
+south pins.
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay is at most 350 ps from each clock pin, OCC included, and skew at most 80 ps per domain and mode. The OCC adds
+about 120 ps at SS, and the trunk from the east pin to the centre and on to a far corner is about 285 um. The trunk is routed
+on M6 and M7 with a rule of double width and spacing, which brings capture mode to about 315 ps by estimate.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The macros take 10,432 um2 (two regfiles of 281 um2, four 128x64 of 361 um2 and twelve 256x64 of 702 um2). With about
+9,000 um2 of standard cells, 52% utilization gives a core of about 37,400 um2, for example 184 um wide and 203 um tall, taller
+than wide along the capture-write bus.
+
+Scan
+~~~~
+
+There are 32 scan chains of at most 500 flops, which hold 16,000 flops, so the per-core state is kept lean. Chain 0 starts
+with the clk_rx domain's flops and continues into clk_core flops through one lockup latch. Chains 1 to 31 hold clk_core flops
+only. The OCC programming bits stand at the head of chain 0 (clk_rx) and chain 1 (clk_core). No chain ends on a synchronizer's
+first stage, and clock-gate test enables are tied to scan_en except inside the OCCs.
+
+Floorplan
+---------
+
+Lane 0 takes the north half and lane 1 the south half, mirrored about the horizontal centre line. Each lane's four
+return-stack macros form a row along its die edge in the middle third, under its last-IP array. The elastic buffer sits at
+the middle of the west edge with the ingest registers beside it, and the dispatcher and the four reassembly macros (two per
+lane, either side of the centre line) sit just east of it. The output buffer is a 2x2 block at the middle of the east side with
+its pins facing the formatter, and the east port registers run in a strip along the east edge. A macro-free corridor about
+20 um wide runs from the north edge to the south edge between the return-stack rows and the output buffer, with the
+capture-write pins over it, stage 1 at its north end and stage 2 at its south end, and a partial placement blockage that keeps
+room for its repeaters.
+
+The OCC of clk_core is at the die centre, fed from the clk_core pin at the middle of the east edge, and the SRAM clock pins hang
+on the register tree. The OCC of clk_rx sits beside the elastic buffer. The power grid has M1 and M2 rails, an M5 and M6 mesh
+that crosses the macros' M4 supply pins, and M7 and M8 straps, with the block's supply pins on M8. Signals stay on M1 to M7.
