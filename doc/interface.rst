@@ -431,13 +431,16 @@ A word on tag 6'h3F is a configuration write. Its fields:
      - 3'b111
      - [0] TNT records, [1] target records, [2] context records
 
-A write to another address, or a per-core write with a tag outside 0 to 2C-1, is ignored. Disabling a core does not clear its
+A write to another address, or a per-core write with a tag outside 0 to 2C-1, is ignored. Bits [31:14] are not checked.
+Tag 63 has no enable bit. Disabling a core does not clear its
 queue: words already queued are decoded. Re-enabling it does not restore sync: the first words taken after the enable are
 decoded as they come, so the trace source must start with a sync packet.
 
 A decode_control write goes into the core's queue as an entry of its own and applies between the words queued before it and
-after it. If the queue is full, the write is held in a pending copy for the core (a later write replaces it), the core goes out
-of sync as for a dropped word, and the pending value is applied just ahead of the overflow record when the core resyncs.
+after it. If the queue is full, the write is held in a pending copy for the core (a later write replaces it, even once the queue
+has room, to keep the order), the core goes out of sync as for a dropped word, and the pending value is applied just ahead of
+the overflow record when the core resyncs. A held write is not counted. A resync with a pending value needs two free entries in
+the queue; otherwise the word with the sync packet is dropped and counted, and the core stays out of sync.
 
 Status counters are 32 bits, saturating, and cleared by a reset of the clk_core domain. dropped_words and discarded_words are
 read in port order. dropped_pops and decode_errors count what has happened when the request is dispatched, which can lag the
@@ -470,13 +473,20 @@ after rst_core_n falls. Marks are not taken and rec_ready is ignored while the d
 is the one at the third clk_core edge after rst_core_n rises (a mark at the first two edges is ignored). Every core is out of
 sync after the reset, so decoding of a core starts at its first sync packet and no overflow record is emitted.
 
-A reset of the clk_rx domain alone stops the ingest at once. Words already in the elastic buffer are discarded. The clk_core
+A reset of the clk_rx domain alone stops the ingest at once. Words offered at the last 5 clk_rx edges before rst_rx_n falls may
+be lost with the ingest registers, and words already in the elastic buffer may be decoded or discarded. The clk_core
 domain goes on decoding what is queued, and then marks every core out of sync, so each core's next records begin with an
 overflow record of cause 2 and its sync record.
 
 With either reset, the ingest takes no word until both domains are out of reset and the handshake has completed. A word offered
-at the first clk_rx edge after rst_rx_n rises is never taken. Words are taken again from at most 24 clk_rx cycles after the later
-of the two releases. The testbench must not rely on the exact cycle in between.
+at the first clk_rx edge after rst_rx_n rises is never taken. Words are taken again from 6 to 15 clk_rx cycles after the later of
+the two releases, and a testbench must not rely on the exact cycle in that range. Words offered while rst_core_n is low, or
+before the ingest takes words again, are never decoded. Both domains must be reset once after power-up before the first word.
+
+After a reset of the clk_core domain every core is out of sync, so the words of a core before its first sync packet are dropped
+and counted in dropped_words. A core that then first syncs gets no overflow record, unless a decode_control write was held for
+it in the meantime (see Configuration), in which case its first records are an overflow record of cause 0 and the sync record.
+When a reset of the clk_core domain overlaps an ingest reset, no overflow record of cause 2 is emitted.
 
 Modes
 -----

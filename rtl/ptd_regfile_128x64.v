@@ -1,0 +1,25 @@
+// Two-clock 128x64 register file wrapper, one write and one read port
+module ptd_regfile_128x64 (
+    input         write_clk,
+    input         write_enable,
+    input  [6:0]  write_address,
+    input  [63:0] write_data,
+    input         read_clk,
+    input         read_enable,
+    input  [6:0]  read_address,
+    output [63:0] read_data
+);
+
+    fakeregfile_128x64 u_macro (
+        .wclk      (write_clk),
+        .wen_in    (write_enable),
+        .waddr_in  (write_address),
+        .wdata_in  (write_data),
+        .wmask_in  ({64{1'b1}}),
+        .rclk      (read_clk),
+        .ren_in    (read_enable),
+        .raddr_in  (read_address),
+        .rdata_out (read_data)
+    );
+
+endmodule

@@ -1,0 +1,19 @@
+// Simulation model of the kit clock gate: latch open while CLK is low, GCLK = CLK & latch
+module ICGx1_ASAP7_75t_L (
+    output GCLK,
+    input  ENA,
+    input  SE,
+    input  CLK
+);
+
+    reg enable_latch;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
