@@ -60,7 +60,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=returns +seed=2",
+      "+test=returns +seed=12",
+      "+test=queues +seed=3",
+      "+test=reset +seed=4",
+      "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=decode +seed=6",
+      "+test=decode +seed=16",
+      "+test=occ +seed=7"
     ]
   },
   "spec": "doc/interface.rst",
@@ -72,7 +80,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/setup.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

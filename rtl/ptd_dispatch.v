@@ -246,9 +246,15 @@ module ptd_dispatch #(
                 end
             end
 
+            // One enable per entry: synthesis reads a part-select write with a computed index differently from
+            // simulation, so the entry is decoded here instead.
+            integer entry;
+
             always @(posedge clk) begin
-                if (committed) begin
-                    kinds[stage_entry*2 +: 2] <= stage_write_kind;
+                for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+                    if (committed && stage_entry == entry[PW-1:0]) begin
+                        kinds[entry*2 +: 2] <= stage_write_kind;
+                    end
                 end
             end
 
