@@ -182,8 +182,10 @@ tag[5:1] the core within the lane, so tag ``t`` is core ``t >> 1`` of lane ``t &
      - Configuration write (see Configuration)
 
 A word for a core whose enable bit is 0 is also discarded and counted in ``discarded_words``. A single core can be decoded at
-up to 3.2 GB/s (one lane's rate). The port rate of 5 GB/s is decoded without loss when the load is spread over at least two
-cores of each lane in any proportion that keeps each lane below 3.2 GB/s, for example any contiguous set of tags.
+up to 3.2 GB/s (one lane's rate) when its words arrive evenly, because bursts above that rate are absorbed only by the core's
+own queue. The port rate of 5 GB/s is decoded without loss when the load is spread over at least two
+cores of each lane in any proportion that keeps each lane below 3.2 GB/s, for example any contiguous set of tags, and while
+the image-walk block keeps to the rules under Output handshake.
 
 Each core has a queue of 16 words (``256 / C`` rounded down to an even number, at most 16, for other sizes). A word for a core
 whose queue is full is dropped and counted in ``dropped_words``. The core is then out of sync. Every later word of that core is
@@ -233,7 +235,9 @@ and a packet may continue into the core's next word. The first byte of a packet 
        bytes (full). Payload bytes follow, least significant first.
 
 Any other header (an odd byte that is not an IP header, an IP header with size 0 or 5 to 7, or 8'h02 followed by any other
-byte) is a decode error. The byte is skipped as a one-byte packet (for 8'h02 only the 8'h02 itself), nothing is emitted, and
+byte) is a decode error. A long TNT whose payload is 0 or 1 holds no TNT bit and is a decode error too: its 8 bytes are
+skipped and counted once. A decode error ends a TNT record like any packet other than PAD or TNT. An 8'h02 at the end of a word
+is resolved by the first byte of the core's next trace word, and if that entry is a gap the 8'h02 is discarded and not counted. The byte is skipped as a one-byte packet (for 8'h02 only the 8'h02 itself), nothing is emitted, and
 ``decode_errors`` counts it. A payload byte is never taken as a header.
 
 Each core has a last IP (64 bits), an IP-valid bit, a paging context (16 bits) and decode controls. Reset clears the last IP, IP
@@ -325,13 +329,24 @@ Records of one core leave in the order of the core's stream. Records of differen
 Return and empty-stack records of one core leave in the order of their pop marks. They have no defined order against trace
 records, because they are served ahead of the output buffer. A return-reserve overflow record and status records have no
 defined position. A two-slot record never spans output records. Empty slots may stand anywhere, and the position of a record
-within an output record is free. A partly filled output record is sent after 16 idle cycles (``flush_idle``) with no new slot.
+within an output record is free. An output record holds trace records of one lane only, or return-path records only (up to
+two, in slots 0 and 1 and slots 2 and 3), or the four status slots. Each lane keeps its own partly filled output record, which
+is sent after ``flush_idle`` consecutive cycles (16 after reset) in which that lane adds no slot. rec_data is undefined while
+rec_valid is 0.
 
 Output handshake
 ~~~~~~~~~~~~~~~~
 
 A record is transferred at every rising edge of clk_core at which rec_valid and rec_ready are both 1. While rec_valid is 1 and
-rec_ready is 0, rec_valid and rec_data hold. rec_ready may change in any cycle.
+rec_ready is 0, rec_valid and rec_data hold. rec_ready may change in any cycle. It drives only the enables of the output
+register and its two-entry skid.
+
+The east port carries one record per cycle. Ordinary trace asks far less, but dense trace asks up to one record per word: a
+word holding a 3-byte IP packet and five short TNT packets gives a target record and a TNT record, which fill one output
+record. At the full port rate that is 0.78 records per cycle. With such trace on every core, marks at up to one pop every six
+cycles, and rec_ready low in up to 3% of single cycles, no word is lost as long as the pauses of rec_ready last at most 200
+cycles and start at least 1,800 cycles apart. Longer or closer pauses in a dense stretch can overflow the per-core queues. This
+is an integration rule for the image-walk block, together with the rules under Return reserve.
 
 Marks
 -----
@@ -354,8 +369,8 @@ Return reserve
 ~~~~~~~~~~~~~~
 
 Return and empty-stack records wait in a return queue of R = 8 entries, which is served ahead of the output buffer. When a pop
-finds the return queue full, the stack is still popped, the record is dropped, ``dropped_pops`` counts it, and an overflow
-record of cause 1 follows once there is room, with the number of pops dropped since the last such record and the tag of the
+finds the return queue full (entries that leave it in the same cycle count as free), the stack is still popped, the record is dropped, ``dropped_pops`` counts it, and an overflow
+record of cause 1 follows in the first cycle with room in which no pop record arrives, with the number of pops dropped since the last such record and the tag of the
 first of them.
 
 Integration rules for the image-walk block:
@@ -444,7 +459,8 @@ the queue; otherwise the word with the sync packet is dropped and counted, and t
 
 Status counters are 32 bits, saturating, and cleared by a reset of the clk_core domain. dropped_words and discarded_words are
 read in port order. dropped_pops and decode_errors count what has happened when the request is dispatched, which can lag the
-port order by the depth of the queues, so a testbench compares them only after the block has gone idle.
+port order by the depth of the queues, so a testbench compares them only after the block has gone idle. A status request
+that arrives while the previous status record still waits for room replaces its snapshot, so one record is sent.
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +506,9 @@ When a reset of the clk_core domain overlaps an ingest reset, no overflow record
 
 Modes
 -----
+
+Shift and capture change every register's contents, so a reset of both domains is needed before functional traffic
+resumes after test mode.
 
 .. list-table::
    :header-rows: 1

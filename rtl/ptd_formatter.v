@@ -1,9 +1,7 @@
-// Formatter: packs the records of both lanes and the return path into 256-bit output records for the east port.
-// Each lane has its own packer of four output records, so an output record holds records of one lane only. Complete
-// records go to the east output stage directly while the output buffer (four 256x64 macros, one per slot) is empty,
-// and into it otherwise; a backlog is read ahead of new records unless queue_pressure is high. Return, empty-stack
-// and return-reserve overflow records wait in their own return queue, which is served ahead of the output buffer.
-// The output register and its two-entry skid are the only flops that rec_ready reaches.
+// Formatter: each lane has its own packer of three output records, so an output record holds records of one lane
+// only. Complete records go straight to the east output stage while the output buffer (four 256x64 macros, one per
+// slot) is empty and into the buffer otherwise, and a backlog is read ahead of new records unless queue_pressure is
+// high. Return, empty-stack and return-reserve overflow records wait in their own queue, served ahead of the buffer.
 module ptd_formatter (
     input          clk,
     input          reset,
@@ -37,7 +35,8 @@ module ptd_formatter (
 );
 
     // Output records held per lane
-    localparam PACK_DEPTH = 4;
+    localparam       PACK_DEPTH = 3;
+    localparam [1:0] LAST_PACK  = PACK_DEPTH - 1;
 
     localparam [1:0] ENTRY_RETURN   = 2'd0;
     localparam [1:0] ENTRY_EMPTY    = 2'd1;
@@ -48,6 +47,14 @@ module ptd_formatter (
     localparam [3:0] KIND_EMPTY    = 4'd7;
     localparam [3:0] KIND_STATUS   = 4'd8;
 
+    function [1:0] pack_advance(input [1:0] index, input [1:0] step);
+        reg [2:0] sum;
+        begin
+            sum          = {1'b0, index} + {1'b0, step};
+            pack_advance = (sum > {1'b0, LAST_PACK}) ? sum[1:0] - PACK_DEPTH[1:0] : sum[1:0];
+        end
+    endfunction
+
     function [31:0] saturating_add(input [31:0] count, input [3:0] increment);
         reg [32:0] sum;
         begin
@@ -56,10 +63,7 @@ module ptd_formatter (
         end
     endfunction
 
-    // ------------------------------------------------------------------------------------------------------------
     // Lane packers
-    // ------------------------------------------------------------------------------------------------------------
-
     wire [5:0]   lane_count = {lane1_count, lane0_count};
     wire [639:0] lane_slots = {lane1_slots, lane0_slots};
     wire [9:0]   lane_pairs = {lane1_pairs, lane0_pairs};
@@ -104,9 +108,10 @@ module ptd_formatter (
             end
 
             // A lane window takes at most seven positions (five slots and two pads), which span three records
-            // once the tail record holds two slots
+            // once the tail record holds two slots. The record leaving in this cycle counts as free, so a single
+            // lane keeps its full rate with three records.
             wire [2:0] room_needed = fill[1] ? 3'd3 : 3'd2;
-            wire [2:0] room_free   = PACK_DEPTH[2:0] - complete;
+            wire [2:0] room_free   = PACK_DEPTH[2:0] - complete + {2'b00, lane_take[l]};
             wire       hold        = room_needed > room_free;
 
             wire write      = ~hold & count != 3'd0;
@@ -125,9 +130,9 @@ module ptd_formatter (
                     idle     <= 8'd0;
                 end else begin
                     if (take) begin
-                        head <= head + 2'd1;
+                        head <= pack_advance(head, 2'd1);
                     end
-                    tail     <= tail + step;
+                    tail     <= pack_advance(tail, step);
                     complete <= complete + {1'b0, step} - {2'b00, take};
                     if (write) begin
                         fill <= position_end[1:0];
@@ -148,7 +153,7 @@ module ptd_formatter (
             for (e = 0; e < PACK_DEPTH; e = e + 1) begin : entry
                 localparam [1:0] INDEX = e;
 
-                wire [1:0] relative = INDEX - tail;
+                wire [1:0] relative = (INDEX >= tail) ? INDEX - tail : INDEX + PACK_DEPTH[1:0] - tail;
 
                 for (s = 0; s < 4; s = s + 1) begin : slot
                     localparam [1:0] SLOT = s;
@@ -201,7 +206,8 @@ module ptd_formatter (
                 end
             end
 
-            wire [255:0] record = entries[256*head +: 256];
+            wire [255:0] record = (head == LAST_PACK) ? entries[256*LAST_PACK +: 256]
+                                                      : entries[256*head[0] +: 256];
 
             assign lane_hold[l]          = hold;
             assign lane_ready[l]         = complete != 3'd0;
@@ -212,10 +218,7 @@ module ptd_formatter (
     assign lane0_hold = lane_hold[0];
     assign lane1_hold = lane_hold[1];
 
-    // ------------------------------------------------------------------------------------------------------------
     // Counters and status
-    // ------------------------------------------------------------------------------------------------------------
-
     reg [31:0] decode_errors;
     reg [31:0] dropped_pops;
 
@@ -254,10 +257,7 @@ module ptd_formatter (
                                   KIND_STATUS, 4'd0, 4'd1, 20'd0, status_counts[63:32],
                                   KIND_STATUS, 4'd0, 4'd0, 20'd0, status_counts[31:0]};
 
-    // ------------------------------------------------------------------------------------------------------------
     // Candidate for the output buffer
-    // ------------------------------------------------------------------------------------------------------------
-
     reg lane_turn;
 
     wire         pick_lane1     = lane_ready[1] & (~lane_ready[0] | lane_turn);
@@ -277,10 +277,7 @@ module ptd_formatter (
         end
     end
 
-    // ------------------------------------------------------------------------------------------------------------
     // Return queue
-    // ------------------------------------------------------------------------------------------------------------
-
     reg [2:0]  return_head;
     reg [2:0]  return_tail;
     reg [3:0]  return_count;
@@ -376,12 +373,10 @@ module ptd_formatter (
     wire [2:0]   return_second = return_head + 3'd1;
     wire [71:0]  return_first  = return_flat[72*return_head +: 72];
     wire [71:0]  return_next   = return_flat[72*return_second +: 72];
-    wire [255:0] return_record = {(return_count == 4'd1) ? 128'd0 : return_slots(return_next), return_slots(return_first)};
+    wire [127:0] return_upper  = (return_count == 4'd1) ? 128'd0 : return_slots(return_next);
+    wire [255:0] return_record = {return_upper, return_slots(return_first)};
 
-    // ------------------------------------------------------------------------------------------------------------
     // Output buffer and east output stage
-    // ------------------------------------------------------------------------------------------------------------
-
     reg [8:0] buffer_count;
     reg [7:0] buffer_read;
     reg [7:0] buffer_write;
@@ -405,7 +400,10 @@ module ptd_formatter (
     // The read that empties the buffer holds the next record back for a cycle, so that it can bypass the buffer
     // instead of starting a new backlog of one
     wire write_defer = buffer_empty & read_landing & ~out_count[1];
-    wire write_issue = candidate & ~bypass & ~read_issue & ~buffer_full & ~write_defer;
+    // While the buffer is empty and the output stage has room, a record that loses the cycle to the return queue
+    // waits in its packer, because writing it would start a backlog that halves the rate of the single-port buffer
+    wire write_needed = ~buffer_empty | read_landing | ~out_room;
+    wire write_issue  = candidate & ~bypass & ~read_issue & ~buffer_full & ~write_defer & write_needed;
 
     assign candidate_take = bypass | write_issue;
 
@@ -468,7 +466,7 @@ module ptd_formatter (
     wire         push      = read_landing | return_push | bypass;
     wire [255:0] push_data = read_landing ? buffer_data : (return_push ? return_record : candidate_data);
 
-    // Output register and skid, oldest first
+    // Output register and skid, oldest first. rec_ready reaches only their clock-gate enables and valid bits.
     wire transfer = out_valid[0] & rec_ready;
 
     wire out_enable0 = transfer | (~out_valid[0] & push);
