@@ -1,9 +1,8 @@
-// Decode lane: reads the queued words of its cores and turns them into records at 4 bytes per cycle.
-// A round-robin scheduler fetches one word at a time into a three-word buffer, and each word is parsed in two
-// windows of 4 bytes. Stage P finds the packet boundaries from the core's carry state, stage E extracts the payloads,
-// stage U applies the last-IP, context and TNT updates, and stage R puts the records in stream order as slots for the
-// formatter. We keep the per-core state in flops behind per-core clock gates, and the whole pipeline stops while the
-// formatter raises hold.
+// Decode lane: a round-robin scheduler fetches the queued words of its cores into a four-word buffer, and each word
+// is parsed in two windows of 4 bytes, one window per cycle. Stage P finds the packet boundaries from the core's
+// carry state, stage E extracts payloads, stage U applies the last-IP, context and TNT updates, and stage R orders the
+// records into slots for the formatter. Per-core state sits in flops behind per-core clock gates, and the whole
+// pipeline stops while the formatter raises hold.
 module ptd_lane #(
     parameter CORES_PER_LANE = 16,
     parameter LANE           = 0
@@ -28,6 +27,7 @@ module ptd_lane #(
     localparam C  = CORES_PER_LANE;
     localparam CB = $clog2(C);
     localparam EW = CB + 66;
+    localparam CP = 1 << CB;
 
     localparam [31:0] LANE_WIDE = LANE;
     localparam        LANE_BIT  = LANE_WIDE[0];
@@ -35,7 +35,7 @@ module ptd_lane #(
     localparam [1:0]  KIND_CONFIG = 2'd1;
     localparam [31:0] SYNC_PACKET = 32'h8202_8202;
 
-    // Packet types; the first seven are also the carried type of a packet that continues
+    // Packet types, the first seven also carried for a packet that continues
     localparam [3:0] TYPE_NONE     = 4'd0;
     localparam [3:0] TYPE_IP1      = 4'd1;
     localparam [3:0] TYPE_IP4      = 4'd4;
@@ -119,10 +119,7 @@ module ptd_lane #(
 
     wire advance = ~hold;
 
-    // ------------------------------------------------------------------------------------------------------------
     // Fetch
-    // ------------------------------------------------------------------------------------------------------------
-
     reg          request_valid;
     reg [CB-1:0] request_core;
     reg [CB-1:0] last_core;
@@ -187,8 +184,8 @@ module ptd_lane #(
     wire [CB-1:0] other_core  = (upper_candidates != {C{1'b0}}) ? lowest_index(upper_candidates)
                                                                 : lowest_index(candidates);
 
-    // queue_ready does not yet show this cycle's grant, so the granted core is asked again only when no other core
-    // is ready; the dispatcher refuses that request if the grant took the last entry
+    // queue_ready does not show this cycle's grant yet, so the granted core is asked again only when no other core
+    // is ready. The dispatcher refuses that request if the grant took the last entry.
     always @(posedge clk) begin
         if (reset) begin
             request_valid <= 1'b0;
@@ -255,16 +252,13 @@ module ptd_lane #(
         end
     end
 
-    // ------------------------------------------------------------------------------------------------------------
     // Stage P: packet boundaries
-    // ------------------------------------------------------------------------------------------------------------
-
-    wire [56*C-1:0] bytes_flat;
-    wire [4*C-1:0]  remaining_flat;
-    wire [3*C-1:0]  type_flat;
-    wire [C-1:0]    extended_flat;
-    wire [C-1:0]    synced_flat;
-    wire [3*C-1:0]  control_flat;
+    wire [56*CP-1:0] bytes_flat;
+    wire [4*CP-1:0]  remaining_flat;
+    wire [3*CP-1:0]  type_flat;
+    wire [CP-1:0]    extended_flat;
+    wire [CP-1:0]    synced_flat;
+    wire [3*CP-1:0]  control_flat;
 
     wire [55:0] state_bytes     = bytes_flat[head_core*56 +: 56];
     wire [3:0]  state_remaining = remaining_flat[head_core*4 +: 4];
@@ -459,10 +453,7 @@ module ptd_lane #(
         p_end_type       <= end_type;
     end
 
-    // ------------------------------------------------------------------------------------------------------------
     // Stage E: payloads
-    // ------------------------------------------------------------------------------------------------------------
-
     reg [1:0]  event1_kind;
     reg [1:0]  event1_position;
     reg [2:0]  event1_size;
@@ -552,7 +543,7 @@ module ptd_lane #(
         end
     endgenerate
 
-    // Long TNT: stop bit search and bit reversal; a payload without a TNT bit is a decode error
+    // Long TNT: stop bit search and bit reversal. A payload without a TNT bit is a decode error.
     reg [46:0] long_reversed;
     reg [5:0]  long_count;
 
@@ -574,7 +565,7 @@ module ptd_lane #(
     wire        long_good = long_present & ~long_bad;
     wire [46:0] long_bits = long_reversed >> (6'd47 - long_count);
 
-    // TNT segments between closers; only the first one can join the record left open by the previous window
+    // TNT segments between closing packets. Only the first one can join the record left open by the previous window.
     reg [23:0] first_bits;
     reg [4:0]  first_total;
     reg [3:0]  first_member;
@@ -714,13 +705,10 @@ module ptd_lane #(
         e_last_count      <= last_count;
     end
 
-    // ------------------------------------------------------------------------------------------------------------
     // Stage U: last IP, context and TNT merge
-    // ------------------------------------------------------------------------------------------------------------
-
-    wire [64*C-1:0] ip_flat;
-    wire [C-1:0]    ip_valid_flat;
-    wire [16*C-1:0] context_flat;
+    wire [64*CP-1:0] ip_flat;
+    wire [CP-1:0]    ip_valid_flat;
+    wire [16*CP-1:0] context_flat;
 
     wire [63:0] state_ip       = ip_flat[e_core*64 +: 64];
     wire        state_ip_valid = ip_valid_flat[e_core];
@@ -763,7 +751,7 @@ module ptd_lane #(
     wire        next_ip_valid = ~reset & ip1_valid;
     wire [15:0] next_context  = reset ? 16'd0 : context1;
 
-    // TNT merge; the record left open by the first window of a word carries into the second
+    // TNT merge, with the record left open by the first window of a word carried into the second
     reg [5:0]  open_count;
     reg [46:0] open_bits;
 
@@ -899,11 +887,8 @@ module ptd_lane #(
         u_last_bits       <= carry_bits;
     end
 
-    // ------------------------------------------------------------------------------------------------------------
     // Stage R: records in stream order
-    // ------------------------------------------------------------------------------------------------------------
-
-    // Records are ranked by the byte at which they end; a TNT record closed by a packet comes before that packet
+    // Records are ranked by the byte at which they end, and a TNT record closed by a packet comes before it
     wire [5:0] tag = tag_of(u_core);
 
     wire tnt_on     = u_control[0];
@@ -1001,10 +986,7 @@ module ptd_lane #(
     assign record_pairs  = pairs;
     assign record_errors = u_valid ? u_errors : 3'd0;
 
-    // ------------------------------------------------------------------------------------------------------------
     // Per-core state
-    // ------------------------------------------------------------------------------------------------------------
-
     genvar n;
     generate
         for (n = 0; n < C; n = n + 1) begin : core
@@ -1073,6 +1055,19 @@ module ptd_lane #(
             assign ip_valid_flat[n]          = ip_valid;
             assign context_flat[16*n +: 16]  = paging_context;
             assign control_flat[3*n +: 3]    = control;
+        end
+
+        // Core numbers past the last core read as zero
+        for (n = C; n < CP; n = n + 1) begin : absent
+            assign bytes_flat[56*n +: 56]    = 56'd0;
+            assign remaining_flat[4*n +: 4]  = 4'd0;
+            assign type_flat[3*n +: 3]       = 3'd0;
+            assign extended_flat[n]          = 1'b0;
+            assign synced_flat[n]            = 1'b0;
+            assign ip_flat[64*n +: 64]       = 64'd0;
+            assign ip_valid_flat[n]          = 1'b0;
+            assign context_flat[16*n +: 16]  = 16'd0;
+            assign control_flat[3*n +: 3]    = 3'd0;
         end
     endgenerate
 

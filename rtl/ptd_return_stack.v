@@ -1,6 +1,6 @@
 // Return stacks of one lane: 64 entries per core in 256x64 macros (four cores each), pointer and count in flops.
 // A push writes at the pointer and a pop reads just below it, so a pop right after a push reads the new entry. A pop
-// on an empty stack reads nothing and returns an empty-stack record; a push on a full one overwrites the oldest entry.
+// on an empty stack reads nothing and returns an empty-stack record, and a push on a full one overwrites the oldest.
 module ptd_return_stack #(
     parameter CORES_PER_LANE = 16,
     parameter LANE           = 0
@@ -21,11 +21,13 @@ module ptd_return_stack #(
     localparam CB   = $clog2(C);
     localparam RAMS = (C > 16) ? 5 : 4;
     localparam MB   = CB - 2;
+    localparam CP   = 1 << CB;
+    localparam RP   = 1 << MB;
 
     localparam [31:0] LANE_WIDE = LANE;
 
-    wire [6*C-1:0] pointer_flat;
-    wire [7*C-1:0] count_flat;
+    wire [6*CP-1:0] pointer_flat;
+    wire [7*CP-1:0] count_flat;
 
     wire [5:0] pointer = pointer_flat[mark_core*6 +: 6];
     wire [6:0] count   = count_flat[mark_core*7 +: 7];
@@ -60,6 +62,11 @@ module ptd_return_stack #(
             assign pointer_flat[6*n +: 6] = stack_pointer;
             assign count_flat[7*n +: 7]   = stack_count;
         end
+
+        for (n = C; n < CP; n = n + 1) begin : absent
+            assign pointer_flat[6*n +: 6] = 6'd0;
+            assign count_flat[7*n +: 7]   = 7'd0;
+        end
     endgenerate
 
     // Macro access
@@ -76,7 +83,13 @@ module ptd_return_stack #(
         end
     end
 
-    wire [64*RAMS-1:0] ram_data;
+    wire [64*RP-1:0] ram_data;
+
+    generate
+        if (RP > RAMS) begin : absent_ram
+            assign ram_data[64*RP-1:64*RAMS] = {64*(RP-RAMS){1'b0}};
+        end
+    endgenerate
 
     ptd_sram_256x64 u_stack_ram0 (
         .clk        (clk),
@@ -105,8 +118,8 @@ module ptd_return_stack #(
         .read_data  (ram_data[191:128])
     );
 
-    // The fourth macro stays outside a generate block, so that its instance path is the same at every size; below 13
-    // cores per lane no core maps to it and it stays idle
+    // The fourth macro stays outside a generate block, so that its instance path is the same at every size. Below 13
+    // cores per lane no core maps to it and it stays idle.
     ptd_sram_256x64 u_stack_ram3 (
         .clk        (clk),
         .enable     (ram_enable[3]),
