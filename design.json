@@ -82,7 +82,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/nisqually_ptd.sdc"
     ]
   },
   "goal": {

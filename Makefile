@@ -1,0 +1,106 @@
+# nisqually_ptd: synthesis through placement, checks and sign-off
+# The tools behind each step are named in tools/tools.mk.
+
+include tools/tools.mk
+
+FLOW := build/flow
+SIGNOFF_CONFIG := signoff/nisqually_ptd.toml
+RTL := $(sort $(wildcard rtl/*.v))
+FLOW_SDC := constraints/nisqually_ptd.sdc
+MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+
+SYNTH_NETLIST := $(FLOW)/1_synth.v
+FLOORPLAN_DB := $(FLOW)/2_6_scan.odb
+PLACED_DB := $(FLOW)/3_4_place.odb
+PLACED_DEF := $(FLOW)/3_4_place.def
+PLACED_NETLIST := $(FLOW)/3_place.v
+REPORTS := $(FLOW)/reports
+LOGS := $(FLOW)/logs
+
+.PHONY: all ci synth floorplan place timing checks equivalence early check-floorplan \
+        check-floorplan-test ci-flow signoff clean
+
+all: place
+
+$(FLOW) $(REPORTS) $(LOGS):
+	mkdir -p $@
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL) $(CONSTRAINTS) tools/synth.tcl | $(FLOW) $(REPORTS) $(LOGS)
+	$(SYNTHESIZE) $@ $(REPORTS) $(FLOW)/synth_stages $(FLOW_SDC) $(RTL) > $(LOGS)/1_synth.log 2>&1 \
+		|| { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+# Floorplan: die, macros, pins, taps, grid, scan flops
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) | $(LOGS)
+	FLOW_OUT=$(FLOW) FLOW_NETLIST=$(SYNTH_NETLIST) \
+		$(LAYOUT) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
+		|| { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+
+# Placement: global placement, scan chains, repair, detailed placement
+place: $(PLACED_DB)
+
+$(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_SCRIPTS) | $(LOGS)
+	FLOW_OUT=$(FLOW) FLOW_DB=$(FLOORPLAN_DB) FLOW_SDC=$(FLOW_SDC) \
+		$(LAYOUT) flow/place.tcl > $(LOGS)/3_place.log 2>&1 \
+		|| { tail -20 $(LOGS)/3_place.log; exit 1; }
+
+# Timing of the placed design in the layout's constraints and in each mode
+timing: $(PLACED_DB) | $(LOGS)
+	for sdc in $(FLOW_SDC) $(MODE_SDC); do \
+		mode=$$(basename $$sdc .sdc); \
+		FLOW_OUT=$(FLOW) FLOW_DB=$(PLACED_DB) FLOW_MODE_SDC=$$sdc \
+			$(LAYOUT) flow/timing.tcl > $(LOGS)/timing_$$mode.log 2>&1 \
+			|| { tail -5 $(LOGS)/timing_$$mode.log; exit 1; }; \
+		head -6 $(REPORTS)/timing_$$mode.txt; \
+	done
+
+# Legal macros and connected supplies
+checks: $(PLACED_DB) | $(LOGS)
+	FLOW_OUT=$(FLOW) FLOW_DB=$(PLACED_DB) $(LAYOUT) flow/checks.tcl > $(LOGS)/checks.log 2>&1 \
+		|| { grep 'checks:' $(LOGS)/checks.log; exit 1; }
+	grep 'checks:' $(LOGS)/checks.log
+
+# Floorplan and scan targets
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_1_floorplan.def --placed $(PLACED_DEF) \
+		--flow flow/place.tcl --limits signoff/nisqually_ptd.limits.toml
+
+# The checker must refuse a floorplan with a flipped macro.
+check-floorplan-test: | $(LOGS)
+	! python3 scripts/check_floorplan.py --placed tests/cases/floorplan_flipped_macro.def --checks macros \
+		> $(LOGS)/check_floorplan_test.log 2>&1
+	grep -q 'u_formatter.u_out_ram1.u_macro is FN' $(LOGS)/check_floorplan_test.log
+	echo "check_floorplan refused the flipped macro"
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(PLACED_NETLIST)
+	$(PROVE_EQUIVALENCE) $(realpath build)/equivalence $(PLACED_NETLIST) $(FLOW)/synth_stages $(RTL)
+
+# Constraints and taps of the placed design, before routing
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+
+# What CI runs on every landing
+ci:
+	scripts/ci.sh
+
+# The flow through placement, held to its checks
+ci-flow: place timing checks check-floorplan check-floorplan-test early
+
+# Every check on the final layout (the layout stops at placement for now)
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(FLOW) build/equivalence build/signoff_early
+
+# Small layout picture of the placed design
+picture: $(PLACED_DEF)
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=runs/layout_place.png $(DRAW) scripts/draw_layout.tcl > $(LOGS)/picture.log 2>&1 \
+		|| { tail -5 $(LOGS)/picture.log; exit 1; }

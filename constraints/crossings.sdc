@@ -1,0 +1,32 @@
+# Crossings between clk_rx and clk_core, and asynchronous resets
+# Each is bounded from its launch to its first synchronizer stage, and hold is not
+# checked there because the receiving clock is unrelated.
+
+# Elastic buffer write pointer, Gray coded, clk_rx to clk_core. One bit changes per
+# write, so the bound only has to keep the bits within one clk_core period.
+set_max_delay -ignore_clock_latency 1000 -from [get_cells u_elastic.write_gray*] -to [get_cells u_elastic.u_sync_write_pointer.stage1*]
+set_false_path -hold -from [get_cells u_elastic.write_gray*] -to [get_cells u_elastic.u_sync_write_pointer.stage1*]
+
+# Reset request of the elastic buffer, clk_rx to clk_core. A level held until the
+# acknowledge returns, so one synchronizer and a bound of a core period serve.
+set_max_delay -ignore_clock_latency 1250 -from [get_cells u_elastic.write_request*] -to [get_cells u_elastic.u_sync_write_request.stage1*]
+set_false_path -hold -from [get_cells u_elastic.write_request*] -to [get_cells u_elastic.u_sync_write_request.stage1*]
+
+# Acknowledge of the handshake, clk_core to clk_rx, a level like the request and
+# bounded by one clk_rx period.
+set_max_delay -ignore_clock_latency 1600 -from [get_cells u_elastic.read_acknowledge*] -to [get_cells u_elastic.u_sync_acknowledge.stage1*]
+set_false_path -hold -from [get_cells u_elastic.read_acknowledge*] -to [get_cells u_elastic.u_sync_acknowledge.stage1*]
+
+# Request of a clk_core reset, clk_core to clk_rx, a level bounded like the
+# acknowledge.
+set_max_delay -ignore_clock_latency 1600 -from [get_cells u_elastic.read_request*] -to [get_cells u_elastic.u_sync_core_request.stage1*]
+set_false_path -hold -from [get_cells u_elastic.read_request*] -to [get_cells u_elastic.u_sync_core_request.stage1*]
+
+# Core reset, asynchronous at the east pin, into the set of its synchronizer.
+# A bound of one core period keeps assertion well inside the minimum reset length.
+set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_core_n] -to [get_cells u_reset_sync_core.stage*]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_cells u_reset_sync_core.stage*]
+
+# Ingest reset, asynchronous at the west pin, bounded by one clk_rx period.
+set_max_delay -ignore_clock_latency 1600 -from [get_ports rst_rx_n] -to [get_cells u_reset_sync_rx.stage*]
+set_false_path -hold -from [get_ports rst_rx_n] -to [get_cells u_reset_sync_rx.stage*]

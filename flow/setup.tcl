@@ -1,0 +1,110 @@
+# Libraries, views, corners and wire values for nisqually_ptd in ASAP7
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
+
+set_thread_count 4
+
+# Corners
+# The slow corner comes first, so its library sets the units (ps, fF). The macros
+# have one typical view, which serves both corners.
+define_corners ss ff
+foreach {corner kit_corner} {ss SS ff FF} {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${kit_corner}_nldm_220123.lib
+    foreach master $macro_masters {
+        read_liberty -corner $corner $lib_dir/$master.lib
+    }
+}
+
+# Design database
+# The first stage starts from the LEFs and the netlist, later ones from the
+# database that the stage before saved.
+if {[info exists ::env(FLOW_DB)]} {
+    read_db $::env(FLOW_DB)
+} else {
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $lef_dir/$master.lef
+    }
+    read_verilog $::env(FLOW_NETLIST)
+    link_design nisqually_ptd
+}
+
+# Cells that no step may choose
+# As in synthesis: scan and clock-gate cells are placed on purpose only, and
+# the Q-only flops and latches have no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*}
+
+# Wire values
+# The kit's values stop at M7; M8 carries only the supply straps and gets the
+# extraction rules' resistance so the grid analysis can run.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+
+proc save_stage {name} {
+    set out_dir $::env(FLOW_OUT)
+    write_db $out_dir/$name.odb
+    write_def $out_dir/$name.def
+    puts "saved $out_dir/$name.odb"
+}
+
+# The clock root that drives a clock pin: "raw" for a clock pin straight from a
+# port (buffers, inverters and clock gates aside), else the functional clock
+# behind the OCC multiplexer that feeds it ("clk_core" or "clk_rx"), found among
+# the ports a few cells upstream of the first cell that is none of those.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return [expr {[llength [$net getBTerms]] ? "raw" : ""}] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set iterm [$inst findITerm A]
+        } elseif {[regexp {^ICG} $master]} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            break
+        }
+    }
+    set ports {}
+    set frontier [list $inst]
+    for {set level 0} {$level < 6 && [llength $frontier]} {incr level} {
+        set next {}
+        foreach cell $frontier {
+            foreach input [$cell getITerms] {
+                if {[$input isOutputSignal] || [$input getSigType] in {POWER GROUND}} continue
+                set net [$input getNet]
+                if {$net eq "NULL"} continue
+                foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+                set driver [net_driver $net]
+                if {$driver ne ""} { lappend next [$driver getInst] }
+            }
+        }
+        set frontier $next
+    }
+    foreach clock {clk_core clk_rx} {
+        if {$clock in $ports && "scan_clk" in $ports} { return $clock }
+    }
+    return ""
+}
