@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements by reviewers who had no part in it. Each finding below came with a failing case,
-and each fix has a test or run that covers it. The second part holds cases found later by reading the plan and the
-requirements, and what became of each.
+and each fix has a test or run that covers it. The second part holds cases found later, by reading the plan and the
+requirements or by the testbench, and what became of each.
 
 Findings on the plan
 --------------------
@@ -21,63 +21,67 @@ Findings on the plan
      - high
      - Only IP packets write the last IP, in stream order. A pop delivers its target as the return record and leaves the
        last IP alone (Specification, Last IP and context).
-     - Bench: a return then a compressed IP of one core, with the pop sent early and late, gives the same records. Bench
-       assertion: pop to return record within the stated bound.
+     - Bench run returns: a return between a full IP and a compressed IP of one core, with the pop sent early and late,
+       gives the same records, and every return is checked against the 7-edge bound at the port.
    * - A single-port output buffer drained a backlog at half a record per cycle, so after one rec_ready pause an ordinary mix
        at the full port rate never caught up and words were dropped.
      - high
      - FIFO with a flop bypass; while it holds a backlog the read has priority and the lanes stall.
-     - Workload run with rec_ready pauses and an IP-dense stretch: dropped_words is 0 and port_gbps is 5.000.
+     - Bench run workload (rec_ready pauses and a dense stretch): dropped_words is 0 and port_gbps is 5.000. Bench run
+       queues: backlog drain with dense traffic and rec_ready pauses.
    * - Marks cannot be held off, so with rec_ready low a pop had nowhere to put its return record.
      - high
      - A return queue of 8 entries, with the integration rule that at most 8 pops are outstanding. A pop beyond it is
        dropped, counted and followed by an overflow record.
-     - Bench: rec_ready low for 1,000 cycles with a pop every cycle.
+     - Bench run returns: rec_ready low for 1,000 cycles with a pop in every cycle.
    * - A reset of clk_rx alone cleared the Gray write pointer in one step, and a reset of clk_core alone let the rx port take
        words while the logic behind it was in reset.
      - high
      - No pointer is cleared by a reset directly; a request and acknowledge handshake clears both sides in order, and the
        minimum reset length covers it.
-     - Bench: each reset alone in mid-traffic, both together, at the minimum length, from a random start, in each phase of a
-       pointer transfer, and an access in the first cycle after each reset.
+     - Bench run reset, twice (the second from a random start): each reset alone in mid-traffic, both together, at the
+       minimum length, swept over the phases of a pointer transfer, and a word and a mark in the first cycles after each
+       reset.
    * - The OCC's own clock gate had its test enable on scan_en, so in shift it passed the free-running clk_core with
        scan_clk.
      - high
      - The gate's enable is the pulse window ANDed with the inverse of scan_en, and its test enable is tied low inside the
        OCC, which is left off the scan-enable hookup.
-     - Bench: OCC run in RTL. OCC netlist simulation after scan insertion, and the scan shift simulation.
+     - Bench run occ (in RTL). The OCC netlist simulation after scan insertion and the scan shift simulation are not built
+       yet.
    * - Fixed tag ranges put a small host's trace on one lane, which then dropped 36% of the words.
      - high
      - tag[0] picks the lane and tag[5:1] the core.
-     - Bench: tags 0 to 15 only at the full port rate, with no drop.
+     - Bench run queues: tags 0 to 15 only at the full port rate, with no drop.
    * - An overflow record left ahead of the core's queued records, and the partial packet before a gap was joined to the
        next sync packet.
      - medium
      - Each queue entry has a kind; the word with the next sync packet is stored as a gap entry, and the lane discards the
        carry and queues the overflow record in order.
-     - Bench: a queue driven full in the middle of a packet.
+     - Bench run queues: one core at the full port rate overflows its queue in the middle of packets.
    * - A configuration write took effect at dispatch, ahead of up to about 500 cycles of queued words of that core.
      - medium
      - Per-core decode fields go through the core's queue; dispatch fields take effect at dispatch.
-     - Bench: a configuration write between two trace words of one core with a deep queue.
+     - Bench run queues: decode_control between two words of a core with a deep queue.
    * - Back-to-back 3-byte IP packets end two packets in one window every third window, so a lane parsed only 3 bytes per
        cycle.
      - medium
      - Two IP packets that end in one window are merged in the same cycle with one write.
-     - Bench: IP-dense stretch at the full port rate with no drop. Placed timing of the last-IP loop at SS.
+     - Bench run workload (dense stretch at the full port rate, no drop). Placed timing of the lane at SS (runs
+       table).
    * - Capture-mode insertion was estimated at 377 ps, over the 350 ps limit.
      - medium
      - Trunk on M6 and M7 with a double-width, double-spacing rule, for about 315 ps.
-     - The insertion and skew report per domain and mode at SS on the routed layout.
+     - The insertion and skew report per domain and mode at SS on the routed layout, not built yet.
    * - A pop on an empty stack read a never-written entry.
      - medium
      - A per-core count of valid entries; a pop on an empty stack gives an empty-stack record, and a push on a full stack
        overwrites the oldest entry.
-     - Bench: a pop in the first cycle after reset, and 65 pushes then 65 pops of one core.
+     - Bench run returns: marks at the first edges after reset, and 65 pushes then 65 pops of one core.
    * - A lane read that waits behind a dispatcher write left about 2.85 GB/s per lane.
      - low
      - A one-word prefetch in each lane.
-     - Workload run.
+     - Bench run workload.
 
 Later cases
 -----------
@@ -95,18 +99,25 @@ Later cases
      - high
      - Return records have their own queue, served ahead of the output buffer. The interface specification states that the
        image-walk block must take at most 3 records while it waits.
-     - Bench: a backlog in the output buffer while the image-walk side waits for a return.
+     - Bench run returns: the walk side takes three records and then waits for the return.
    * - A reset of clk_rx alone changed live clk_core logic asynchronously through the request, so a read could be half done.
      - high
      - Each side sees the other's request only through two ordinary flops; reads continue until the clear.
-     - Bench: rx reset alone in mid-traffic at each phase against clk_core.
+     - Bench run reset: rx reset alone in mid-traffic, swept over the phases against clk_core.
    * - A per-core configuration write that met a full queue was dropped and never repeated.
      - medium
      - The write is held in a pending copy, the core goes out of sync, and the pending value is applied just ahead of the
        gap entry.
-     - Bench: a configuration write into a full queue.
+     - Bench run queues: decode_control writes that meet full queues.
    * - Draining the output buffer with read priority stalled the lanes for 100 cycles, so two busy cores overflowed their
        16-word queues although the buffer was not half full.
      - medium
      - The formatter's write wins whenever some core queue is more than half full.
-     - Bench: two cores at 2.5 GB/s each, rec_ready low for 400 cycles, then high, with no drop.
+     - Bench run queues: two cores, one per lane, at 2.5 GB/s each, rec_ready low for 400 cycles, with no drop.
+   * - Dense trace at the full port rate (one output record per word) dropped words with rec_ready always high, because a
+       record that lost its cycle to the return queue was written into the single-port output buffer and started a backlog
+       that halved the output rate.
+     - high
+     - Such a record waits in its lane's packer while the output stage has room. The interface specification states the
+       pause rule that dense trace needs (pauses of at most 200 cycles, at least 1,800 cycles apart).
+     - Bench run workload.
