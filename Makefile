@@ -19,7 +19,7 @@ PLACED_NETLIST := $(FLOW)/3_place.v
 REPORTS := $(FLOW)/reports
 LOGS := $(FLOW)/logs
 
-.PHONY: all ci synth floorplan place timing checks equivalence early check-floorplan \
+.PHONY: all ci picture synth floorplan place timing checks equivalence early check-floorplan \
         check-floorplan-test ci-flow signoff clean
 
 all: place
@@ -100,7 +100,8 @@ signoff:
 clean:
 	rm -rf $(FLOW) build/equivalence build/signoff_early
 
-# Small layout picture of the placed design
-picture: $(PLACED_DEF)
-	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=runs/layout_place.png $(DRAW) scripts/draw_layout.tcl > $(LOGS)/picture.log 2>&1 \
-		|| { tail -5 $(LOGS)/picture.log; exit 1; }
+# Small layout picture of the placed design: drawn large enough that the cells show, then reduced
+picture: $(PLACED_DEF) | $(LOGS)
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(realpath $(FLOW))/layout_place.png $(DRAW) scripts/draw_layout.tcl \
+		> $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
+	convert $(FLOW)/layout_place.png -resize 480x -colors 16 runs/layout_place.png

@@ -11,8 +11,16 @@ foreach master {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64} {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Cells and macros, no fill of the supply straps
+# Whole die, cells and macros, supply grid left out
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+               [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-save_image -resolution 0.25 $::env(LAYOUT_PICTURE)
+gui::set_display_controls "Layers/M1" visible true
+save_image -area $area -width 700 $::env(LAYOUT_PICTURE)
