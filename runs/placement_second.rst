@@ -1,0 +1,56 @@
+Placement with the clock multiplexer in kit cells
+=================================================
+
+This run took the RTL at the commit that builds ``ptd_clock_mux`` from kit cells and keeps records out of the output
+buffer while the output stage has room, with the lane and return-stack arrays padded to a power of two, through synthesis
+and detailed placement. It is the first run in which shift mode can be judged.
+
+Shift mode
+----------
+
+With the multiplexer built of INVx2 and AO22x2, the functional clocks reach only each OCC's window logic in shift, and
+scan_clk clocks every other register. Setup at SS in shift went from -3,687 ps (clk_core) and -2,767 ps (clk_rx) to
++934 ps and +1,377 ps, and scan_clk has +4,346 ps.
+
+Size
+----
+
+================================ =========== ===========
+Figure                           Synthesis   Placement
+================================ =========== ===========
+Cells (no taps, no macros)       44,252      48,009
+Taps                                         5,505
+Registers                        12,786      12,786
+Design area, um2                 17,183      18,925
+Utilization (cells and macros)               54.2%
+SLVT share of cells                          2.0% (964)
+================================ =========== ===========
+
+At 16 cores per lane the placed count is 48,009 before the clock trees and hold buffers, which the first placement run put
+at about 1,300 to 4,000 more, so 16 is the setting nearest 50,000 placed cells. 12 cores would remove about a quarter of the
+per-core state (about 2,600 flops with their logic) and 20 would add as much, so neither comes nearer.
+
+Timing
+------
+
+Setup at SS and hold at FF after placement, with ideal clocks, by mode (ps):
+
+======== ========== ======== ======= ========== ========== ========
+Mode     clk_core   clk_rx   scan    clk_core   clk_rx     scan
+         setup      setup    setup   hold       hold       hold
+======== ========== ======== ======= ========== ========== ========
+func     98.8       668.0    none    2.3        -11.5      none
+capture  98.8       668.0    none    2.3        -11.5      none
+shift    934.3      1376.6   4346.1  17.9       14.4       -11.5
+======== ========== ======== ======= ========== ========== ========
+
+clk_core keeps 99 ps (8% of the period) in func and capture. The 35 ps lost against the first placement come from the
+packer's new write condition, which lies on the path from the lanes' record outputs to the packer's slot clock gates.
+Hold is not repaired before the clock tree, so the hold figures show only where the tree and repair will have work: 69
+endpoints, all under 12 ps.
+
+Not run or not checked
+----------------------
+
+The clock tree, hold repair and routing were not run. The SRAM views have typical timing only, so every figure on a macro
+path is an estimate.
