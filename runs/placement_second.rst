@@ -27,8 +27,19 @@ SLVT share of cells                          2.0% (964)
 ================================ =========== ===========
 
 At 16 cores per lane the placed count is 48,009 before the clock trees and hold buffers, which the first placement run put
-at about 1,300 to 4,000 more, so 16 is the setting nearest 50,000 placed cells. 12 cores would remove about a quarter of the
-per-core state (about 2,600 flops with their logic) and 20 would add as much, so neither comes nearer.
+at about 1,300 to 4,000 more. Synthesis at the other sizes (same script, parameter overridden, not placed) gave:
+
+================ ================= ========== ===========================
+CORES_PER_LANE   Synthesized cells Registers  Return-stack macros
+================ ================= ========== ===========================
+12               39,353            11,210     8 (two idle)
+16               44,252            12,786     8
+20               46,775            14,024     10
+================ ================= ========== ===========================
+
+With placement adding about 8.5% (48,009 against 44,252 at 16), 12 would place about 42,700 cells and 20 about 50,750,
+before the tree and hold buffers. 20 comes nearer 50,000 before the tree but not after it, and it needs 20 macros against
+the 18 of the plan, so CORES_PER_LANE stays at 16.
 
 Timing
 ------
