@@ -84,7 +84,7 @@ equivalence: $(PLACED_NETLIST)
 
 # Constraints and taps of the placed design, before routing
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early -j 8
 
 # What CI runs on every landing
 ci:

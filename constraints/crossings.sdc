@@ -1,4 +1,4 @@
-# Crossings between clk_rx and clk_core, and asynchronous resets
+# Crossings between clk_rx and clk_core
 # Each is bounded from its launch to its first synchronizer stage, and hold is not
 # checked there because the receiving clock is unrelated.
 
@@ -21,12 +21,3 @@ set_false_path -hold -from [get_cells u_elastic.read_acknowledge*] -to [get_cell
 # acknowledge.
 set_max_delay -ignore_clock_latency 1600 -from [get_cells u_elastic.read_request*] -to [get_cells u_elastic.u_sync_core_request.stage1*]
 set_false_path -hold -from [get_cells u_elastic.read_request*] -to [get_cells u_elastic.u_sync_core_request.stage1*]
-
-# Core reset, asynchronous at the east pin, into the set of its synchronizer.
-# A bound of one core period keeps assertion well inside the minimum reset length.
-set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_core_n] -to [get_cells u_reset_sync_core.stage*]
-set_false_path -hold -from [get_ports rst_core_n] -to [get_cells u_reset_sync_core.stage*]
-
-# Ingest reset, asynchronous at the west pin, bounded by one clk_rx period.
-set_max_delay -ignore_clock_latency 1600 -from [get_ports rst_rx_n] -to [get_cells u_reset_sync_rx.stage*]
-set_false_path -hold -from [get_ports rst_rx_n] -to [get_cells u_reset_sync_rx.stage*]

@@ -9,6 +9,7 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] interfaces.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
+source [file join [file dirname [info script]] resets.sdc]
 
 # Scan pins out of shift
 # The tester holds scan_in and does not strobe scan_out in this mode, so both are

@@ -13,6 +13,7 @@ source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] interfaces.sdc]
 source [file join [file dirname [info script]] scan.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
+source [file join [file dirname [info script]] resets.sdc]
 
 # scan_en reaches the OCCs' clock gates, so it is timed from scan_clk at its pin
 # rather than from a register's clock pin, which would close a loop through it.

@@ -19,7 +19,10 @@ set_input_delay {*}$outside -min 0 $tester_inputs
 set_output_delay {*}$outside -max 3000 $tester_outputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 
-source [file join [file dirname [info script]] crossings.sdc]
+# Both domains run on scan_clk here, so the elastic buffer's crossings are ordinary
+# scan_clk paths and keep their setup and hold checks. Only the reset pins stay
+# bounded as asynchronous inputs.
+source [file join [file dirname [info script]] resets.sdc]
 
 # OCC programming bits
 # They load on scan_clk here, while the window logic that reads them counts on
