@@ -57,6 +57,20 @@ shift    934.3      1376.6   4346.1  17.9       14.4       -11.5
 
 clk_core keeps 99 ps (8% of the period) in func and capture. The 35 ps lost against the first placement come from the
 packer's new write condition, which lies on the path from the lanes' record outputs to the packer's slot clock gates.
+The worst clk_core path in func runs through the lane's TNT merge (report excerpt, ideal clocks, SS, 25 cells):
+
+::
+
+    Startpoint: u_lane1.e_window$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_lane1.open_bits[12]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_core)
+       98.93   98.93 ^ u_lane1.e_window$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       ...
+       52.02 1089.09 v _62920_/Y (AO32x1_ASAP7_75t_R)
+            1089.12   data arrival time
+     -38.00 1212.00   clock uncertainty
+     -24.03 1187.97   library setup time
+              98.84   slack (MET)
+
 Hold is not repaired before the clock tree, so the hold figures show only where the tree and repair will have work: 69
 endpoints, all under 12 ps.
 
