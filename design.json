@@ -61,6 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=overload +seed=8",
       "+test=returns +seed=2",
       "+test=returns +seed=12",
       "+test=queues +seed=3",

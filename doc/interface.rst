@@ -343,10 +343,13 @@ register and its two-entry skid.
 
 The east port carries one record per cycle. Ordinary trace asks far less, but dense trace asks up to one record per word: a
 word holding a 3-byte IP packet and five short TNT packets gives a target record and a TNT record, which fill one output
-record. At the full port rate that is 0.78 records per cycle. With such trace on every core, marks at up to one pop every six
-cycles, and rec_ready low in up to 3% of single cycles, no word is lost as long as the pauses of rec_ready last at most 200
-cycles and start at least 1,800 cycles apart. Longer or closer pauses in a dense stretch can overflow the per-core queues. This
-is an integration rule for the image-walk block, together with the rules under Return reserve.
+record. At the full port rate that is 0.78 records per cycle, and every return or empty-stack record takes an output record
+of its own unless a second one waits beside it. With such trace on every core, pops at most one every 12 cycles, and rec_ready
+low in at most 3% of cycles outside pauses (single cycles, never next to each other or to a pause), no word is lost as long as
+each pause of rec_ready lasts at most 200 cycles and starts at least 3,000 cycles after the one before, or lasts at most 100
+cycles and starts at least 1,800 cycles after the one before. A pause drains at the margin that the dense trace leaves, 1 less
+0.78 less the share of returns and single lows, so longer or closer pauses in a dense stretch can overflow the per-core queues.
+This is an integration rule for the image-walk block, together with the rules under Return reserve.
 
 Marks
 -----
@@ -460,7 +463,8 @@ the queue; otherwise the word with the sync packet is dropped and counted, and t
 Status counters are 32 bits, saturating, and cleared by a reset of the clk_core domain. dropped_words and discarded_words are
 read in port order. dropped_pops and decode_errors count what has happened when the request is dispatched, which can lag the
 port order by the depth of the queues, so a testbench compares them only after the block has gone idle. A status request
-that arrives while the previous status record still waits for room replaces its snapshot, so one record is sent.
+that arrives while the previous status record has not yet left the formatter's packers for the output buffer, which happens
+only while the output buffer is full, replaces its snapshot, so one record is sent.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +496,8 @@ sync after the reset, so decoding of a core starts at its first sync packet and 
 A reset of the clk_rx domain alone stops the ingest at once. Words offered at the last 5 clk_rx edges before rst_rx_n falls may
 be lost with the ingest registers, and words already in the elastic buffer may be decoded or discarded. The clk_core
 domain goes on decoding what is queued, and then marks every core out of sync, so each core's next records begin with an
-overflow record of cause 2 and its sync record.
+overflow record of cause 2 and its sync record. Words of a core before that sync packet are dropped and counted in
+dropped_words.
 
 With either reset, the ingest takes no word until both domains are out of reset and the handshake has completed. A word offered
 at the first clk_rx edge after rst_rx_n rises is never taken. Words are taken again from 6 to 15 clk_rx cycles after the later of
