@@ -7,29 +7,38 @@ mkdir -p build/ci
 passed=0
 failed=0
 
-step() {
+report() {
     local name=$1
-    shift
-    local started=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then
+    local status=$2
+    local seconds=$3
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - started)) s)"
+        echo "PASS  $name ($seconds s)"
     else
         failed=$((failed + 1))
-        echo "FAIL  $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
+        echo "FAIL  $name ($seconds s), last lines of build/ci/$name.log:"
         tail -15 "build/ci/$name.log" | sed 's/^/    /'
     fi
 }
 
-# Sign-off of the sources: lock, design, bench and mutants
-step signoff_function signoff run signoff/nisqually_ptd.toml --only lock,design,bench,mutants \
-    --out build/signoff_function -j 8
+# Sign-off of the sources (lock, design, bench, mutants) runs beside the flow
+started=$SECONDS
+signoff run signoff/nisqually_ptd.toml --only lock,design,bench,mutants \
+    --out build/signoff_function -j 6 > build/ci/signoff_function.log 2>&1 &
+function_job=$!
 
 # The flow through placement with its own checks, then constraints and taps of the placed design
-step flow make ci-flow
+flow_started=$SECONDS
+make ci-flow > build/ci/flow.log 2>&1
+report flow $? $((SECONDS - flow_started))
 
 # The placed netlist against the RTL
-step equivalence make equivalence
+equivalence_started=$SECONDS
+make equivalence > build/ci/equivalence.log 2>&1
+report equivalence $? $((SECONDS - equivalence_started))
+
+wait "$function_job"
+report signoff_function $? $((SECONDS - started))
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
