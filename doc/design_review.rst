@@ -118,6 +118,8 @@ Later cases
        record that lost its cycle to the return queue was written into the single-port output buffer and started a backlog
        that halved the output rate.
      - high
-     - Such a record waits in its lane's packer while the output stage has room. The interface specification states the
-       pause rule that dense trace needs (pauses of at most 200 cycles, at least 1,800 cycles apart).
+     - Such a record waits in its lane's packer while the output stage has room, and each lane's packer holds four records,
+       so a lane keeps running while the other lane or a return takes the output for a cycle (with three, the lanes held
+       in a quarter of the cycles and the port carried 0.84 records per cycle against a demand of 0.86). The interface
+       specification states the pause rule that dense trace needs.
      - Bench run workload.

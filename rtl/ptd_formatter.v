@@ -1,4 +1,4 @@
-// Formatter: each lane has its own packer of three output records, so an output record holds records of one lane
+// Formatter: each lane has its own packer of four output records, so an output record holds records of one lane
 // only. Complete records go straight to the east output stage while the output buffer (four 256x64 macros, one per
 // slot) is empty and into the buffer otherwise, and a backlog is read ahead of new records unless queue_pressure is
 // high. Return, empty-stack and return-reserve overflow records wait in their own queue, served ahead of the buffer.
@@ -35,8 +35,9 @@ module ptd_formatter (
 );
 
     // Output records held per lane
-    localparam       PACK_DEPTH = 3;
-    localparam [1:0] LAST_PACK  = PACK_DEPTH - 1;
+    localparam        PACK_DEPTH      = 4;
+    localparam [31:0] LAST_PACK_WIDE  = PACK_DEPTH - 1;
+    localparam [1:0]  LAST_PACK       = LAST_PACK_WIDE[1:0];
 
     localparam [1:0] ENTRY_RETURN   = 2'd0;
     localparam [1:0] ENTRY_EMPTY    = 2'd1;
@@ -108,8 +109,8 @@ module ptd_formatter (
             end
 
             // A lane window takes at most seven positions (five slots and two pads), which span three records
-            // once the tail record holds two slots. The record leaving in this cycle counts as free, so a single
-            // lane keeps its full rate with three records.
+            // once the tail record holds two slots. The record leaving in this cycle counts as free. A fourth
+            // record keeps a lane running while the other lane or a return takes the output for a cycle.
             wire [2:0] room_needed = fill[1] ? 3'd3 : 3'd2;
             wire [2:0] room_free   = PACK_DEPTH[2:0] - complete + {2'b00, lane_take[l]};
             wire       hold        = room_needed > room_free;
@@ -153,7 +154,7 @@ module ptd_formatter (
             for (e = 0; e < PACK_DEPTH; e = e + 1) begin : entry
                 localparam [1:0] INDEX = e;
 
-                wire [1:0] relative = (INDEX >= tail) ? INDEX - tail : INDEX + PACK_DEPTH[1:0] - tail;
+                wire [1:0] relative = INDEX - tail;
 
                 for (s = 0; s < 4; s = s + 1) begin : slot
                     localparam [1:0] SLOT = s;
@@ -206,8 +207,7 @@ module ptd_formatter (
                 end
             end
 
-            wire [255:0] record = (head == LAST_PACK) ? entries[256*LAST_PACK +: 256]
-                                                      : entries[256*head[0] +: 256];
+            wire [255:0] record = entries[256*head +: 256];
 
             assign lane_hold[l]          = hold;
             assign lane_ready[l]         = complete != 3'd0;
