@@ -1,4 +1,4 @@
-# nisqually_ptd: synthesis through placement, checks and sign-off
+# nisqually_ptd: synthesis through routing, checks and sign-off
 # The tools behind each step are named in tools/tools.mk.
 
 include tools/tools.mk
@@ -9,7 +9,8 @@ RTL := $(sort $(wildcard rtl/*.v))
 FLOW_SDC := constraints/nisqually_ptd.sdc
 MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+LATE_SCRIPTS := flow/cts.tcl flow/route.tcl
+FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl))
 
 SYNTH_NETLIST := $(FLOW)/1_synth.v
 FLOORPLAN_DB := $(FLOW)/2_6_scan.odb
@@ -19,12 +20,20 @@ PLACED_NETLIST := $(FLOW)/3_place.v
 REPORTS := $(FLOW)/reports
 LOGS := $(FLOW)/logs
 
+LATE := build/flow_cts
+CTS_DB := $(LATE)/4_cts.odb
+CTS_DEF := $(LATE)/4_cts.def
+CTS_SDC := $(LATE)/4_cts.sdc
+ROUTED_DB := $(LATE)/5_2_route.odb
+ROUTED_DEF := $(LATE)/5_2_route.def
+LATE_LOGS := $(LATE)/logs
+
 .PHONY: all ci picture synth floorplan place timing checks equivalence early check-floorplan \
-        check-floorplan-test ci-flow signoff clean
+        check-floorplan-test ci-flow signoff clean cts route clock-report
 
 all: place
 
-$(FLOW) $(REPORTS) $(LOGS):
+$(FLOW) $(REPORTS) $(LOGS) $(LATE_LOGS):
 	mkdir -p $@
 
 # Synthesis
@@ -49,6 +58,42 @@ $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(CONSTRAINTS) $
 	FLOW_OUT=$(FLOW) FLOW_DB=$(FLOORPLAN_DB) FLOW_SDC=$(FLOW_SDC) \
 		$(LAYOUT) flow/place.tcl > $(LOGS)/3_place.log 2>&1 \
 		|| { tail -20 $(LOGS)/3_place.log; exit 1; }
+
+# Clock trees, post-tree repair and detailed placement
+cts: $(CTS_DB)
+
+$(CTS_DB) $(CTS_DEF) $(CTS_SDC) &: $(PLACED_DB) $(CONSTRAINTS) flow/cts.tcl flow/setup.tcl | $(LATE_LOGS)
+	FLOW_OUT=$(LATE) FLOW_DB=$(PLACED_DB) FLOW_SDC=$(FLOW_SDC) \
+		$(LAYOUT) flow/cts.tcl > $(LATE_LOGS)/4_cts.log 2>&1 \
+		|| { tail -20 $(LATE_LOGS)/4_cts.log; exit 1; }
+	grep '^cts:' $(LATE_LOGS)/4_cts.log | tail -8
+
+# Global route, hold repair on its wires, detailed route and fill
+route: $(ROUTED_DB)
+
+$(ROUTED_DB) $(ROUTED_DEF) &: $(CTS_DB) $(CTS_SDC) flow/route.tcl flow/setup.tcl | $(LATE_LOGS)
+	FLOW_OUT=$(LATE) FLOW_DB=$(CTS_DB) FLOW_SDC=$(CTS_SDC) \
+		$(LAYOUT) flow/route.tcl > $(LATE_LOGS)/5_route.log 2>&1 \
+		|| { grep '^route:' $(LATE_LOGS)/5_route.log; tail -5 $(LATE_LOGS)/5_route.log; exit 1; }
+	grep '^route:' $(LATE_LOGS)/5_route.log
+
+# Clock insertion and skew in each mode, by default on the clock tree's DEF.
+# For the routed design: make clock-report CLOCK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(LATE)/5_2_route.spef
+CLOCK_DEF ?= $(CTS_DEF)
+CLOCK_SPEF ?=
+CLOCK_MAX_INSERTION ?= 350
+CLOCK_MAX_SKEW ?= 80
+
+clock-report: $(CLOCK_DEF) | $(LATE_LOGS)
+	@failed=0; : > $(LATE)/clock_report.txt; \
+	for sdc in $(MODE_SDC); do \
+		mode=$$(basename $$sdc .sdc); \
+		CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MODE_SDC=$$sdc \
+		CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+			$(LAYOUT) scripts/clock_report.tcl > $(LATE_LOGS)/clock_$$mode.log 2>&1 || failed=1; \
+		sed -n '/^mode /,$$p' $(LATE_LOGS)/clock_$$mode.log | tee -a $(LATE)/clock_report.txt; \
+	done; \
+	exit $$failed
 
 # Timing of the placed design in the layout's constraints and in each mode
 timing: $(PLACED_DB) | $(LOGS)

@@ -2,3 +2,7 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 placement_first (x-ordered chains),placement,78.9,0.0,-11.2,0.099,not run,19677
 placement_first (serpentine chains),placement,133.1,0.0,-11.7,0.099,not run,19302
 placement_second (kit-cell clock mux),placement,98.8,0.0,-11.5,not run,not run,18925
+clock_tree_first (placement_second database routed),detailed route,56.3,0.0,5.2,0,25,19358
+placement_third (four-record packers),placement,61.1,0.0,-12.0,not run,not run,19325
+clock_tree_first (clock tree),clock tree,52.4,0.0,5.1,not run,not run,19636
+clock_tree_first (routed),detailed route,48.3,0.0,5.5,0,25,19760
