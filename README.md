@@ -14,28 +14,33 @@ of the capture-write bus down the middle.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the testbench, the constraints and the flow through detailed
-placement are in place; the clock trees, routing and the whole sign-off run are not done yet. Figures below come from the runs
-named in the last column (records in `runs/`), on the RTL at the commit that added them.
+The design is **not signed off**. The RTL, the reference model, the testbench, the constraints and the flow through clock
+trees, routing and fill are in place; no GDS is written yet and no whole sign-off run has been made. The figures below come
+from the RTL at commit 01eee95 and the runs named in the last column (records in `runs/`). Timing figures after routing come
+from the flow's own extraction and timer, not from the sign-off command, and every figure on a macro path rests on the
+typical-only SRAM views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput, workload | 5.0 GB/s, no word dropped | see `runs/bench.rst` | bench |
-| clk_core setup at SS, func and capture | 1.25 ns, 38 ps uncertainty, 5% OCV | +98.8 ps (placed, ideal clocks) | placement_second |
-| clk_rx setup at SS, func and capture | 1.6 ns, 48 ps uncertainty | +668.0 ps (placed, ideal clocks) | placement_second |
-| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +4,346 ps (placed, ideal clocks) | placement_second |
-| Hold at SS and FF, every mode | 8 ps uncertainty | not met before the tree (-11.5 ps, 69 endpoints at FF) | placement_second |
-| Insertion delay, skew | 350 ps, 80 ps per domain and mode | not built | |
-| SLVT share | at most 32% of cells | 2.0% | placement_second |
-| Starting utilization | 52% | 50.7% at the floorplan (54.2% placed) | placement_first |
+| Port throughput, workload | 5.0 GB/s, no word dropped | see the bench record in `runs/` | bench |
+| clk_core setup at SS, func and capture | 1.25 ns, 38 ps uncertainty, 5% OCV | +48.3 ps routed (+61.1 ps placed, ideal clocks) | clock_tree_first |
+| clk_rx setup at SS, func and capture | 1.6 ns, 48 ps uncertainty | met (+691.6 ps placed, ideal clocks) | placement_third |
+| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +937 ps routed | clock_tree_first |
+| Hold at SS and FF, every mode | 8 ps uncertainty | +21.2 ps at SS, +5.5 ps at FF, routed | clock_tree_first |
+| Insertion delay from each clock pin | at most 350 ps per domain and mode | 317 ps at most (capture clk_core), routed | clock_tree_first |
+| Skew | at most 80 ps per domain and mode | 52 ps at most (func clk_core, shift scan_clk), routed | clock_tree_first |
+| SLVT share | at most 32% of cells | 3.1% routed | clock_tree_first |
+| Starting utilization | 52% | 50.7% at the floorplan (56.4% routed) | placement_first |
 | Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 190.08 um (1.03) | placement_first |
-| Placed cells | about 50,000 | 48,009 plus 5,505 taps, before the tree | placement_second |
-| Signal layers | M1 to M7 | not routed | |
+| Placed cells | about 50,000 | 49,403 placed, 55,443 routed (tree and 4,845 hold buffers), plus 5,505 taps | clock_tree_first |
+| Signal layers | M1 to M7 | M1 to M7, no global-route overflow | clock_tree_first |
+| Router DRC | none | 25 markers on M4 where stacked macros abut | clock_tree_first |
 | Static IR drop | 3% per rail | not run | |
 | Scan | 32 chains of at most 500 flops | 32 chains of 415 and 416 (stitched, not yet simulated) | placement_first |
 
 The starting utilization is 50.7% rather than 52% because the macro plan sets the core width at 184.36 um, and the height
-takes the larger of 52% utilization and an aspect of 1.03.
+takes the larger of 52% utilization and an aspect of 1.03. The clock trunk has the plan's double spacing but not its double
+width, because ASAP7 allows no such width on M6 and M7 (record clock_tree_first).
 
 ## Test command
 
@@ -74,4 +79,6 @@ as sign-off runs it), Yosys, Python 3 and ImageMagick. The ASAP7 platform is rea
 `make synth`, `make floorplan` and `make place` build the stages into `build/flow/`, each saving a database and a DEF.
 `make timing` reports every mode, `make checks` holds macros and supplies, `make check-floorplan` the floorplan and scan
 targets, `make equivalence` proves the placed netlist against the RTL, `make early` runs the early sign-off and `make picture`
-draws the layout. `make signoff` runs the whole sign-off, which cannot pass until the layout is routed.
+draws the layout. `make cts`, `make route` and `make clock-report` build the clock trees and the routed layout into `build/flow_cts/` and report
+insertion and skew per domain and mode. `make signoff` runs the whole sign-off, which needs the GDS that the flow does not
+write yet.
