@@ -328,8 +328,8 @@ Record order
 Records of one core leave in the order of the core's stream. Records of different cores have no defined order between them.
 Return and empty-stack records of one core leave in the order of their pop marks. They have no defined order against trace
 records, because they are served ahead of the output buffer. A return-reserve overflow record and status records have no
-defined position. A two-slot record never spans output records. Empty slots may stand anywhere, and the position of a record
-within an output record is free. An output record holds trace records of one lane only, or return-path records only (up to
+defined position. A two-slot record never spans output records. Empty slots may stand anywhere. Within an output record, records of one core
+stand in stream order from slot 0 upward, and the position of a record is otherwise free. An output record holds trace records of one lane only, or return-path records only (up to
 two, in slots 0 and 1 and slots 2 and 3), or the four status slots. Each lane keeps its own partly filled output record, which
 is sent after ``flush_idle`` consecutive cycles (16 after reset) in which that lane adds no slot. rec_data is undefined while
 rec_valid is 0.

@@ -263,7 +263,10 @@ Clock tree
 
 Insertion delay is at most 350 ps from each clock pin, OCC included, and skew at most 80 ps per domain and mode. The OCC adds
 about 120 ps at SS, and the trunk from the east pin to the centre and on to a far corner is about 285 um. The trunk is routed
-on M6 and M7 with a rule of double width and spacing, which brings capture mode to about 315 ps by estimate.
+on M6 and M7 with a rule of double spacing, and the SRAM clock pins are fed from the register tree near its median arrival.
+ASAP7 allows no double-width wire on M6 and M7 (the legal widths jump from 0.032 to 0.16 um), and the 0.16 um width raised
+capture insertion to 367 ps, so the trunk keeps the minimum width. The routed tree gives at most 317 ps of insertion and 52 ps
+of skew (run clock_tree_first).
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -284,14 +287,16 @@ Floorplan
 ---------
 
 Lane 0 takes the north half and lane 1 the south half, mirrored about the horizontal centre line. Each lane's four
-return-stack macros form a row along its die edge in the middle third, under its last-IP array. The elastic buffer sits at
+return-stack macros form a row along its die edge west of the corridor, next to its last-IP array. The elastic buffer sits at
 the middle of the west edge with the ingest registers beside it, and the dispatcher and the four reassembly macros (two per
 lane, either side of the centre line) sit just east of it. The output buffer is a 2x2 block at the middle of the east side with
 its pins facing the formatter, and the east port registers run in a strip along the east edge. A macro-free corridor about
 20 um wide runs from the north edge to the south edge between the return-stack rows and the output buffer, with the
 capture-write pins over it, stage 1 at its north end and stage 2 at its south end, and a partial placement blockage that keeps
-room for its repeaters.
+room for its repeaters. The return-stack rows take the west part of the north and south edges rather than the middle third,
+because four macros with their pin channels need about 72 um, which sets the core width together with the corridor, the
+output buffer and the east strip (184.36 um).
 
-The OCC of clk_core is at the die centre, fed from the clk_core pin at the middle of the east edge, and the SRAM clock pins hang
+The OCC of clk_core is moved to the die centre before the clock tree, because global placement pulls it toward the test pins. It is fed from the clk_core pin at the middle of the east edge, and the SRAM clock pins hang
 on the register tree. The OCC of clk_rx sits beside the elastic buffer. The power grid has M1 and M2 rails, an M5 and M6 mesh
 that crosses the macros' M4 supply pins, and M7 and M8 straps, with the block's supply pins on M8. Signals stay on M1 to M7.
