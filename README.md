@@ -22,7 +22,7 @@ typical-only SRAM views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput, workload | 5.0 GB/s, no word dropped | see the bench record in `runs/` | bench |
+| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | bench |
 | clk_core setup at SS, func and capture | 1.25 ns, 38 ps uncertainty, 5% OCV | +48.3 ps routed (+61.1 ps placed, ideal clocks) | clock_tree_first |
 | clk_rx setup at SS, func and capture | 1.6 ns, 48 ps uncertainty | met (+691.6 ps placed, ideal clocks) | placement_third |
 | Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +937 ps routed | clock_tree_first |
