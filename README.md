@@ -51,7 +51,7 @@ bash .ci/run
 It runs `make ci`: the sign-off of the sources (lock, design.json, the bench in Verilator, mutants), the flow from synthesis
 through placement with its own checks (timing in every mode, legal macros, connected supplies, the floorplan and scan check and
 its failing case, and the early sign-off of the placed DEF), and the equivalence proof of the placed netlist against the RTL.
-It closes with a line `N passed, N failed`.
+It closes with a line `N passed, N failed`, and took 9.5 minutes on a clean checkout of this machine (15 cores).
 
 ## Tools
 
