@@ -12,6 +12,10 @@ LAYOUT = laypnr -exit
 # job generator
 PROVE_EQUIVALENCE = tools/eqcheck.sh
 
+# Netlist simulations (scan shift, OCC pulses, reset from X): poppy runs the
+# benches of tb/gate/
+SIMULATE = tools/netlist_sim.sh
+
 # Pictures and other open-tool steps
 DRAW = QT_QPA_PLATFORM=offscreen openroad -exit -gui
 
