@@ -1,0 +1,66 @@
+# Scan chain check and simulations of the gate netlist
+# SIMULATE runs one bench of tb/gate/ in the simulator: bench, netlist or "rtl", build folder, plusargs.
+
+SIM_NETLIST ?= build/flow_cts/6_final.v
+SIMULATE ?= tools/netlist_sim.sh
+NETSIM ?= build/netsim
+NETSIM_SEED ?= 1
+NETSIM_TABLE := $(NETSIM)/chains.txt
+NETSIM_FAULTS := $(NETSIM)/faults
+
+.PHONY: scan-chains scan-sim occ-sim reset-x-sim netlist-sims-test
+.NOTPARALLEL: netlist-sims-test
+
+# Result lines of a log, then the verdict of the command that wrote it
+# $(call netsim_verdict,NAME,LOG,LINES)
+netsim_verdict = status=$$?; grep -E '$(3)' $(2) | tail -n 40; \
+	if [ $$status -eq 0 ]; then echo "$(1): PASS (log $(2))"; else echo "$(1): FAIL (log $(2))"; exit 1; fi
+
+# A broken copy that must fail with a given message
+# $(call netsim_refused,NAME,LOG,MESSAGE,COMMAND)
+netsim_refused = if $(4) > $(2) 2>&1; then echo "$(1): FAIL, its broken copy passed (log $(2))"; exit 1; fi; \
+	grep -m1 -E '$(3)' $(2) || { echo "$(1): FAIL, the broken copy failed without '$(3)' (log $(2))"; exit 1; }; \
+	echo "$(1): refused its broken copy as expected"
+
+$(NETSIM) $(NETSIM_FAULTS):
+	mkdir -p $@
+
+# Chains of the netlist, and the table that the benches read
+scan-chains: | $(NETSIM)
+	@python3 scripts/scan_chains.py $(SIM_NETLIST) --table $(NETSIM_TABLE).new --json $(NETSIM)/chains.json \
+		> $(NETSIM)/scan_chains.log 2>&1; \
+	$(call netsim_verdict,scan-chains,$(NETSIM)/scan_chains.log,^scan_chains:|^chain ); \
+	mv $(NETSIM_TABLE).new $(NETSIM_TABLE)
+
+# Shift through every chain with the functional clocks running
+scan-sim: scan-chains
+	@$(SIMULATE) scan_shift_tb $(SIM_NETLIST) $(NETSIM)/scan_sim +chains=$(NETSIM_TABLE) +seed=$(NETSIM_SEED) \
+		> $(NETSIM)/scan_sim.log 2>&1; \
+	$(call netsim_verdict,scan-sim,$(NETSIM)/scan_sim.log,^chain |^scan_shift:)
+
+# Capture pulses of both OCCs for every count
+occ-sim: scan-chains
+	@$(SIMULATE) occ_tb $(SIM_NETLIST) $(NETSIM)/occ_sim +chains=$(NETSIM_TABLE) +seed=$(NETSIM_SEED) \
+		> $(NETSIM)/occ_sim.log 2>&1; \
+	$(call netsim_verdict,occ-sim,$(NETSIM)/occ_sim.log,^occ:)
+
+# Control outputs known after reset, on the RTL and on the netlist
+reset-x-sim: | $(NETSIM)
+	@$(SIMULATE) reset_x_tb rtl $(NETSIM)/reset_x_rtl > $(NETSIM)/reset_x_rtl.log 2>&1; \
+	$(call netsim_verdict,reset-x-sim (RTL),$(NETSIM)/reset_x_rtl.log,^reset_x:)
+	@$(SIMULATE) reset_x_tb $(SIM_NETLIST) $(NETSIM)/reset_x_netlist > $(NETSIM)/reset_x_netlist.log 2>&1; \
+	$(call netsim_verdict,reset-x-sim (netlist),$(NETSIM)/reset_x_netlist.log,^reset_x:)
+
+# Every check passes on the netlist and fails on a copy with one fault. The
+# broken copies are simulated with the good netlist's chain table.
+netlist-sims-test: scan-chains scan-sim occ-sim reset-x-sim | $(NETSIM_FAULTS)
+	@python3 scripts/netlist_faults.py $(SIM_NETLIST) $(NETSIM_FAULTS)
+	@$(call netsim_refused,scan-chains,$(NETSIM_FAULTS)/scan_chains.log,chain 1 branches after u_occ_core.prog,\
+		python3 scripts/scan_chains.py $(NETSIM_FAULTS)/chain_link.v)
+	@$(call netsim_refused,scan-sim,$(NETSIM_FAULTS)/scan_sim.log,[0-9]+ unknown: FAIL,\
+		$(SIMULATE) scan_shift_tb $(NETSIM_FAULTS)/scan_enable.v $(NETSIM_FAULTS)/scan_sim +chains=$(NETSIM_TABLE))
+	@$(call netsim_refused,occ-sim,$(NETSIM_FAULTS)/occ_sim.log,clk_core code 0: .*FAIL,\
+		$(SIMULATE) occ_tb $(NETSIM_FAULTS)/programming.v $(NETSIM_FAULTS)/occ_sim +chains=$(NETSIM_TABLE))
+	@$(call netsim_refused,reset-x-sim,$(NETSIM_FAULTS)/reset_x.log,rec_valid is unknown,\
+		$(SIMULATE) reset_x_tb $(NETSIM_FAULTS)/reset.v $(NETSIM_FAULTS)/reset_x)
+	@echo "netlist-sims-test: PASS"

@@ -1,0 +1,308 @@
+// OCC capture pulses on the scan-inserted gate netlist at full clock rates, zero-delay
+`timescale 1ns/1ps
+
+module occ_tb;
+
+    localparam realtime SCAN_PERIOD = 10.0;
+    localparam realtime CORE_PERIOD = 1.25;
+    localparam realtime RX_PERIOD = 1.6;
+    localparam realtime CAPTURE_TIME = 30.0;
+    localparam real MIN_PHASE = 0.45;
+
+    logic          clk_core = 1'b0;
+    logic          clk_rx = 1'b0;
+    logic          scan_clk = 1'b0;
+    logic          scan_en = 1'b1;
+    logic          test_mode = 1'b1;
+    logic [31:0]   scan_in = '0;
+    wire  [31:0]   scan_out;
+    wire           rec_valid;
+    wire  [255:0]  rec_data;
+    wire  [255:0]  cap_out_data;
+    wire  [7:0]    cap_out_ctrl;
+
+    nisqually_ptd dut (
+        .clk_core     (clk_core),
+        .rst_core_n   (1'b1),
+        .clk_rx       (clk_rx),
+        .rst_rx_n     (1'b1),
+        .rx_valid     (1'b0),
+        .rx_tag       (6'd0),
+        .rx_data      (64'd0),
+        .rec_valid    (rec_valid),
+        .rec_data     (rec_data),
+        .rec_ready    (1'b1),
+        .mark_valid   (1'b0),
+        .mark_pop     (1'b0),
+        .mark_tag     (6'd0),
+        .mark_addr    (64'd0),
+        .cap_in_data  (256'd0),
+        .cap_in_ctrl  (8'd0),
+        .cap_out_data (cap_out_data),
+        .cap_out_ctrl (cap_out_ctrl),
+        .scan_clk     (scan_clk),
+        .scan_en      (scan_en),
+        .test_mode    (test_mode),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out)
+    );
+
+    // Functional clocks at full rate
+    initial begin
+        #0.31;
+        forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
+    end
+
+    initial begin
+        #0.47;
+        forever #(RX_PERIOD / 2) clk_rx = ~clk_rx;
+    end
+
+    // Domain 0 is clk_rx, whose OCC heads chain 0, and domain 1 is clk_core (chain 1)
+    string name [2] = '{"clk_rx", "clk_core"};
+    realtime period [2] = '{RX_PERIOD, CORE_PERIOD};
+    wire [1:0] functional = {clk_core, clk_rx};
+    wire [1:0] root = {dut.\u_occ_core.u_mux.u_cell .Y, dut.\u_occ_rx.u_mux.u_cell .Y};
+
+    // Root monitors
+    bit      started;
+    int      errors;
+    realtime last_rise [2];
+    realtime last_fall [2];
+    bit      scan_pulse [2];
+    realtime pulses [2][$];
+    realtime edges [2][$];
+    real     narrowest_high [2] = '{1.0, 1.0};
+    real     narrowest_low [2] = '{1.0, 1.0};
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 40) begin
+            $display("occ: %0.3f ns: %s", $realtime, message);
+        end
+    endtask
+
+    task automatic root_rise(input int domain);
+        realtime low = $realtime - last_fall[domain];
+        realtime concerned;
+        scan_pulse[domain] = scan_en === 1'b1;
+        concerned = scan_pulse[domain] ? SCAN_PERIOD : period[domain];
+        if (scan_pulse[domain] && scan_clk !== 1'b1) begin
+            fail($sformatf("%s root rose in shift without scan_clk", name[domain]));
+        end
+        if (!scan_pulse[domain]) begin
+            pulses[domain].push_back($realtime);
+            if (functional[domain] !== 1'b1) begin
+                fail($sformatf("%s root rose in capture off a %s edge", name[domain], name[domain]));
+            end
+            if (low / concerned < narrowest_low[domain]) begin
+                narrowest_low[domain] = low / concerned;
+            end
+        end
+        if (low < MIN_PHASE * concerned) begin
+            fail($sformatf("%s root low for %0.3f ns before a %s pulse", name[domain], low,
+                           scan_pulse[domain] ? "scan" : "functional"));
+        end
+        last_rise[domain] = $realtime;
+    endtask
+
+    task automatic root_fall(input int domain);
+        realtime high = $realtime - last_rise[domain];
+        realtime concerned = scan_pulse[domain] ? SCAN_PERIOD : period[domain];
+        if (scan_pulse[domain] && scan_clk !== 1'b0) begin
+            fail($sformatf("%s root fell in shift while scan_clk is high", name[domain]));
+        end
+        if (!scan_pulse[domain] && high / concerned < narrowest_high[domain]) begin
+            narrowest_high[domain] = high / concerned;
+        end
+        if (high < MIN_PHASE * concerned) begin
+            fail($sformatf("%s root high for %0.3f ns in a %s pulse", name[domain], high,
+                           scan_pulse[domain] ? "scan" : "functional"));
+        end
+        last_fall[domain] = $realtime;
+    endtask
+
+    task automatic root_change(input int domain);
+        if (!started) begin
+            return;
+        end
+        if ($isunknown(root[domain])) begin
+            fail($sformatf("%s root is %b", name[domain], root[domain]));
+        end else if (root[domain]) begin
+            root_rise(domain);
+        end else begin
+            root_fall(domain);
+        end
+    endtask
+
+    always @(root[0]) root_change(0);
+    always @(root[1]) root_change(1);
+
+    // Functional edges of the capture window, counted from the first at which scan_en is 0
+    always @(posedge clk_rx) if (scan_en === 1'b0) edges[0].push_back($realtime);
+    always @(posedge clk_core) if (scan_en === 1'b0) edges[1].push_back($realtime);
+
+    realtime last_rx_rise;
+    always @(posedge clk_rx) last_rx_rise = $realtime;
+
+    // Programming bit polarity at the head of chains 0 and 1
+    bit head_polarity [2][2];
+
+    task automatic read_table();
+        string path;
+        string line;
+        string first;
+        string last;
+        int handle;
+        int chain;
+        int chain_length;
+        int chain_polarity;
+        int head0;
+        int head1;
+
+        if (!$value$plusargs("chains=%s", path)) begin
+            $fatal(1, "occ: no chain table (+chains=FILE)");
+        end
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            $fatal(1, "occ: cannot read %s", path);
+        end
+        void'($fgets(line, handle));
+        while ($fscanf(handle, "%d %d %d %d %d %s %s\n", chain, chain_length, chain_polarity, head0, head1, first,
+                       last) == 7) begin
+            if (chain < 2) begin
+                head_polarity[chain][0] = head0[0];
+                head_polarity[chain][1] = head1[0];
+            end
+        end
+        $fclose(handle);
+    endtask
+
+    task automatic shift_cycle(input logic [31:0] value);
+        #(SCAN_PERIOD / 4);
+        scan_in = value;
+        #(SCAN_PERIOD / 4);
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD / 2);
+        scan_clk = 1'b0;
+    endtask
+
+    // One capture window: load both OCCs, drop scan_en, wait, raise it and count
+    int windows;
+    int failed_windows;
+
+    task automatic run_window(input realtime offset, input int tested, input int code);
+        logic [1:0] codes [2];
+        logic [31:0] value;
+        realtime rx_phase;
+        string line;
+        bit good = 1'b1;
+
+        codes[tested] = code[1:0];
+        codes[1 - tested] = 2'd0;
+
+        @(posedge clk_core);
+        #(offset);
+        repeat (4) shift_cycle($urandom);
+
+        // Bit 1 of each count goes in first
+        for (int bit_index = 1; bit_index >= 0; bit_index--) begin
+            value = $urandom;
+            for (int domain = 0; domain < 2; domain++) begin
+                value[domain] = codes[domain][bit_index] ^ head_polarity[domain][bit_index];
+            end
+            shift_cycle(value);
+        end
+
+        #(SCAN_PERIOD / 4);
+        if (root !== 2'b00) begin
+            fail($sformatf("roots are %b when scan_en falls", root));
+        end
+        foreach (pulses[domain]) begin
+            pulses[domain].delete();
+            edges[domain].delete();
+        end
+        rx_phase = $realtime - last_rx_rise;
+        scan_en = 1'b0;
+        #(CAPTURE_TIME);
+        if (root !== 2'b00) begin
+            fail($sformatf("roots are %b when scan_en rises", root));
+        end
+        scan_en = 1'b1;
+
+        line = $sformatf("occ: offset %0.3f ns, rx phase %0.3f ns, %s code %0d:", offset, rx_phase, name[tested],
+                         code);
+        for (int domain = 0; domain < 2; domain++) begin
+            int expected = domain == tested ? (code == 0 ? 0 : code == 1 ? 1 : 2) : 0;
+            string numbers = "";
+            for (int pulse = 0; pulse < pulses[domain].size(); pulse++) begin
+                int edge_number = 0;
+                for (int index = 0; index < edges[domain].size(); index++) begin
+                    if (edges[domain][index] == pulses[domain][pulse]) begin
+                        edge_number = index + 1;
+                    end
+                end
+                numbers = {numbers, $sformatf(" %0d", edge_number)};
+                if (edge_number != 4 + pulse) begin
+                    good = 1'b0;
+                end
+            end
+            if (pulses[domain].size() == 0) begin
+                line = {line, $sformatf(" %s none,", name[domain])};
+            end else begin
+                line = {line, $sformatf(" %s %0d at edges%s,", name[domain], pulses[domain].size(), numbers)};
+            end
+            if (pulses[domain].size() != expected) begin
+                good = 1'b0;
+            end
+        end
+        windows++;
+        if (!good) begin
+            failed_windows++;
+            errors++;
+        end
+        $display("%s %s", line, good ? "PASS" : "FAIL");
+    endtask
+
+    // Phase offsets of the shift and capture sequence after a clk_core edge. They keep scan_en and scan_clk off every
+    // clk_core and clk_rx edge, because a tie would be a race in zero delay.
+    realtime offsets [4] = '{0.137, 0.419, 0.733, 1.061};
+
+    initial begin
+        int seed;
+
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        void'($urandom(seed));
+        read_table();
+
+        // The OCC clock gates and window flops settle in shift.
+        #(2 * SCAN_PERIOD);
+        started = 1'b1;
+
+        foreach (offsets[index]) begin
+            for (int tested = 0; tested < 2; tested++) begin
+                for (int code = 0; code < 4; code++) begin
+                    run_window(offsets[index], tested, code);
+                end
+            end
+        end
+        repeat (4) shift_cycle($urandom);
+
+        $display("occ: narrowest functional pulse %0.0f%% (clk_rx) and %0.0f%% (clk_core) of the period high, %0.0f%% and %0.0f%% low before it",
+                 100 * narrowest_high[0], 100 * narrowest_high[1], 100 * narrowest_low[0], 100 * narrowest_low[1]);
+        if (errors != 0) begin
+            $display("occ: FAIL (%0d of %0d windows wrong, %0d errors)", failed_windows, windows, errors);
+            $fatal(1, "occ failed");
+        end
+        $display("occ: PASS (%0d windows)", windows);
+        $finish;
+    end
+
+    initial begin
+        #100us;
+        $fatal(1, "occ: FAIL (watchdog)");
+    end
+
+endmodule
