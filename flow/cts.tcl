@@ -274,32 +274,6 @@ elapsed "macro and window balancing"
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# scan_en from the falling edge of scan_clk
-# The layout's constraints launch scan_en from the rising edge of scan_clk.
-# Its hold checks at every SE pin (about 100 ps short) and at the OCCs' AND
-# gates (5 ns short) then call for thousands of hold buffers, for checks that
-# no sign-off mode has, since each holds scan_en constant. The tester moves
-# scan_en only while scan_clk is low, so the flow launches it from the falling
-# edge, with the same budget.
-set_input_delay -clock scan_clk -clock_fall -max 3000 [get_ports scan_en]
-set_input_delay -clock scan_clk -clock_fall -min 0 [get_ports scan_en]
-
-# Crossings in shift
-# The layout's constraints waive hold on the elastic buffer's crossings for
-# every clock, but in shift both ends run on scan_clk and the shift mode times
-# them. The waivers are narrowed to the two functional clocks, so that hold
-# repair sees the shift paths.
-foreach {launch capture} {
-    u_elastic.write_gray* u_elastic.u_sync_write_pointer.stage1*
-    u_elastic.write_request* u_elastic.u_sync_write_request.stage1*
-    u_elastic.read_acknowledge* u_elastic.u_sync_acknowledge.stage1*
-    u_elastic.read_request* u_elastic.u_sync_core_request.stage1*
-} {
-    unset_path_exceptions -hold -from [get_cells $launch] -to [get_cells $capture]
-}
-set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
-
 # Registers behind the input ports
 # Port budgets count from the tree's mean arrival, and each sign-off mode
 # picks its own reference register on the routed tree, which lay 11 ps from

@@ -3,8 +3,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Die from the synthesized area
-# The core holds the standard cells and the macros at 52% utilization, and is
-# 1.1 times as tall as it is wide, along the north-south bus.
+# The core holds the standard cells and the macros at 52% utilization, and aims
+# at 1.1 times as tall as wide, along the north-south bus.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -25,8 +25,8 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 # macros with two pin channels, the bus corridor, the output buffer's two columns
 # with their channel, and the east port strip. A channel keeps rows at least
 # 14 um wide inside the 1 um halos, because shorter rows beside a macro get no
-# taps. The core is never narrower than this plan, and never less than 3% taller
-# than wide; where the plan sets the width, utilization drops below 52%.
+# taps. The core is never narrower than this plan, and never wider than tall;
+# where the plan sets the width, the height comes from the 52% alone.
 set ram_width 16.720
 set halo 1.0
 set pin_channel [expr {14.0 + 2 * $halo}]
@@ -38,7 +38,7 @@ set site_width 0.054
 set row_height 0.270
 set core_width [expr {max(sqrt($core_area / $aspect), $plan_width)}]
 set core_width [expr {$site_width * ceil($core_width / $site_width)}]
-set core_height [expr {max($core_area / $core_width, 1.03 * $core_width)}]
+set core_height [expr {max($core_area / $core_width, $core_width)}]
 set core_height [expr {$row_height * ceil($core_height / $row_height)}]
 
 # The margin gives the pins room outside the rows.

@@ -45,6 +45,12 @@ set buffer_width 8.360
 set buffer_height 33.600
 set dispatch_channel 24.0
 
+# Stacked pairs meet at the centre line. Their M4 obstructions count as wide
+# metal, which needs 72 nm to any other M4, so the lower macro of each pair
+# stands 96 nm lower, rounded down to its track grid. That leaves no room for a
+# routing track between them.
+set stack_gap 0.096
+
 # Origins go on the M4 track grid (48 nm), so the pins of R0 and MY macros lie on
 # tracks, and 24 nm off it for MX and R180, whose pins the flip moves by half a
 # pitch. Macros north of the centre line round up, south ones down.
@@ -57,7 +63,7 @@ proc on_tracks {y orientation direction} {
 
 # Elastic buffer, middle of the west edge, pins east
 put_macro fakeregfile_128x64 u_elastic/u_data_ram/u_macro $core_x0 $centre_y MY
-put_macro fakeregfile_128x64 u_elastic/u_tag_ram/u_macro $core_x0 [expr {$centre_y - $buffer_height}] R180 down
+put_macro fakeregfile_128x64 u_elastic/u_tag_ram/u_macro $core_x0 [expr {$centre_y - $buffer_height - $stack_gap}] R180 down
 
 # Reassembly buffer, east of the dispatcher: bank 0 pins west to the dispatcher,
 # bank 1 pins east to its lane
@@ -65,8 +71,8 @@ set bank0_x [expr {$core_x0 + $buffer_width + $dispatch_channel}]
 set bank1_x [expr {$bank0_x + $ram_width}]
 put_macro fakeram7_128x64 u_dispatch/u_bank_l0_b0/u_macro $bank0_x $centre_y R0
 put_macro fakeram7_128x64 u_dispatch/u_bank_l0_b1/u_macro $bank1_x $centre_y MY
-put_macro fakeram7_128x64 u_dispatch/u_bank_l1_b0/u_macro $bank0_x [expr {$centre_y - $bank_height}] MX down
-put_macro fakeram7_128x64 u_dispatch/u_bank_l1_b1/u_macro $bank1_x [expr {$centre_y - $bank_height}] R180 down
+put_macro fakeram7_128x64 u_dispatch/u_bank_l1_b0/u_macro $bank0_x [expr {$centre_y - $bank_height - $stack_gap}] MX down
+put_macro fakeram7_128x64 u_dispatch/u_bank_l1_b1/u_macro $bank1_x [expr {$centre_y - $bank_height - $stack_gap}] R180 down
 
 # Output buffer, 2x2 at the middle of the east side, columns facing each other
 # across the formatter's channel, east port registers in the strip behind them
@@ -74,8 +80,8 @@ set out_east_x [expr {$core_x1 - $port_strip - $ram_width}]
 set out_west_x [expr {$out_east_x - $pin_channel - $ram_width}]
 put_macro fakeram_256x64 u_formatter/u_out_ram0/u_macro $out_west_x $centre_y MY
 put_macro fakeram_256x64 u_formatter/u_out_ram1/u_macro $out_east_x $centre_y R0
-put_macro fakeram_256x64 u_formatter/u_out_ram2/u_macro $out_west_x [expr {$centre_y - $stack_height}] R180 down
-put_macro fakeram_256x64 u_formatter/u_out_ram3/u_macro $out_east_x [expr {$centre_y - $stack_height}] MX down
+put_macro fakeram_256x64 u_formatter/u_out_ram2/u_macro $out_west_x [expr {$centre_y - $stack_height - $stack_gap}] R180 down
+put_macro fakeram_256x64 u_formatter/u_out_ram3/u_macro $out_east_x [expr {$centre_y - $stack_height - $stack_gap}] MX down
 
 # Return stacks along the north (lane 0) and south (lane 1) edges: two pairs,
 # each pair's pins facing its own channel. The rows end at the corridor, or start
