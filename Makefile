@@ -2,6 +2,8 @@
 # The tools behind each step are named in tools/tools.mk.
 
 include tools/tools.mk
+include scripts/netlist_sims.mk
+.DEFAULT_GOAL := all
 
 FLOW := build/flow
 SIGNOFF_CONFIG := signoff/nisqually_ptd.toml
@@ -26,10 +28,13 @@ CTS_DEF := $(LATE)/4_cts.def
 CTS_SDC := $(LATE)/4_cts.sdc
 ROUTED_DB := $(LATE)/5_2_route.odb
 ROUTED_DEF := $(LATE)/5_2_route.def
+ROUTED_SPEF := $(LATE)/5_2_route.spef
+FINAL_NETLIST := $(LATE)/6_final.v
+FINAL_GDS := $(LATE)/6_final.gds
 LATE_LOGS := $(LATE)/logs
 
 .PHONY: all ci picture synth floorplan place timing checks equivalence early check-floorplan \
-        check-floorplan-test ci-flow signoff clean cts route clock-report
+        check-floorplan-test ci-flow signoff clean cts route clock-report gds check-final check-cells-test
 
 all: place
 
@@ -71,11 +76,24 @@ $(CTS_DB) $(CTS_DEF) $(CTS_SDC) &: $(PLACED_DB) $(CONSTRAINTS) flow/cts.tcl flow
 # Global route, hold repair on its wires, detailed route and fill
 route: $(ROUTED_DB)
 
-$(ROUTED_DB) $(ROUTED_DEF) &: $(CTS_DB) $(CTS_SDC) flow/route.tcl flow/setup.tcl | $(LATE_LOGS)
+$(ROUTED_DB) $(ROUTED_DEF) $(ROUTED_SPEF) $(FINAL_NETLIST) &: $(CTS_DB) $(CTS_SDC) flow/route.tcl flow/setup.tcl | $(LATE_LOGS)
 	FLOW_OUT=$(LATE) FLOW_DB=$(CTS_DB) FLOW_SDC=$(CTS_SDC) \
 		$(LAYOUT) flow/route.tcl > $(LATE_LOGS)/5_route.log 2>&1 \
 		|| { grep '^route:' $(LATE_LOGS)/5_route.log; tail -5 $(LATE_LOGS)/5_route.log; exit 1; }
 	grep '^route:' $(LATE_LOGS)/5_route.log
+
+# GDS: the kit's cell layouts merged under the routed DEF
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ROUTED_DEF) scripts/stream_gds.sh | $(LATE_LOGS)
+	scripts/stream_gds.sh $(ROUTED_DEF) $@ > $(LATE_LOGS)/6_gds.log 2>&1 \
+		|| { tail -20 $(LATE_LOGS)/6_gds.log; exit 1; }
+	grep -E '^\[(ERROR|WARNING)\]' $(LATE_LOGS)/6_gds.log | sort | uniq -c | head -5 || true
+
+# Floorplan, scan, layer and cell targets of the routed layout
+check-final: $(ROUTED_DEF)
+	python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_1_floorplan.def --placed $(ROUTED_DEF) \
+		--flow flow/route.tcl --limits signoff/nisqually_ptd.limits.toml
 
 # Clock insertion and skew in each mode, by default on the clock tree's DEF.
 # For the routed design: make clock-report CLOCK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(LATE)/5_2_route.spef
@@ -123,6 +141,14 @@ check-floorplan-test: | $(LOGS)
 	grep -q 'u_formatter.u_out_ram1.u_macro is FN' $(LOGS)/check_floorplan_test.log
 	echo "check_floorplan refused the flipped macro"
 
+# The cell check must refuse a layout made of SLVT cells only.
+check-cells-test: $(PLACED_DEF) | $(LOGS)
+	sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(PLACED_DEF) > $(FLOW)/slvt_only.def
+	! python3 scripts/check_floorplan.py --placed $(FLOW)/slvt_only.def --checks cells \
+		> $(LOGS)/check_cells_test.log 2>&1
+	grep -q 'SLVT share is 100.0%' $(LOGS)/check_cells_test.log
+	echo "check_floorplan refused the SLVT-only layout"
+
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACED_NETLIST)
 	$(PROVE_EQUIVALENCE) $(realpath build)/equivalence $(PLACED_NETLIST) $(FLOW)/synth_stages $(RTL)
@@ -136,11 +162,12 @@ ci:
 	scripts/ci.sh
 
 # The flow through placement, held to its checks
-ci-flow: place timing checks check-floorplan check-floorplan-test early
+ci-flow: place timing checks check-floorplan check-floorplan-test check-cells-test early
 
-# Every check on the final layout (the layout stops at placement for now)
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Every check on the final layout: the project's own checks, then the sign-off command
+OWN_CHECKS := check-final clock-report scan-chains scan-sim occ-sim reset-x-sim
+signoff: $(ROUTED_DEF) $(FINAL_GDS)
+	scripts/signoff.sh $(SIGNOFF_CONFIG) $(OWN_CHECKS)
 
 clean:
 	rm -rf $(FLOW) build/equivalence build/signoff_early

@@ -124,6 +124,12 @@ check_placement -verbose
 drt::check_drc -output_file $report_dir/5_2_drc.rpt
 puts "route: [violations $report_dir/5_2_drc.rpt] violations in the filled layout"
 
+# Final database, DEF and netlist
+# Extraction drops the router's patches from the database, so the layout is
+# written first. The netlist leaves out fill and taps.
+save_stage 5_2_route
+write_verilog $::env(FLOW_OUT)/6_final.v
+
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(FLOW_OUT)/5_2_route.spef
@@ -132,5 +138,4 @@ report_slack "detailed route"
 report_checks -path_delay max -corner ss -group_path_count 5 > $report_dir/5_2_setup.txt
 report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/5_2_hold.txt
 report_design_area
-save_stage 5_2_route
 elapsed "routing stage"

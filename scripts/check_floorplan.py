@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed nisqually_ptd to its floorplan and scan targets."""
+"""Holds a placed or routed nisqually_ptd to its floorplan, scan and cell targets."""
 
 import argparse
 import os
@@ -9,7 +9,8 @@ import tomllib
 from collections import defaultdict
 
 UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.03
+UTILIZATION_TOLERANCE = 0.005
+SLVT_SHARE_LIMIT = 0.32
 ASPECT_RANGE = (1.0, 1.2)
 HALO_UM = 1.0
 SCAN_CHAINS = 32
@@ -141,7 +142,7 @@ def check_utilization(floorplan, sizes, faults, figures):
     figures["utilization_at_floorplan"] = f"{100 * utilization:.1f}%"
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         faults.append(f"utilization at the floorplan is {100 * utilization:.1f}%, the target is "
-                      f"{100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
+                      f"{100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f} points")
 
 
 def check_outline(placed, faults, figures):
@@ -152,6 +153,22 @@ def check_outline(placed, faults, figures):
     figures["aspect"] = f"{aspect:.3f}"
     if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
         faults.append(f"core aspect (height over width) is {aspect:.3f}, outside {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+
+
+def check_cells(placed, faults, figures):
+    # Share of SLVT cells among the logic cells; fill and taps are not counted
+    physical = re.compile(r"(FILLER|TAPCELL|DECAP)")
+    logic = [master for master, _ in placed.components.values()
+             if master.endswith(("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL")) and not physical.match(master)]
+    if not logic:
+        faults.append("no standard cells found")
+        return
+    slvt = sum(master.endswith("_SL") for master in logic)
+    share = slvt / len(logic)
+    figures["logic_cells"] = len(logic)
+    figures["slvt_share"] = f"{100 * share:.1f}% ({slvt} cells)"
+    if share > SLVT_SHARE_LIMIT:
+        faults.append(f"SLVT share is {100 * share:.1f}%, over {100 * SLVT_SHARE_LIMIT:.0f}%")
 
 
 def macro_boxes(placed, sizes, faults):
@@ -358,7 +375,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the first floorplan stage, for its utilization")
     parser.add_argument("--flow", help="the placement script, for its routing layers")
     parser.add_argument("--limits", help="the specification's limits, for the top routing layer")
-    parser.add_argument("--checks", default="outline,macros,keepouts,pins,scan,layers",
+    parser.add_argument("--checks", default="outline,macros,keepouts,pins,scan,layers,cells",
                         help="the groups to run, with commas between them")
     args = parser.parse_args()
     wanted = set(args.checks.split(","))
@@ -380,6 +397,8 @@ def main():
         check_scan(placed, faults, figures)
     if "layers" in wanted:
         check_layers(placed, args.flow, args.limits, faults, figures)
+    if "cells" in wanted:
+        check_cells(placed, faults, figures)
 
     for name, value in figures.items():
         print(f"{name}: {value}")

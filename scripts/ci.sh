@@ -32,9 +32,21 @@ flow_started=$SECONDS
 make ci-flow > build/ci/flow.log 2>&1
 report flow $? $((SECONDS - flow_started))
 
-# The placed netlist against the RTL
+# The placed netlist against the RTL, beside the clock trees, routing and GDS
 equivalence_started=$SECONDS
-make equivalence > build/ci/equivalence.log 2>&1
+make equivalence > build/ci/equivalence.log 2>&1 &
+equivalence_job=$!
+
+# Clock trees, routing, GDS and the project's own checks of the routed layout:
+# floorplan, scan and cell targets, insertion and skew, the chain trace and the
+# netlist simulations with their failing cases
+final_started=$SECONDS
+make route gds check-final netlist-sims-test > build/ci/final.log 2>&1 &&
+    make clock-report CLOCK_DEF=build/flow_cts/5_2_route.def CLOCK_SPEF=build/flow_cts/5_2_route.spef \
+        >> build/ci/final.log 2>&1
+report final $? $((SECONDS - final_started))
+
+wait "$equivalence_job"
 report equivalence $? $((SECONDS - equivalence_started))
 
 wait "$function_job"

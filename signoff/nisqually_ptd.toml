@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/3_4_place.def"
+def = "build/flow_cts/5_2_route.def"
+gds = "build/flow_cts/6_final.gds"
 
 # Modes, main mode first
 [[mode]]
@@ -66,5 +67,15 @@ reason = "levels of the elastic buffer's reset handshake, each held until the ot
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_rx_n"]
-modes = ["func"]
-reason = "asynchronous resets at the pins, asserted at once and released through reset synchronizers"
+modes = ["func", "capture"]
+reason = "asynchronous resets at the pins, asserted at once and released through reset synchronizers; test mode has no reset bypass"
+
+# The OCC programming flops load from scan_in through their hold enable only
+# while scan_en is 1. In func and capture scan_en is 0, the tester holds scan_in,
+# and the bits keep the value that the last shift left.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_occ_core.prog", "u_occ_rx.prog"]
+modes = ["func", "capture"]
+reason = "OCC programming bits, written only in shift and held while scan_en is 0"

@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# The project's own checks on the final layout, then the sign-off command.
+# Every check runs whatever the others give; the exit status is 1 if any failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+config=$1
+shift
+logs=build/signoff_own
+mkdir -p "$logs"
+failed=0
+
+# Own checks, each a make target on the routed layout
+for check in "$@"; do
+    make --no-print-directory "$check" CLOCK_DEF=build/flow_cts/5_2_route.def \
+        CLOCK_SPEF=build/flow_cts/5_2_route.spef > "$logs/$check.log" 2>&1
+    status=$?
+    if [ "$status" -eq 0 ]; then
+        echo "PASS  $check"
+    else
+        failed=1
+        echo "FAIL  $check, last lines of $logs/$check.log:"
+        tail -8 "$logs/$check.log" | sed 's/^/    /'
+    fi
+done
+
+# The sign-off command; its verdict is its last line
+signoff run "$config" -j 8 > "$logs/signoff.log" 2>&1
+status=$?
+tail -1 "$logs/signoff.log"
+[ "$status" -eq 0 ] || failed=1
+exit "$failed"
