@@ -123,6 +123,7 @@ proc prune_net {block net} {
 }
 
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set inverter_master [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [lindex $chains $chain]
     if {![llength $flops]} continue
@@ -152,6 +153,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [[$inst findITerm QN] getNet]
         if {$domain eq "rx"} { set last_rx $inst }
         set previous_domain $domain
+
+        # The OCC's programming bits shift as the RTL has them, bit 0 into bit
+        # 1 unchanged, so the tester's programming table holds on the netlist.
+        # An inverter on that link undoes the scan flop's QN.
+        set name [$inst getName]
+        if {[pattern_hit $name $programming_patterns] && [regexp {prog[^0-9]*0[^0-9]} $name]} {
+            lassign [$inst getLocation] x y
+            set inverter [odb::dbInst_create $block $inverter_master scan_prog_inv_$chain]
+            [$inverter findITerm A] connect $previous
+            set previous [odb::dbNet_create $block scan_prog_inv_${chain}_y]
+            [$inverter findITerm Y] connect $previous
+            $inverter setLocation $x $y
+            $inverter setPlacementStatus PLACED
+        }
     }
 
     # The port's old net is the RTL's constant; the chain's tail drives it now.

@@ -59,7 +59,7 @@ netlist-sims-test: scan-chains scan-sim occ-sim reset-x-sim | $(NETSIM_FAULTS)
 		python3 scripts/scan_chains.py $(NETSIM_FAULTS)/chain_link.v)
 	@$(call netsim_refused,scan-sim,$(NETSIM_FAULTS)/scan_sim.log,[0-9]+ unknown: FAIL,\
 		$(SIMULATE) scan_shift_tb $(NETSIM_FAULTS)/scan_enable.v $(NETSIM_FAULTS)/scan_sim +chains=$(NETSIM_TABLE))
-	@$(call netsim_refused,occ-sim,$(NETSIM_FAULTS)/occ_sim.log,clk_core code 0: .*FAIL,\
+	@$(call netsim_refused,occ-sim,$(NETSIM_FAULTS)/occ_sim.log,clk_core code [123]: .*FAIL,\
 		$(SIMULATE) occ_tb $(NETSIM_FAULTS)/programming.v $(NETSIM_FAULTS)/occ_sim +chains=$(NETSIM_TABLE))
 	@$(call netsim_refused,reset-x-sim,$(NETSIM_FAULTS)/reset_x.log,rec_valid is unknown,\
 		$(SIMULATE) reset_x_tb $(NETSIM_FAULTS)/reset.v $(NETSIM_FAULTS)/reset_x)
