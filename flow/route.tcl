@@ -85,6 +85,13 @@ report_slack "global route"
 global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin 3
+
+# Slew after hold repair
+# The delay cells are weak. On the routed wires, ten of them into the elastic
+# buffer's read address pins, each driving both register files, broke the
+# kit's 320 ps slew limit by up to 56 ps. Drivers over the limit on the
+# global routes, with a margin for detailed routing, are sized up here.
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
