@@ -34,7 +34,7 @@ FINAL_GDS := $(LATE)/6_final.gds
 LATE_LOGS := $(LATE)/logs
 
 .PHONY: all ci picture synth floorplan place timing checks equivalence early check-floorplan \
-        check-floorplan-test ci-flow signoff clean cts route clock-report gds check-final check-cells-test
+        check-floorplan-test ci-flow signoff clean cts route clock-report gds check-final check-cells-test handoff
 
 all: place
 
@@ -89,6 +89,11 @@ $(FINAL_GDS): $(ROUTED_DEF) scripts/stream_gds.sh | $(LATE_LOGS)
 	scripts/stream_gds.sh $(ROUTED_DEF) $@ > $(LATE_LOGS)/6_gds.log 2>&1 \
 		|| { tail -20 $(LATE_LOGS)/6_gds.log; exit 1; }
 	grep -E '^\[(ERROR|WARNING)\]' $(LATE_LOGS)/6_gds.log | sort | uniq -c | head -5 || true
+
+# Views for the chip top beside the GDS, netlist and parasitics: the pin order
+handoff: $(ROUTED_DEF)
+	mkdir -p build/handoff
+	python3 scripts/pin_table.py $(ROUTED_DEF) build/handoff/pins.csv
 
 # Floorplan, scan, layer and cell targets of the routed layout
 check-final: $(ROUTED_DEF)
