@@ -1,7 +1,7 @@
 # Clock tree stage: trees, post-tree repair and detailed placement
 
 source [file join [file dirname [info script]] setup.tcl]
-set_thread_count 8
+set_thread_count 4
 read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
@@ -105,13 +105,15 @@ foreach inst [$block getInsts] {
 elapsed "preparation"
 
 # Trees
-# SLVT buffers save about 40 ps of insertion against LVT. Clock paths are held
-# to 60 ps of slew at the slow corner, from which the builder aims its leaves
-# at about 46 ps. It balances the branches behind clock gates against the
-# free ones.
+# SLVT buffers save about 40 ps of insertion against LVT. The builder balances
+# the branches behind clock gates against the free ones, but the gated
+# branches have two more stages, and with 60 ps of slew the latest of them
+# reached 363 ps in capture. Held to 45 ps, every stage is quicker and capture
+# came to 341 ps at most with 49 ps of skew, for the same area. At 40 ps an
+# outlying gated branch reached 360 ps again.
 set clock_buffers {}
 foreach size {4 6f 8 10 12f 16f 24} { lappend clock_buffers BUFx${size}_ASAP7_75t_SL }
-set_max_transition 60 -clock_path [all_clocks]
+set_max_transition 45 -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -apply_ndr none
 report_cts -out_file $report_dir/cts.txt
 estimate_parasitics -placement

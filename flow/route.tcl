@@ -1,7 +1,7 @@
 # Routing stage: global route, antennas, detailed route and fill
 
 source [file join [file dirname [info script]] setup.tcl]
-set_thread_count 8
+set_thread_count 4
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
