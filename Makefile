@@ -171,8 +171,10 @@ ci-flow: place timing checks check-floorplan check-floorplan-test check-cells-te
 
 # Every check on the final layout: the project's own checks, then the sign-off command
 OWN_CHECKS := check-final clock-report scan-chains scan-sim occ-sim reset-x-sim
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record.
+SIGNOFF_ARGS ?=
 signoff: $(ROUTED_DEF) $(FINAL_GDS)
-	scripts/signoff.sh $(SIGNOFF_CONFIG) $(OWN_CHECKS)
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh $(SIGNOFF_CONFIG) $(OWN_CHECKS)
 
 clean:
 	rm -rf $(FLOW) build/equivalence build/signoff_early

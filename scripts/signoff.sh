@@ -24,7 +24,7 @@ for check in "$@"; do
 done
 
 # The sign-off command; its verdict is its last line
-signoff run "$config" -j 8 > "$logs/signoff.log" 2>&1
+signoff run "$config" -j 8 ${SIGNOFF_ARGS:-} > "$logs/signoff.log" 2>&1
 status=$?
 tail -1 "$logs/signoff.log"
 [ "$status" -eq 0 ] || failed=1
