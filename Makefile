@@ -179,8 +179,8 @@ signoff: $(ROUTED_DEF) $(FINAL_GDS)
 clean:
 	rm -rf $(FLOW) build/equivalence build/signoff_early
 
-# Small layout picture of the placed design: drawn large enough that the cells show, then reduced
-picture: $(PLACED_DEF) | $(LOGS)
-	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(realpath $(FLOW))/layout_place.png $(DRAW) scripts/draw_layout.tcl \
-		> $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
-	convert $(FLOW)/layout_place.png -resize 480x -colors 16 runs/layout_place.png
+# Small layout picture of the routed design: drawn large enough that the cells show, then reduced
+picture: $(ROUTED_DEF) | $(LATE_LOGS)
+	LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_PICTURE=$(realpath $(LATE))/layout_route.png $(DRAW) scripts/draw_layout.tcl \
+		> $(LATE_LOGS)/picture.log 2>&1 || { tail -5 $(LATE_LOGS)/picture.log; exit 1; }
+	convert $(LATE)/layout_route.png -resize 480x -colors 16 runs/layout_route.png

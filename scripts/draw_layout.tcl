@@ -11,7 +11,7 @@ foreach master {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64} {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Whole die, cells and macros, supply grid left out
+# Whole die, cells and macros; supply grid, fill and taps left out
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
@@ -21,6 +21,7 @@ set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/M1" visible true
 save_image -area $area -width 700 $::env(LAYOUT_PICTURE)
