@@ -29,12 +29,15 @@ CTS_SDC := $(LATE)/4_cts.sdc
 ROUTED_DB := $(LATE)/5_2_route.odb
 ROUTED_DEF := $(LATE)/5_2_route.def
 ROUTED_SPEF := $(LATE)/5_2_route.spef
+FINAL_DB := $(LATE)/6_1_eco.odb
+FINAL_DEF := $(LATE)/6_1_eco.def
+FINAL_SPEF := $(LATE)/6_1_eco.spef
 FINAL_NETLIST := $(LATE)/6_final.v
 FINAL_GDS := $(LATE)/6_final.gds
 LATE_LOGS := $(LATE)/logs
 
 .PHONY: all ci picture synth floorplan place timing checks equivalence early check-floorplan \
-        check-floorplan-test ci-flow signoff clean cts route clock-report gds check-final check-cells-test handoff
+        check-floorplan-test ci-flow signoff clean cts route clock-report gds check-final check-cells-test handoff eco
 
 all: place
 
@@ -76,32 +79,41 @@ $(CTS_DB) $(CTS_DEF) $(CTS_SDC) &: $(PLACED_DB) $(CONSTRAINTS) flow/cts.tcl flow
 # Global route, hold repair on its wires, detailed route and fill
 route: $(ROUTED_DB)
 
-$(ROUTED_DB) $(ROUTED_DEF) $(ROUTED_SPEF) $(FINAL_NETLIST) &: $(CTS_DB) $(CTS_SDC) flow/route.tcl flow/setup.tcl | $(LATE_LOGS)
+$(ROUTED_DB) $(ROUTED_DEF) $(ROUTED_SPEF) &: $(CTS_DB) $(CTS_SDC) flow/route.tcl flow/setup.tcl | $(LATE_LOGS)
 	FLOW_OUT=$(LATE) FLOW_DB=$(CTS_DB) FLOW_SDC=$(CTS_SDC) \
 		$(LAYOUT) flow/route.tcl > $(LATE_LOGS)/5_route.log 2>&1 \
 		|| { grep '^route:' $(LATE_LOGS)/5_route.log; tail -5 $(LATE_LOGS)/5_route.log; exit 1; }
 	grep '^route:' $(LATE_LOGS)/5_route.log
 
-# GDS: the kit's cell layouts merged under the routed DEF
+# ECO on the routed layout: the last hold ends, on its extracted wires
+eco: $(FINAL_DB)
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_NETLIST) &: $(ROUTED_DB) $(ROUTED_SPEF) $(CTS_SDC) flow/eco.tcl flow/setup.tcl | $(LATE_LOGS)
+	FLOW_OUT=$(LATE) FLOW_DB=$(ROUTED_DB) FLOW_SDC=$(CTS_SDC) FLOW_SPEF=$(ROUTED_SPEF) \
+		$(LAYOUT) flow/eco.tcl > $(LATE_LOGS)/6_eco.log 2>&1 \
+		|| { grep '^eco:' $(LATE_LOGS)/6_eco.log; tail -5 $(LATE_LOGS)/6_eco.log; exit 1; }
+	grep '^eco:' $(LATE_LOGS)/6_eco.log
+
+# GDS: the kit's cell layouts merged under the final DEF
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(ROUTED_DEF) scripts/stream_gds.sh | $(LATE_LOGS)
-	scripts/stream_gds.sh $(ROUTED_DEF) $@ > $(LATE_LOGS)/6_gds.log 2>&1 \
+$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.sh | $(LATE_LOGS)
+	scripts/stream_gds.sh $(FINAL_DEF) $@ > $(LATE_LOGS)/6_gds.log 2>&1 \
 		|| { tail -20 $(LATE_LOGS)/6_gds.log; exit 1; }
 	grep -E '^\[(ERROR|WARNING)\]' $(LATE_LOGS)/6_gds.log | sort | uniq -c | head -5 || true
 
 # Views for the chip top beside the GDS, netlist and parasitics: the pin order
-handoff: $(ROUTED_DEF)
+handoff: $(FINAL_DEF)
 	mkdir -p build/handoff
-	python3 scripts/pin_table.py $(ROUTED_DEF) build/handoff/pins.csv
+	python3 scripts/pin_table.py $(FINAL_DEF) build/handoff/pins.csv
 
 # Floorplan, scan, layer and cell targets of the routed layout
-check-final: $(ROUTED_DEF)
-	python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_1_floorplan.def --placed $(ROUTED_DEF) \
+check-final: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_1_floorplan.def --placed $(FINAL_DEF) \
 		--flow flow/route.tcl --limits signoff/nisqually_ptd.limits.toml
 
 # Clock insertion and skew in each mode, by default on the clock tree's DEF.
-# For the routed design: make clock-report CLOCK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(LATE)/5_2_route.spef
+# For the final design: make clock-report CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
 CLOCK_DEF ?= $(CTS_DEF)
 CLOCK_SPEF ?=
 CLOCK_MAX_INSERTION ?= 350
@@ -173,14 +185,14 @@ ci-flow: place timing checks check-floorplan check-floorplan-test check-cells-te
 OWN_CHECKS := check-final clock-report scan-chains scan-sim occ-sim reset-x-sim
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
-signoff: $(ROUTED_DEF) $(FINAL_GDS)
+signoff: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh $(SIGNOFF_CONFIG) $(OWN_CHECKS)
 
 clean:
 	rm -rf $(FLOW) build/equivalence build/signoff_early
 
 # Small layout picture of the routed design: drawn large enough that the cells show, then reduced
-picture: $(ROUTED_DEF) | $(LATE_LOGS)
-	LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_PICTURE=$(realpath $(LATE))/layout_route.png $(DRAW) scripts/draw_layout.tcl \
+picture: $(FINAL_DEF) | $(LATE_LOGS)
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(realpath $(LATE))/layout_route.png $(DRAW) scripts/draw_layout.tcl \
 		> $(LATE_LOGS)/picture.log 2>&1 || { tail -5 $(LATE_LOGS)/picture.log; exit 1; }
 	convert $(LATE)/layout_route.png -resize 480x -colors 16 runs/layout_route.png

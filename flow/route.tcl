@@ -131,11 +131,10 @@ check_placement -verbose
 drt::check_drc -output_file $report_dir/5_2_drc.rpt
 puts "route: [violations $report_dir/5_2_drc.rpt] violations in the filled layout"
 
-# Final database, DEF and netlist
+# Routed database and DEF
 # Extraction drops the router's patches from the database, so the layout is
-# written first. The netlist leaves out fill and taps.
+# written first.
 save_stage 5_2_route
-write_verilog $::env(FLOW_OUT)/6_final.v
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

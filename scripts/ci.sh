@@ -41,8 +41,8 @@ equivalence_job=$!
 # floorplan, scan and cell targets, insertion and skew, the chain trace and the
 # netlist simulations with their failing cases
 final_started=$SECONDS
-make route gds check-final netlist-sims-test > build/ci/final.log 2>&1 &&
-    make clock-report CLOCK_DEF=build/flow_cts/5_2_route.def CLOCK_SPEF=build/flow_cts/5_2_route.spef \
+make eco gds check-final netlist-sims-test > build/ci/final.log 2>&1 &&
+    make clock-report CLOCK_DEF=build/flow_cts/6_1_eco.def CLOCK_SPEF=build/flow_cts/6_1_eco.spef \
         >> build/ci/final.log 2>&1
 report final $? $((SECONDS - final_started))
 

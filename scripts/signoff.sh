@@ -11,8 +11,8 @@ failed=0
 
 # Own checks, each a make target on the routed layout
 for check in "$@"; do
-    make --no-print-directory "$check" CLOCK_DEF=build/flow_cts/5_2_route.def \
-        CLOCK_SPEF=build/flow_cts/5_2_route.spef > "$logs/$check.log" 2>&1
+    make --no-print-directory "$check" CLOCK_DEF=build/flow_cts/6_1_eco.def \
+        CLOCK_SPEF=build/flow_cts/6_1_eco.spef > "$logs/$check.log" 2>&1
     status=$?
     if [ "$status" -eq 0 ]; then
         echo "PASS  $check"

@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow_cts/5_2_route.def"
+def = "build/flow_cts/6_1_eco.def"
 gds = "build/flow_cts/6_final.gds"
 
 # Modes, main mode first

@@ -1,0 +1,124 @@
+# ECO stage: the last hold ends on the routed layout, with its extracted wires
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+set report_dir $::env(FLOW_OUT)/reports
+file mkdir $report_dir
+set started [clock seconds]
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+proc elapsed {label} {
+    puts [format "eco: %s done at %d s" $label [expr {[clock seconds] - $::started}]]
+}
+
+proc worst {side corner} {
+    tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+        sta::time_sta_ui [$path slack] }]
+}
+
+proc report_slack {stage} {
+    foreach {check side corner} {setup max ss hold min ss hold min ff} {
+        puts [format "eco: %s %s at %s, worst slack %.1f ps" $stage $check $corner [worst $side $corner]]
+    }
+}
+
+proc violations {report} {
+    if {![file exists $report]} { return 0 }
+    set channel [open $report]
+    set count [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Routed wires
+read_spef $::env(FLOW_SPEF)
+report_slack "routed"
+
+# Hold ends
+# Detailed routing took up to 8 ps of hold from ends that the global routes
+# had left with a 3 ps margin, most of them at the SRAMs' data pins, whose
+# 50 ps hold time leaves the least room. Ends under 5 ps of hold slack on the
+# extracted wires get delay cells up to 10 ps, and no other end is padded.
+# Every cell that stands keeps its place, and only the nets whose pins
+# changed are routed again.
+set hold_margin 5
+set hold_ends [llength [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]]
+puts "eco: $hold_ends hold ends within $hold_margin ps at ff"
+if {$hold_ends == 0} {
+    save_stage 6_1_eco
+    write_verilog $::env(FLOW_OUT)/6_final.v
+    elapsed "eco stage, nothing to do,"
+    return
+}
+
+proc pins_of {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+set standing [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} { dict set standing [$inst getName] 1 }
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [pins_of $net]
+}
+
+remove_fillers
+global_route -start_incremental
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+repair_timing -hold -hold_margin $hold_margin -hold_beyond 5 -hold_missed_only
+
+# New cells take free sites, the rest stay where they are.
+foreach inst [$block getInsts] {
+    if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# Wires of the nets whose pins changed are taken off, so the router makes them
+# again.
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [pins_of $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $standing]}] cells added, $rerouted nets to route again"
+global_route -end_incremental
+elapsed "hold repair"
+
+detailed_route -output_drc $report_dir/6_1_eco_drc.rpt -verbose 1
+elapsed "detailed route"
+
+set fillers {}
+foreach vt {R L SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+filler_placement $fillers
+global_connect
+check_placement -verbose
+drt::check_drc -output_file $report_dir/6_1_drc.rpt
+puts "eco: [violations $report_dir/6_1_drc.rpt] violations in the filled layout"
+
+# The layout is saved before extraction, which drops the router's patches.
+save_stage 6_1_eco
+write_verilog $::env(FLOW_OUT)/6_final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(FLOW_OUT)/6_1_eco.spef
+read_spef $::env(FLOW_OUT)/6_1_eco.spef
+report_slack "eco"
+report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/6_1_hold.txt
+report_design_area
+elapsed "eco stage"
