@@ -265,15 +265,17 @@ Insertion delay is at most 350 ps from each clock pin, OCC included, and skew at
 about 120 ps at SS, and the trunk from the east pin to the centre and on to a far corner is about 285 um. The trunk is routed
 on M6 and M7 with a rule of double spacing, and the SRAM clock pins are fed from the register tree near its median arrival.
 ASAP7 allows no double-width wire on M6 and M7 (the legal widths jump from 0.032 to 0.16 um), and the 0.16 um width raised
-capture insertion to 367 ps, so the trunk keeps the minimum width. The routed tree gives at most 317 ps of insertion and 52 ps
-of skew (run clock_tree_first).
+capture insertion to 367 ps, so the trunk keeps the minimum width. The gated branches have two more stages than the free
+ones, so the tree is built to 45 ps of slew rather than 60 ps, which makes every stage quicker. The routed tree gives at most
+341 ps of insertion (capture, clk_core) and 49 ps of skew (run first_signoff).
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-The macros take 10,432 um2 (two regfiles of 281 um2, four 128x64 of 361 um2 and twelve 256x64 of 702 um2). With about
-9,000 um2 of standard cells, 52% utilization gives a core of about 37,400 um2, for example 184 um wide and 203 um tall, taller
-than wide along the capture-write bus.
+The macros take 10,432 um2 (two regfiles of 281 um2, four 128x64 of 361 um2 and twelve 256x64 of 702 um2). Synthesis gives
+7,329 um2 of standard cells, so 52% utilization gives a core of 34,197 um2. The macro plan sets its width at 184.36 um, so the
+core is 185.49 um tall (aspect 1.006, taller than wide along the capture-write bus), and the die, with 1.08 um on each side for
+the pins, is 186.516 x 187.650 um (35,000.7 um2). This outline is the one at RTL freeze.
 
 Scan
 ~~~~
@@ -281,7 +283,10 @@ Scan
 There are 32 scan chains of at most 500 flops, which hold 16,000 flops, so the per-core state is kept lean. Chain 0 starts
 with the clk_rx domain's flops and continues into clk_core flops through one lockup latch. Chains 1 to 31 hold clk_core flops
 only. The OCC programming bits stand at the head of chain 0 (clk_rx) and chain 1 (clk_core). No chain ends on a synchronizer's
-first stage, and clock-gate test enables are tied to scan_en except inside the OCCs.
+first stage, and clock-gate test enables are tied to scan_en except inside the OCCs. The kit's scan flops have only an inverted
+output, so every link inverts, except the link from bit 0 to bit 1 of each OCC's programming bits, where an inverter keeps the
+shift that the Interface specification (Modes) gives. scan_en reaches its 13,437 SE pins (scan flops and clock gates) through a
+tree of 372 buffers that placement repair builds.
 
 Floorplan
 ---------
