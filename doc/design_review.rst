@@ -123,3 +123,11 @@ Later cases
        in a quarter of the cycles and the port carried 0.84 records per cycle against a demand of 0.86). The interface
        specification states the pause rule that dense trace needs.
      - Bench run workload.
+   * - On the stitched netlist every scan link inverts, since the kit's scan flops have only QN, so the second programming
+       bit of each OCC loaded inverted: counts 0 and 1 gave two capture pulses, count 2 gave none and count 3 one. The
+       bench's occ run passed on the RTL and failed in the sign-off's simulation of the final netlist.
+     - high
+     - The chain stitching puts an inverter on the link from bit 0 to bit 1 of each OCC, so the programming bits shift as
+       the RTL and the Interface specification (Modes) have them. The integration notes give the programming table.
+     - Bench run occ on the final netlist (sign-off gate simulation), and the OCC netlist simulation (``make occ-sim``),
+       every count on both OCCs at full clock rates.
