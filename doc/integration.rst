@@ -8,7 +8,7 @@ block in the Specification.
 Outline and supplies
 --------------------
 
-The block is a rectangle of 186.516 x 187.650 um (die area 35,000.7 um2). The core is 184.36 x 185.49 um, inset by 1.08 um
+The block is a rectangle of 186.516 x 187.650 um, about 35,000 um2. The core is 184.36 x 185.49 um, inset by 1.08 um
 on every side, which 52% utilization of the synthesized cells and macros gives with the width that the macro plan sets.
 Signals use M1 to M7 only. The supplies VDD and VSS are block pins on the M8 straps, which run north to south at a pitch of
 21.6 um. The top connects them from M9 and may route its own signals over the block on M8 and M9 between the straps.
@@ -65,9 +65,38 @@ Clocks
 ------
 
 Each clock pin drives its own tree through an OCC. The insertion delay from each clock pin to the registers is at most
-350 ps in every mode at the slow corner, and the records in ``runs/`` give the measured figure. The top balances its
-neighbours to that figure. clk_rx and clk_core are asynchronous to each other and to scan_clk. scan_clk runs only in
-shift, at 10 ns or slower.
+350 ps in every mode at the slow corner. The mean arrival at the registers, which the top balances its neighbours to, was
+(run first_signoff, extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Mean arrival at SS (ps)
+     - Mean arrival at FF (ps)
+   * - clk_core
+     - func
+     - 275.5
+     - 177.9
+   * - clk_core
+     - capture
+     - 306.8
+     - 196.1
+   * - clk_rx
+     - func
+     - 253.4
+     - 149.7
+   * - clk_rx
+     - capture
+     - 283.2
+     - 166.8
+   * - scan_clk
+     - shift
+     - 282.4
+     - 176.4
+
+clk_rx and clk_core are asynchronous to each other and to scan_clk. scan_clk runs only in shift, at 10 ns or slower.
 
 Scan
 ----

@@ -275,7 +275,7 @@ Area and utilization
 The macros take 10,432 um2 (two regfiles of 281 um2, four 128x64 of 361 um2 and twelve 256x64 of 702 um2). Synthesis gives
 7,329 um2 of standard cells, so 52% utilization gives a core of 34,197 um2. The macro plan sets its width at 184.36 um, so the
 core is 185.49 um tall (aspect 1.006, taller than wide along the capture-write bus), and the die, with 1.08 um on each side for
-the pins, is 186.516 x 187.650 um (35,000.7 um2). This outline is the one at RTL freeze.
+the pins, is 186.516 x 187.650 um (about 35,000 um2). This outline is the one at RTL freeze.
 
 Scan
 ~~~~

@@ -6,3 +6,8 @@ clock_tree_first (placement_second database routed),detailed route,56.3,0.0,5.2,
 placement_third (four-record packers),placement,61.1,0.0,-12.0,not run,not run,19325
 clock_tree_first (clock tree),clock tree,52.4,0.0,5.1,not run,not run,19636
 clock_tree_first (routed),detailed route,48.3,0.0,5.5,0,25,19760
+first_signoff (52% core; placement),placement,140.1,0.0,not run,not run,not run,19310
+first_signoff (60 ps clock slew; routed),detailed route,43.5,0.0,-1.3,0,0,not recorded
+first_signoff (45 ps clock slew; routed),detailed route,89.3,0.0,-5.3,0,0,19797
+first_signoff (ECO),eco,89.3,0.0,5.2,0,0,19797
+first_signoff (sign-off timing of the ECO layout),sign-off,100.6,0.0,4.3,0,0,19797
