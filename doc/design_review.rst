@@ -47,8 +47,9 @@ Findings on the plan
      - high
      - The gate's enable is the pulse window ANDed with the inverse of scan_en, and its test enable is tied low inside the
        OCC, which is left off the scan-enable hookup.
-     - Bench run occ (in RTL). The OCC netlist simulation after scan insertion and the scan shift simulation are not built
-       yet.
+     - Bench run occ, on the RTL and the netlists. The OCC netlist simulation (``make occ-sim``) shows no functional pulse
+       on either root in shift, and the scan shift simulation (``make scan-sim``) shifts every chain with the functional
+       clocks running.
    * - Fixed tag ranges put a small host's trace on one lane, which then dropped 36% of the words.
      - high
      - tag[0] picks the lane and tag[5:1] the core.

@@ -47,4 +47,7 @@ random and error-laden words did not reach, and bit 26 of the return-reserve dro
 Not checked
 -----------
 
-Gate-level simulation of the netlists, and the OCC and scan shift simulations on the netlist, were not run.
+Gate-level simulation of the netlists, and the OCC and scan shift simulations on the netlist, were not run for this record.
+They were run later (run first_signoff), where the occ run was narrowed to what the specification defines after test mode:
+it now resets both domains as soon as test mode ends, and it checks the clk_core pulses through the capture-write bus only.
+The clk_rx pulse count is checked by the OCC netlist simulation.

@@ -4,7 +4,8 @@ First whole sign-off
 This run took the full-size design from synthesis to GDS and through the whole sign-off in func, shift and capture, from
 ``make signoff``: the project's own checks of the final layout, then ``signoff run signoff/nisqually_ptd.toml``. The RTL is
 the frozen one (commit 01eee95). The layout comes from the flow at commit 10faf48, with the clock tree held to 45 ps of slew
-and the ECO stage for the last hold ends. Every figure below on a macro path rests on the typical-only SRAM views.
+and the ECO stage for the last hold ends, and the passing run used the bench of commit ee3c5da. Every figure below on a
+macro path rests on the typical-only SRAM views.
 
 The first sign-off pass failed in crossings, electrical, gatesim and record, and the own clock report and the flow's hold
 timing showed two more misses on later layouts. The flow and the constraints mend all of them but one: the bench's occ run on
@@ -60,8 +61,10 @@ flow's timing and +4.3 ps at sign-off, setup unchanged, no router marker.
 
 **The occ run after test mode.** On the netlist, shift mode loads every register from the chains, and the bench turned its
 record monitor on after the capture pulses before the reset that the Interface specification (Modes) requires after test
-mode. The monitor then took a record of chain data (``BENCH FAIL malformed slot 0``). The bench run is being changed to check
-only what the specification defines (see Sign-off).
+mode. The monitor then took a record of chain data (``BENCH FAIL malformed slot 0``). The occ run now resets both domains as
+soon as test mode ends and watches the output again from the first edge in reset. It still checks the clk_core pulses
+through the capture-write bus, whose checks depend on no shifted state, and leaves the clk_rx pulse count to the OCC netlist
+simulation. With that, gatesim passed 20 of 20 runs on both netlists, and coverage and mutants stayed as they were.
 
 Own checks
 ----------
@@ -87,22 +90,30 @@ clock report at a 100 ps limit).
 Sign-off
 --------
 
-The whole run took 41 minutes on 8 cores. Its last lines:
+The first whole run on this layout (41 minutes on 8 cores) failed in gatesim alone, on the occ run. With the bench's occ run
+narrowed as above and nothing else changed, the second whole run from ``make signoff`` passed (38 minutes):
 
 ::
 
-    PASS  electrical   19 of 19 items passed, 804 s
-    PASS  slack        63 of 63 items passed, 808 s
-    PASS  routing      5 of 5 items passed, 1506 s
-    FAIL  gatesim      19 of 20 items passed, 1506 s
-            fail final/test=occ,seed=7: fails from seed1, seed2, seed3, ones: BENCH FAIL malformed slot 0 ...
-    PASS  ir           2 of 2 items passed, 1764 s
-    PASS  drc          3 of 3 items passed, 1801 s
-    PASS  mutants      2 of 2 items passed, 1994 s
-    PASS  clocks       21 of 21 items passed, 2345 s
+    PASS  bench        15 of 15 items passed, 148 s
+    PASS  crossings    8 of 8 items passed, 233 s
+    PASS  lvs          7 of 7 items passed, 543 s
+    PASS  equiv        6 of 6 items passed, 613 s
+    PASS  electrical   19 of 19 items passed, 790 s
+    PASS  slack        63 of 63 items passed, 794 s
+    PASS  gatesim      20 of 20 items passed, 1278 s
+    PASS  routing      5 of 5 items passed, 1689 s
+    PASS  ir           2 of 2 items passed, 1705 s
+    PASS  drc          3 of 3 items passed, 1822 s
+    PASS  mutants      2 of 2 items passed, 1975 s
+    PASS  clocks       21 of 21 items passed, 2148 s
+    PASS  record       18 of 18 items passed, 0 s
     figures: ... die_area_um2=35000 core_area_um2=34196 cell_area_um2=9205.6 power_mw=85.759
              setup_slack_ns=0.10062 hold_slack_ns=0.0043
-    SIGNOFF FAIL nisqually_ptd (not signed off): 27 passed; failed: gatesim
+    SIGNOFF PASS nisqually_ptd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The checks that did not apply: the configuration freezes nothing and lists no view to rebuild, no fault of the project's
+own, and no hardened block, and ASAP7 has no antenna rules.
 
 ========================== =========================================================
 Figure                     Value
