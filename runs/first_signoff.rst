@@ -140,6 +140,6 @@ Not checked, or weak
 - The static IR drop is fed over the block's M8 pin shapes, as the chip top will feed it. The drop in the top's grid
   comes on top.
 - Hold at FF has 4.3 ps to spare at sign-off. A top that times the block flat may see less.
-- The mutant survivors are those of the bench record (runs/bench.rst): lane 0 continue_end[1], drop_count bit 26 and
+- The mutant survivors are those of the bench record (run bench): lane 0 continue_end[1], drop_count bit 26 and
   write_defer.
 - No abstract LEF or timing model is written yet.

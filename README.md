@@ -90,12 +90,12 @@ targets, `make equivalence` proves the placed netlist against the RTL and `make 
 `make route` and `make eco` build the clock trees, the routed layout and its last hold repair into `build/flow_cts/`, and
 `make gds` merges the GDS. `make check-final`, `make clock-report` and `make netlist-sims-test` check the final layout,
 `make handoff` writes the pin order for the chip top, and `make picture` draws the layout. Each stage runs on 4 threads, so
-make repeats a layout exactly. doc/integration.rst lists the views that the chip top takes.
+make repeats a layout exactly. The integration notes list the views that the chip top takes.
 
 ## Open items
 
 - The chip top also needs an abstract LEF and a timing model per mode, which the Makefile does not build yet. The GDS,
-  netlist, DEF, parasitics, constraints and pin order are built (doc/integration.rst).
+  netlist, DEF, parasitics, constraints and pin order are built (Nisqually-PTD integration notes, Hand-off views).
 - Hold at FF has 4.3 ps to spare at sign-off. A top that times the block flat may see a few picoseconds less.
 - The SRAMs have typical views only, and no layout in the kit, so macro paths are estimates and the macros are black boxes
   in DRC and LVS. DRC runs on 73 of the die's 361 windows, as the sign-off draws them.
@@ -105,4 +105,4 @@ make repeats a layout exactly. doc/integration.rst lists the views that the chip
   sit west of the corridor rather than in the middle third, because the macro plan sets the core width.
 - The output rule for dense trace (Interface specification, Output handshake) binds the image-walk block, and at
   CORES_PER_LANE = 12 one return-stack macro per lane would be idle.
-- Three mutants survive within the bars (runs/bench.rst).
+- Three mutants survive within the bars (run record bench).
