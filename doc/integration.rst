@@ -16,8 +16,8 @@ Signals use M1 to M7 only. The supplies VDD and VSS are block pins on the M8 str
 Pins
 ----
 
-``make handoff`` writes ``build/handoff/pins.csv``, the order of the 1,000 signal pins with their side, layer and place,
-from the routed layout. The sides follow the data flow:
+``make handoff`` writes ``build/views/pins.csv``, the order of the 1,000 signal pins with their side, layer and place,
+from the final layout. The sides follow the data flow:
 
 .. list-table::
    :header-rows: 1
@@ -54,12 +54,21 @@ Hand-off views
    * - Constraints by mode
      - constraints/func.sdc, shift.sdc, capture.sdc
      - committed
+   * - Abstract LEF
+     - build/views/nisqually_ptd.lef
+     - ``make handoff``
+   * - Timing model per mode and corner
+     - build/views/nisqually_ptd_MODE_CORNER.lib (func, shift, capture at ss and ff)
+     - ``make handoff``
    * - Pin order
-     - build/handoff/pins.csv
+     - build/views/pins.csv
      - ``make handoff``
 
-The SRAM macros have no layout of their own in the kit, so the GDS holds them as empty cells of their LEF names. An
-abstract LEF and a timing model per mode are not made yet.
+The SRAM macros have no layout of their own in the kit, so the GDS holds them as empty cells of their LEF names. Each
+timing model is written in a session with only its own corner's libraries loaded, from the mode's constraints without the
+input driving cell, which the model would otherwise count into every arc from an input. Exceptions that name a point
+inside the block or an end point are not kept in a model, so a model may be tighter than the block. ``make handoff`` also checks that the LEF and every
+model carry the 1,000 signal pins of the final layout with their directions.
 
 Clocks
 ------

@@ -51,8 +51,10 @@ puts "eco: $hold_ends hold ends within $hold_margin ps at ff"
 if {$hold_ends == 0} {
     save_stage 6_1_eco
     write_verilog $::env(FLOW_OUT)/6_final.v
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(FLOW_OUT)/6_1_eco.spef
     elapsed "eco stage, nothing to do,"
-    return
+    exit
 }
 
 proc pins_of {net} {

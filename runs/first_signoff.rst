@@ -142,4 +142,4 @@ Not checked, or weak
 - Hold at FF has 4.3 ps to spare at sign-off. A top that times the block flat may see less.
 - The mutant survivors are those of the bench record (run bench): lane 0 continue_end[1], drop_count bit 26 and
   write_defer.
-- No abstract LEF or timing model is written yet.
+- The abstract LEF and the timing models (``make handoff``) were written after this run, from the same layout.

@@ -89,13 +89,14 @@ merge), Verilator (the bench, as sign-off runs it), Yosys, Python 3 and ImageMag
 targets, `make equivalence` proves the placed netlist against the RTL and `make early` runs the early sign-off. `make cts`,
 `make route` and `make eco` build the clock trees, the routed layout and its last hold repair into `build/flow_cts/`, and
 `make gds` merges the GDS. `make check-final`, `make clock-report` and `make netlist-sims-test` check the final layout,
-`make handoff` writes the pin order for the chip top, and `make picture` draws the layout. Each stage runs on 4 threads, so
+`make handoff` writes the abstract LEF, a timing model per mode and corner and the pin order for the chip top, and checks
+their pins, and `make picture` draws the layout. Each stage runs on 4 threads, so
 make repeats a layout exactly. The integration notes list the views that the chip top takes.
 
 ## Open items
 
-- The chip top also needs an abstract LEF and a timing model per mode, which the Makefile does not build yet. The GDS,
-  netlist, DEF, parasitics, constraints and pin order are built (Nisqually-PTD integration notes, Hand-off views).
+- The timing models keep no exception that names a point inside the block or an end point, so they may be tighter than
+  the block, and no check compares them with the block's own timing yet.
 - Hold at FF has 4.3 ps to spare at sign-off. A top that times the block flat may see a few picoseconds less.
 - The SRAMs have typical views only, and no layout in the kit, so macro paths are estimates and the macros are black boxes
   in DRC and LVS. DRC runs on 73 of the die's 361 windows, as the sign-off draws them.
