@@ -21,9 +21,9 @@ report() {
     fi
 }
 
-# Sign-off of the sources (lock, design, bench, mutants) runs beside the flow
+# Sign-off of the sources (lock, design, bench, coverage, mutants) runs beside the flow
 started=$SECONDS
-signoff run signoff/nisqually_ptd.toml --only lock,design,bench,mutants \
+signoff run signoff/nisqually_ptd.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff_function -j 6 > build/ci/signoff_function.log 2>&1 &
 function_job=$!
 

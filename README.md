@@ -53,9 +53,9 @@ It runs `make ci`: the sign-off of the sources (lock, design.json, the bench in 
 synthesis through placement with its own checks (timing in every mode, legal macros, connected supplies, the floorplan, scan
 and cell check and its failing cases, and the early sign-off of the placed DEF), the equivalence proof of the placed netlist
 against the RTL, and the clock trees, routing, ECO and GDS with the checks of the final layout (floorplan, scan and cell
-targets, insertion and skew, the chain trace and the netlist simulations, the LEF and timing models for the chip top, each
-also shown failing on a broken input). It
-closes with a line `N passed, N failed`, and took about 15 minutes on a clean checkout of this machine (15 cores).
+targets, insertion and skew, the chain trace, the netlist simulations, and the LEF and timing models for the chip top, each
+also shown failing on a broken input). It closes with a line `N passed, N failed`, and took about 15 minutes on a clean
+checkout of this machine (15 cores).
 
 The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout, runs the project's own checks of the
 final layout and then `signoff run signoff/nisqually_ptd.toml`. It takes about 45 minutes on 8 cores, so CI leaves it
