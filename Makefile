@@ -113,11 +113,14 @@ $(VIEWS)/sdc/func.sdc: $(CONSTRAINTS)
 	cp $(CONSTRAINTS) $(VIEWS)/sdc/
 	sed -i '/set_driving_cell/d' $(VIEWS)/sdc/ports.sdc
 
-$(VIEWS)/nisqually_ptd.lef: $(FINAL_DB) flow/views.tcl
+$(VIEWS):
+	mkdir -p $@
+
+$(VIEWS)/nisqually_ptd.lef: $(FINAL_DB) flow/views.tcl | $(VIEWS)
 	FLOW_OUT=$(VIEWS) FLOW_DB=$(FINAL_DB) VIEW_CORNER=ss VIEW_MODE=lef \
 		$(LAYOUT) flow/views.tcl > $(VIEWS)/lef.log 2>&1 || { tail -5 $(VIEWS)/lef.log; exit 1; }
 
-$(VIEWS)/nisqually_ptd_%.lib: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl $(VIEWS)/sdc/func.sdc
+$(VIEWS)/nisqually_ptd_%.lib: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl $(VIEWS)/sdc/func.sdc | $(VIEWS)
 	stem=$*; FLOW_OUT=$(VIEWS) FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) VIEW_SDC_DIR=$(VIEWS)/sdc \
 		VIEW_MODE=$${stem%_*} VIEW_CORNER=$${stem##*_} \
 		$(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -5 $(VIEWS)/$*.log; exit 1; }
