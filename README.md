@@ -54,7 +54,7 @@ synthesis through placement with its own checks (timing in every mode, legal mac
 and cell check and its failing cases, and the early sign-off of the placed DEF), the equivalence proof of the placed netlist
 against the RTL, and the clock trees, routing, ECO and GDS with the checks of the final layout (floorplan, scan and cell
 targets, insertion and skew, the chain trace, the netlist simulations, and the LEF and timing models for the chip top, each
-also shown failing on a broken input). It closes with a line `N passed, N failed`, and took about 15 minutes on a clean
+also shown failing on a broken input). It closes with a line `N passed, N failed`, and took about 18 minutes on a clean
 checkout of this machine (15 cores).
 
 The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout, runs the project's own checks of the
