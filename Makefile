@@ -3,6 +3,10 @@
 
 include tools/tools.mk
 include scripts/netlist_sims.mk
+include scripts/views.mk
+include scripts/clock_checks.mk
+include scripts/hold_report.mk
+include scripts/release_figures.mk
 .DEFAULT_GOAL := all
 
 FLOW := build/flow
@@ -11,8 +15,9 @@ RTL := $(sort $(wildcard rtl/*.v))
 FLOW_SDC := constraints/nisqually_ptd.sdc
 MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-LATE_SCRIPTS := flow/cts.tcl flow/route.tcl
-FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl))
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcells.tcl \
+	flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
 SYNTH_NETLIST := $(FLOW)/1_synth.v
 FLOORPLAN_DB := $(FLOW)/2_6_scan.odb
@@ -54,7 +59,7 @@ $(SYNTH_NETLIST): $(RTL) $(CONSTRAINTS) tools/synth.tcl | $(FLOW) $(REPORTS) $(L
 # Floorplan: die, macros, pins, taps, grid, scan flops
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) | $(LOGS)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) | $(LOGS)
 	FLOW_OUT=$(FLOW) FLOW_NETLIST=$(SYNTH_NETLIST) \
 		$(LAYOUT) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
 		|| { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
@@ -62,7 +67,7 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) | $(LOGS)
 # Placement: global placement, scan chains, repair, detailed placement
 place: $(PLACED_DB)
 
-$(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_SCRIPTS) | $(LOGS)
+$(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(CONSTRAINTS) $(PLACE_SCRIPTS) | $(LOGS)
 	FLOW_OUT=$(FLOW) FLOW_DB=$(FLOORPLAN_DB) FLOW_SDC=$(FLOW_SDC) \
 		$(LAYOUT) flow/place.tcl > $(LOGS)/3_place.log 2>&1 \
 		|| { tail -20 $(LOGS)/3_place.log; exit 1; }
@@ -102,65 +107,10 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.sh | $(LATE_LOGS)
 		|| { tail -20 $(LATE_LOGS)/6_gds.log; exit 1; }
 	grep -E '^\[(ERROR|WARNING)\]' $(LATE_LOGS)/6_gds.log | sort | uniq -c | head -5 || true
 
-# Views for the chip top beside the GDS, netlist and parasitics: the abstract
-# LEF, a timing model for each mode at each corner, each in a session of its
-# own, and the pin order
-VIEWS := build/views
-VIEW_LIBS := $(foreach mode,func shift capture,$(foreach corner,ss ff,$(VIEWS)/nisqually_ptd_$(mode)_$(corner).lib))
-
-$(VIEWS)/sdc/func.sdc: $(CONSTRAINTS)
-	mkdir -p $(VIEWS)/sdc
-	cp $(CONSTRAINTS) $(VIEWS)/sdc/
-	sed -i '/set_driving_cell/d' $(VIEWS)/sdc/ports.sdc
-
-$(VIEWS):
-	mkdir -p $@
-
-$(VIEWS)/nisqually_ptd.lef: $(FINAL_DB) flow/views.tcl | $(VIEWS)
-	FLOW_OUT=$(VIEWS) FLOW_DB=$(FINAL_DB) VIEW_CORNER=ss VIEW_MODE=lef \
-		$(LAYOUT) flow/views.tcl > $(VIEWS)/lef.log 2>&1 || { tail -5 $(VIEWS)/lef.log; exit 1; }
-
-$(VIEWS)/nisqually_ptd_%.lib: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl $(VIEWS)/sdc/func.sdc | $(VIEWS)
-	stem=$*; FLOW_OUT=$(VIEWS) FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) VIEW_SDC_DIR=$(VIEWS)/sdc \
-		VIEW_MODE=$${stem%_*} VIEW_CORNER=$${stem##*_} \
-		$(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -5 $(VIEWS)/$*.log; exit 1; }
-
-handoff: $(VIEWS)/nisqually_ptd.lef $(VIEW_LIBS) $(FINAL_DEF)
-	python3 scripts/check_views.py --def $(FINAL_DEF) --lef $(VIEWS)/nisqually_ptd.lef $(VIEW_LIBS)
-	python3 scripts/pin_table.py $(FINAL_DEF) $(VIEWS)/pins.csv
-
-# The view check must refuse a LEF that lacks a pin.
-check-views-test: $(VIEWS)/nisqually_ptd.lef $(VIEWS)/nisqually_ptd_func_ss.lib $(FINAL_DEF) | $(LATE_LOGS)
-	python3 -c "import re,sys; t=open(sys.argv[1]).read(); \
-		open(sys.argv[2],'w').write(re.sub(r'\n  PIN rec_valid\n.*?\n  END rec_valid', '', t, flags=re.S))" \
-		$(VIEWS)/nisqually_ptd.lef $(VIEWS)/missing_pin.lef
-	! python3 scripts/check_views.py --def $(FINAL_DEF) --lef $(VIEWS)/missing_pin.lef \
-		$(VIEWS)/nisqually_ptd_func_ss.lib > $(LATE_LOGS)/check_views_test.log 2>&1
-	grep -q 'lacks 1 pins: rec_valid' $(LATE_LOGS)/check_views_test.log
-	echo "check_views refused the LEF without rec_valid"
-
 # Floorplan, scan, layer and cell targets of the routed layout
 check-final: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_1_floorplan.def --placed $(FINAL_DEF) \
 		--flow flow/route.tcl --limits signoff/nisqually_ptd.limits.toml
-
-# Clock insertion and skew in each mode, by default on the clock tree's DEF.
-# For the final design: make clock-report CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
-CLOCK_DEF ?= $(CTS_DEF)
-CLOCK_SPEF ?=
-CLOCK_MAX_INSERTION ?= 350
-CLOCK_MAX_SKEW ?= 80
-
-clock-report: $(CLOCK_DEF) | $(LATE_LOGS)
-	@failed=0; : > $(LATE)/clock_report.txt; \
-	for sdc in $(MODE_SDC); do \
-		mode=$$(basename $$sdc .sdc); \
-		CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MODE_SDC=$$sdc \
-		CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
-			$(LAYOUT) scripts/clock_report.tcl > $(LATE_LOGS)/clock_$$mode.log 2>&1 || failed=1; \
-		sed -n '/^mode /,$$p' $(LATE_LOGS)/clock_$$mode.log | tee -a $(LATE)/clock_report.txt; \
-	done; \
-	exit $$failed
 
 # Timing of the placed design in the layout's constraints and in each mode
 timing: $(PLACED_DB) | $(LOGS)

@@ -1,0 +1,1 @@
+# Hold buffers of a layout, by the end they serve

@@ -1,0 +1,1 @@
+# Figures of the known risks on the final layout
