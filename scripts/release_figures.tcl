@@ -1,0 +1,244 @@
+# Known-risk figures of the final layout in one mode at the slow corner
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
+set mode [file rootname [file tail $::env(FIGURES_MODE_SDC)]]
+set max_insertion 350.0
+
+set_thread_count 4
+
+# Slow corner, layout and extracted wires
+foreach vt {LVT RVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach master $macro_masters {
+    read_liberty $lib_dir/$master.lib
+}
+read_db $::env(FIGURES_DB)
+read_spef $::env(FIGURES_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(FIGURES_MODE_SDC)
+
+set report [open $::env(FIGURES_OUT) w]
+set missing {}
+
+proc put {line} {
+    puts $::report $line
+    puts $line
+}
+
+proc miss {what} {
+    lappend ::missing $what
+    put "  MISSING $what"
+}
+
+# Setup paths from registers or ports to pins or ports, one per endpoint:
+# count, worst slack in ps, start and end of the worst
+proc setup_paths {from to} {
+    set paths [find_timing_paths -path_delay max -from $from -to $to \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    if {![llength $paths]} { return {} }
+    set worst [lindex $paths 0]
+    foreach path $paths {
+        if {[$path slack] < [$worst slack]} { set worst $path }
+    }
+    list [llength $paths] [sta::time_sta_ui [$worst slack]] \
+        [get_full_name [$worst startpoint]] [get_full_name [$worst endpoint]]
+}
+
+# Data pins of registers. The scan links between the same flops end at SI and
+# are shift paths, which scan_en holds off outside shift.
+proc data_pins {cells} {
+    get_pins -quiet -of_objects $cells -filter "lib_pin_name == D"
+}
+
+# Arrival of the rising clock edge at a pin: clock, early and late in ps.
+# Whichever pin edge it gives is taken, so an inverted branch still counts.
+proc rising_arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 1 $pin]
+    foreach {line clock rise fall} [regexp -all -inline -line {^\((\S+) \^\) r (\S+) f (\S+)} $text] {
+        foreach window [list $rise $fall] {
+            if {[regexp {^([-0-9.]+):([-0-9.]+)$} $window -> early late]} {
+                return [list $clock $early $late]
+            }
+        }
+    }
+    return {}
+}
+
+put "Known-risk figures, mode $mode, corner ss, [file tail $::env(FIGURES_DB)] with [file tail $::env(FIGURES_SPEF)]"
+
+if {$mode eq "func"} {
+
+    # Last-IP loop
+    # Each core's entry (last IP, IP valid, paging context) is timed only into
+    # itself, which is what back-to-back updates of one core need.
+    set entry_names [expr {[info exists ::env(FIGURES_LAST_IP_NAMES)] ? $::env(FIGURES_LAST_IP_NAMES)
+                           : {last_ip ip_valid paging_context}}]
+    set entries {}
+    foreach cell [all_registers -cells] {
+        set name [get_full_name $cell]
+        if {[regexp {^(.+\.core\[\d+\])\.([A-Za-z_]+)} $name -> core register] && $register in $entry_names} {
+            dict lappend entries $core $cell
+        }
+    }
+    put ""
+    put "Last-IP loop (registers [join $entry_names {, }])"
+    if {![dict size $entries]} {
+        miss "last-IP loop: no register named *.core\[N\].([join $entry_names |])"
+    } else {
+        set registers 0
+        set timed 0
+        set loop_worst {}
+        set lane_worst {}
+        dict for {core cells} $entries {
+            incr registers [llength $cells]
+            set result [setup_paths $cells [data_pins $cells]]
+            if {![llength $result]} {
+                miss "last-IP loop: no path from $core back into itself"
+                continue
+            }
+            lassign $result count slack
+            incr timed $count
+            if {![llength $loop_worst] || $slack < [lindex $loop_worst 1]} { set loop_worst $result }
+            set lane [lindex [split $core .] 0]
+            if {![dict exists $lane_worst $lane] || $slack < [dict get $lane_worst $lane]} {
+                dict set lane_worst $lane $slack
+            }
+        }
+        put [format "  cores %d, registers %d, paths timed %d (one per data pin)" [dict size $entries] $registers $timed]
+        if {[llength $loop_worst]} {
+            lassign $loop_worst count slack start end
+            put [format "  worst slack %.1f ps" $slack]
+            put "  from $start"
+            put "  to   $end"
+            dict for {lane slack} $lane_worst {
+                put [format "  %-10s worst %.1f ps" $lane $slack]
+            }
+        }
+    }
+
+    # Capture-write bus through the corridor
+    put ""
+    put "Capture-write bus"
+    set bus_inputs [get_ports -quiet cap_in_*]
+    set stage1 [get_cells -quiet u_pass_through.stage1_*]
+    set stage2 [get_cells -quiet u_pass_through.stage2_*]
+    set bus_outputs [get_ports -quiet cap_out_*]
+    put [format "  %-20s %6s %9s  %s" segment paths slack_ps "worst path"]
+    foreach {segment from to} [list \
+        "cap_in to stage 1" $bus_inputs [data_pins $stage1] \
+        "stage 1 to stage 2" $stage1 [data_pins $stage2] \
+        "stage 2 to cap_out" $stage2 $bus_outputs] {
+        set result [expr {[llength $from] && [llength $to] ? [setup_paths $from $to] : {}}]
+        if {![llength $result]} {
+            miss "capture-write bus: no path for $segment"
+            continue
+        }
+        lassign $result count slack start end
+        put [format "  %-20s %6d %9.1f  %s -> %s" $segment $count $slack $start $end]
+    }
+
+    # Where the stages sit decides which segment crosses the die, so each
+    # stage's flops are counted by half of the die.
+    set block [ord::get_db_block]
+    set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+    foreach {stage cells} [list "stage 1" $stage1 "stage 2" $stage2] {
+        set north 0
+        foreach cell $cells {
+            set inst [$block findInst [get_full_name $cell]]
+            if {[lindex [$inst getLocation] 1] >= $middle} { incr north }
+        }
+        put [format "  %s flops: %d in the north half, %d in the south half" $stage $north [expr {[llength $cells] - $north}]]
+    }
+}
+
+# Insertion at the OCC roots
+# The sinks behind a root are found by walking its tree forward through every
+# cell whose output carries a clock in this mode, down to register and macro
+# clock pins. Insertion is taken midway between the early and late arrival, as
+# the clock report takes it, because both carry the 5% derate.
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set register_clock_pins [get_full_name $pin] 1
+}
+put ""
+put "OCC roots (arrival of the rising edge from the clock pin in ps, early:late and midway, cap $max_insertion ps)"
+put [format "  %-10s %-8s %15s %6s %6s %15s %6s %6s  %s" occ clock root mid sinks latest mid margin "latest sink"]
+foreach occ {u_occ_core u_occ_rx} {
+    set roots {}
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $occ.u_mux.*] -filter "direction == output"] {
+        if {[sta::is_clock $pin]} { lappend roots $pin }
+    }
+    if {[llength $roots] != 1} {
+        miss "$occ: [llength $roots] clock outputs in $occ.u_mux, where one is expected"
+        continue
+    }
+    set root [lindex $roots 0]
+    set root_arrival [rising_arrival $root]
+    if {![llength $root_arrival]} {
+        miss "$occ: no rising clock arrival at [get_full_name $root]"
+        continue
+    }
+    lassign $root_arrival clock root_early root_late
+
+    set sinks {}
+    set visited {}
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set next {}
+        foreach driver $frontier {
+            foreach net [get_nets -quiet -of_objects $driver] {
+                foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    set name [get_full_name $load]
+                    if {[dict exists $visited $name]} continue
+                    dict set visited $name 1
+                    set clock_outputs {}
+                    foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+                        if {[sta::is_clock $output]} { lappend clock_outputs $output }
+                    }
+                    if {[llength $clock_outputs]} {
+                        lappend next {*}$clock_outputs
+                    } elseif {[dict exists $register_clock_pins $name]} {
+                        lappend sinks $load
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+
+    set latest {}
+    set unparsed 0
+    foreach sink $sinks {
+        set arrival [rising_arrival $sink]
+        if {![llength $arrival]} {
+            incr unparsed
+            continue
+        }
+        lassign $arrival sink_clock early late
+        set mid [expr {($early + $late) / 2}]
+        if {![llength $latest] || $mid > [lindex $latest 3]} {
+            set latest [list [get_full_name $sink] $early $late $mid]
+        }
+    }
+    if {![llength $latest] || $unparsed} {
+        miss "$occ: [llength $sinks] sinks behind [get_full_name $root], $unparsed without a rising clock arrival"
+        continue
+    }
+    lassign $latest sink_name sink_early sink_late sink_mid
+    put [format "  %-10s %-8s %15s %6.1f %6d %15s %6.1f %6.1f  %s" $occ $clock \
+        [format %.1f:%.1f $root_early $root_late] [expr {($root_early + $root_late) / 2}] [llength $sinks] \
+        [format %.1f:%.1f $sink_early $sink_late] $sink_mid [expr {$max_insertion - $sink_mid}] $sink_name]
+}
+
+close $report
+if {[llength $missing]} {
+    error "release_figures: [llength $missing] figures not found in mode $mode: [join $missing {; }]"
+}
