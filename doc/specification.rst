@@ -165,6 +165,156 @@ gate. The gate's enable is the pulse window ANDed with the inverse of scan_en, s
 and its test enable is tied low. The pulse window is counted on the raw functional clock. No generated clock is created at the
 OCC outputs: the master clocks propagate through them, and each mode selects its path by case analysis on test_mode and scan_en.
 
+Cross-domain exceptions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every exception between clocks, and every bound on an asynchronous input, is listed below with its reason. The func, shift
+and capture rows are the sign-off modes. Layout stands for the constraints that synthesis and the layout flow read, which
+leave test_mode and scan_en free and so hold all three modes at once. A bound is a set_max_delay -ignore_clock_latency from
+the launch to the first receiving flop, paired with set_false_path -hold on the same paths. In the layout constraints the
+elastic buffer's hold waivers are replaced by the two clock-pair rows further down. The last four rows are the crossing
+entries of the sign-off configuration, which name the structure that the crossing check expects in the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modes
+     - From
+     - To
+     - Kind
+     - Reason
+   * - func
+     - test_mode = 0, scan_en = 0
+     - both OCC muxes
+     - case analysis
+     - Both roots take the functional clock, so scan_clk reaches no register and meets neither functional clock.
+   * - shift
+     - test_mode = 1, scan_en = 1
+     - both OCC muxes
+     - case analysis
+     - Both roots take scan_clk and the pulse gates stay shut. Every register then runs on scan_clk, so the elastic
+       buffer's crossings are ordinary scan_clk paths and keep their setup and hold checks.
+   * - capture
+     - test_mode = 1, scan_en = 0
+     - both OCC muxes
+     - case analysis
+     - Each root passes only the pulses of its own functional clock, and scan_clk is gated off by scan_en.
+   * - func, capture, layout
+     - u_elastic.write_gray* (clk_rx)
+     - u_elastic.u_sync_write_pointer.stage1* (clk_core)
+     - bound 1000 ps
+     - The write pointer is Gray coded and one bit changes per write, so the bound only has to keep the bits within one
+       clk_core period. Hold is not checked because the receiving clock is unrelated.
+   * - func, capture, layout
+     - u_elastic.write_request* (clk_rx)
+     - u_elastic.u_sync_write_request.stage1* (clk_core)
+     - bound 1250 ps
+     - The elastic buffer's reset request is a level held until the acknowledge returns, so one synchronizer and a bound
+       of one core period serve.
+   * - func, capture, layout
+     - u_elastic.read_acknowledge* (clk_core)
+     - u_elastic.u_sync_acknowledge.stage1* (clk_rx)
+     - bound 1600 ps
+     - The acknowledge is a level like the request and is bounded by one clk_rx period.
+   * - func, capture, layout
+     - u_elastic.read_request* (clk_core)
+     - u_elastic.u_sync_core_request.stage1* (clk_rx)
+     - bound 1600 ps
+     - The request of a clk_core reset is a level, bounded like the acknowledge.
+   * - func, shift, capture, layout
+     - rst_core_n
+     - u_reset_sync_core.stage*
+     - bound 1250 ps
+     - The reset is asynchronous at the pin and is not timed against any clock. One core period keeps assertion well
+       inside the minimum reset length.
+   * - func, shift, capture, layout
+     - rst_rx_n
+     - u_reset_sync_rx.stage*
+     - bound 1600 ps
+     - As for rst_core_n, with one clk_rx period.
+   * - func, capture
+     - scan_in[*]
+     - every endpoint
+     - bound 1250 ps
+     - The tester holds scan_in outside shift, so it is bounded like an asynchronous pin. It still reaches the SI pins,
+       whose checks the timer keeps whatever scan_en is.
+   * - func, capture
+     - every startpoint
+     - scan_out[*]
+     - bound 1250 ps
+     - The tester does not strobe scan_out outside shift.
+   * - func, capture, layout
+     - through scan_lockup_*/Q (clk_rx)
+     - chain 0 in clk_core
+     - bound 1250 ps
+     - Chain 0 passes from clk_rx to clk_core through its lockup latch. The link only shifts in shift mode, so elsewhere
+       it is bounded like a crossing.
+   * - shift
+     - u_occ_core.prog* (scan_clk)
+     - u_occ_core.window_* (raw clk_core)
+     - bound 1250 ps
+     - The programming bits load on scan_clk in shift, while the window logic that reads them counts on the raw
+       functional clock. They are static once shift ends.
+   * - shift
+     - u_occ_rx.prog* (scan_clk)
+     - u_occ_rx.window_* (raw clk_rx)
+     - bound 1600 ps
+     - As for u_occ_core, with one clk_rx period.
+   * - layout
+     - scan_clk
+     - clk_core, clk_rx
+     - clock groups, physically exclusive
+     - The clocks meet only in the OCCs' test-mode muxes, and the tester never runs them together, so they are exclusive
+       at every register. The sign-off modes separate them by case analysis instead.
+   * - layout
+     - the four elastic-buffer launches above
+     - their first synchronizer stages
+     - hold waivers removed (unset_path_exceptions -hold)
+     - The waivers name cells, so they would also waive the shift paths between the same flops, where both ends run on
+       scan_clk. They are narrowed to the functional clocks by the next two rows, so that hold repair sees the shift paths.
+   * - layout
+     - clk_rx
+     - clk_core
+     - hold not checked
+     - The clocks are asynchronous. The setup bounds of the crossings stay in force.
+   * - layout
+     - clk_core
+     - clk_rx
+     - hold not checked
+     - As for the other direction.
+   * - layout
+     - scan_en
+     - u_occ_core.window_sync.stage1* (raw clk_core)
+     - bound 1250 ps
+     - scan_en enters each OCC's window synchronizer, which counts on the raw functional clock. It only moves in these
+       constraints, since every sign-off mode holds it constant.
+   * - layout
+     - scan_en
+     - u_occ_rx.window_sync.stage1* (raw clk_rx)
+     - bound 1600 ps
+     - As for u_occ_core, with one clk_rx period.
+   * - func, shift, capture (sign-off)
+     - u_elastic.write_gray*
+     - its synchronizer
+     - synchronizer
+     - Gray-coded write pointer of the elastic buffer, clk_rx to clk_core.
+   * - func, shift, capture (sign-off)
+     - u_elastic.write_request, read_acknowledge, read_request
+     - their synchronizers
+     - synchronizer
+     - Levels of the elastic buffer's reset handshake, each held until the other side answers.
+   * - func, capture (sign-off)
+     - rst_core_n, rst_rx_n
+     - the reset synchronizers
+     - reset
+     - The resets are asserted at once and released through reset synchronizers. Test mode has no reset bypass, so shift
+       has no entry.
+   * - func, capture (sign-off)
+     - scan_in
+     - u_occ_core.prog, u_occ_rx.prog
+     - static
+     - The OCC programming bits are written only in shift and hold their value while scan_en is 0.
+
 Resets
 ------
 
