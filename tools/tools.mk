@@ -13,7 +13,7 @@ LAYOUT = laypnr -exit
 PROVE_EQUIVALENCE = tools/eqcheck.sh
 
 # Netlist simulations (scan shift, OCC pulses, reset from X): poppy runs the
-# benches of tb/gate/
+# benches of tb/gate/, with zero delay or with a layout's delay file
 SIMULATE = tools/netlist_sim.sh
 
 # Pictures and other open-tool steps
