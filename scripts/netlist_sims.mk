@@ -1,15 +1,17 @@
 # Scan chain check and simulations of the gate netlist
 # SIMULATE runs one bench of tb/gate/ in the simulator: bench, netlist or "rtl", build folder, plusargs.
+# Given --sdf FILE and --delays min|max first, it runs with the delays of a layout.
 
-SIM_NETLIST ?= build/flow_cts/6_final.v
+SIM_NETLIST ?= $(FINAL_NETLIST)
 SIMULATE ?= tools/netlist_sim.sh
 NETSIM ?= build/netsim
 NETSIM_SEED ?= 1
 NETSIM_TABLE := $(NETSIM)/chains.txt
 NETSIM_FAULTS := $(NETSIM)/faults
+NETSIM_SDF ?= build/netsim_sdf
 
-.PHONY: scan-chains scan-sim occ-sim reset-x-sim netlist-sims-test
-.NOTPARALLEL: netlist-sims-test
+.PHONY: scan-chains scan-sim occ-sim occ-sim-ss occ-sim-ff occ-sim-sdf reset-x-sim netlist-sims-test
+.NOTPARALLEL: netlist-sims-test occ-sim-sdf
 
 # Result lines of a log, then the verdict of the command that wrote it
 # $(call netsim_verdict,NAME,LOG,LINES)
@@ -22,7 +24,7 @@ netsim_refused = if $(4) > $(2) 2>&1; then echo "$(1): FAIL, its broken copy pas
 	grep -m1 -E '$(3)' $(2) || { echo "$(1): FAIL, the broken copy failed without '$(3)' (log $(2))"; exit 1; }; \
 	echo "$(1): refused its broken copy as expected"
 
-$(NETSIM) $(NETSIM_FAULTS):
+$(NETSIM) $(NETSIM_FAULTS) $(NETSIM_SDF):
 	mkdir -p $@
 
 # Chains of the netlist, and the table that the benches read
@@ -44,6 +46,32 @@ occ-sim: scan-chains
 		> $(NETSIM)/occ_sim.log 2>&1; \
 	$(call netsim_verdict,occ-sim,$(NETSIM)/occ_sim.log,^occ:)
 
+# Capture pulses with the delays of the final layout, at one corner
+# The timer writes the corner's delay file from the final database, its
+# parasitics and the layout's constraints, and the simulator takes the late
+# values at SS and the early ones at FF. Timing-check violations are listed,
+# and only the first flop of an OCC window synchronizer may have them, since
+# scan_en reaches it without a clock relation.
+# $(call occ_sim_timed,CORNER,min|max)
+occ_window_sync := ^u_occ_[a-z]+\.window_sync\.stage1
+occ_sim_timed = rm -f $(NETSIM_SDF)/nisqually_ptd_$(1).sdf; \
+	FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) FLOW_SDC=$(CTS_SDC) SDF_CORNER=$(1) \
+		SDF_FILE=$(NETSIM_SDF)/nisqually_ptd_$(1).sdf $(LAYOUT) scripts/write_sdf.tcl \
+		> $(NETSIM_SDF)/write_sdf_$(1).log 2>&1 && [ -s $(NETSIM_SDF)/nisqually_ptd_$(1).sdf ] \
+		|| { tail -n 5 $(NETSIM_SDF)/write_sdf_$(1).log; echo "occ-sim-$(1): FAIL, no delay file"; exit 1; }; \
+	$(SIMULATE) --sdf $(NETSIM_SDF)/nisqually_ptd_$(1).sdf --delays $(2) --expected-checks '$(occ_window_sync)' \
+		occ_tb $(SIM_NETLIST) $(NETSIM_SDF)/occ_sim_$(1) +chains=$(NETSIM_TABLE) +seed=$(NETSIM_SEED) +timed \
+		> $(NETSIM_SDF)/occ_sim_$(1).log 2>&1; \
+	$(call netsim_verdict,occ-sim-$(1),$(NETSIM_SDF)/occ_sim_$(1).log,^occ:|^timing check)
+
+occ-sim-ss: scan-chains | $(NETSIM_SDF)
+	@$(call occ_sim_timed,ss,max)
+
+occ-sim-ff: scan-chains | $(NETSIM_SDF)
+	@$(call occ_sim_timed,ff,min)
+
+occ-sim-sdf: occ-sim-ss occ-sim-ff
+
 # Control outputs known after reset, on the RTL and on the netlist
 reset-x-sim: | $(NETSIM)
 	@$(SIMULATE) reset_x_tb rtl $(NETSIM)/reset_x_rtl > $(NETSIM)/reset_x_rtl.log 2>&1; \
@@ -52,8 +80,12 @@ reset-x-sim: | $(NETSIM)
 	$(call netsim_verdict,reset-x-sim (netlist),$(NETSIM)/reset_x_netlist.log,^reset_x:)
 
 # Every check passes on the netlist and fails on a copy with one fault. The
-# broken copies are simulated with the good netlist's chain table.
-netlist-sims-test: scan-chains scan-sim occ-sim reset-x-sim | $(NETSIM_FAULTS)
+# broken copies are simulated with the good netlist's chain table. The timed
+# OCC run gets two broken delay files at SS: in one the clk_core OCC clock gate
+# rises 400 ps late, which cuts each capture pulse to under a fifth of the
+# period, and in the other a window flop of that OCC has a hold limit that no
+# path meets.
+netlist-sims-test: scan-chains scan-sim occ-sim occ-sim-ss occ-sim-ff reset-x-sim | $(NETSIM_FAULTS)
 	@python3 scripts/netlist_faults.py $(SIM_NETLIST) $(NETSIM_FAULTS)
 	@$(call netsim_refused,scan-chains,$(NETSIM_FAULTS)/scan_chains.log,chain 1 branches after u_occ_core.prog,\
 		python3 scripts/scan_chains.py $(NETSIM_FAULTS)/chain_link.v)
@@ -61,6 +93,13 @@ netlist-sims-test: scan-chains scan-sim occ-sim reset-x-sim | $(NETSIM_FAULTS)
 		$(SIMULATE) scan_shift_tb $(NETSIM_FAULTS)/scan_enable.v $(NETSIM_FAULTS)/scan_sim +chains=$(NETSIM_TABLE))
 	@$(call netsim_refused,occ-sim,$(NETSIM_FAULTS)/occ_sim.log,clk_core code [123]: .*FAIL,\
 		$(SIMULATE) occ_tb $(NETSIM_FAULTS)/programming.v $(NETSIM_FAULTS)/occ_sim +chains=$(NETSIM_TABLE))
+	@python3 scripts/sdf_faults.py $(NETSIM_SDF)/nisqually_ptd_ss.sdf $(NETSIM_SDF)/faults
+	@$(call netsim_refused,occ-sim-ss,$(NETSIM_SDF)/faults/late_gate.log,clk_core root high for 0\.[0-9]+ ns in a functional pulse,\
+		$(SIMULATE) --sdf $(NETSIM_SDF)/faults/late_gate.sdf --delays max --expected-checks '$(occ_window_sync)' \
+		occ_tb $(SIM_NETLIST) $(NETSIM_SDF)/faults/late_gate +chains=$(NETSIM_TABLE) +timed)
+	@$(call netsim_refused,occ-sim-ss,$(NETSIM_SDF)/faults/long_hold.log,unexpected .hold on u_occ_core.window_armed,\
+		$(SIMULATE) --sdf $(NETSIM_SDF)/faults/long_hold.sdf --delays max --expected-checks '$(occ_window_sync)' \
+		occ_tb $(SIM_NETLIST) $(NETSIM_SDF)/faults/long_hold +chains=$(NETSIM_TABLE) +timed)
 	@$(call netsim_refused,reset-x-sim,$(NETSIM_FAULTS)/reset_x.log,rec_valid is unknown,\
 		$(SIMULATE) reset_x_tb $(NETSIM_FAULTS)/reset.v $(NETSIM_FAULTS)/reset_x)
 	@echo "netlist-sims-test: PASS"

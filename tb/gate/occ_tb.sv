@@ -1,4 +1,4 @@
-// OCC capture pulses on the scan-inserted gate netlist at full clock rates, zero-delay
+// OCC capture pulses on the scan-inserted gate netlist at full clock rates, with zero delay or the layout's delays
 `timescale 1ns/1ps
 
 module occ_tb;
@@ -75,6 +75,22 @@ module occ_tb;
     real     narrowest_high [2] = '{1.0, 1.0};
     real     narrowest_low [2] = '{1.0, 1.0};
 
+    // With the layout's delays (+timed) scan_en and the functional clock reach each window synchronizer by different
+    // paths, so its first flop may take the fall of scan_en one edge earlier or later than the ports show. Edges are
+    // then counted from the one that this flop took it on, a root pulse belongs to the last functional edge before it,
+    // and its high time is listed in ns.
+    bit      timed;
+    wire [1:0] window_first = {dut.\u_occ_core.window_sync.stage1$_DFF_P_ .QN,
+                               dut.\u_occ_rx.window_sync.stage1$_DFF_P_ .QN};
+    realtime clock_edges [2][$];
+    realtime last_edge [2];
+    realtime taken [2];
+    bit      in_window;
+    realtime highs [2][$];
+    realtime shortest_high [2] = '{1.0e3, 1.0e3};
+    realtime least_insertion [2] = '{1.0e3, 1.0e3};
+    realtime most_insertion [2];
+
     task automatic fail(input string message);
         errors++;
         if (errors <= 40) begin
@@ -115,6 +131,12 @@ module occ_tb;
         if (!scan_pulse[domain] && high / concerned < narrowest_high[domain]) begin
             narrowest_high[domain] = high / concerned;
         end
+        if (!scan_pulse[domain]) begin
+            highs[domain].push_back(high);
+            if (high < shortest_high[domain]) begin
+                shortest_high[domain] = high;
+            end
+        end
         if (high < MIN_PHASE * concerned) begin
             fail($sformatf("%s root high for %0.3f ns in a %s pulse", name[domain], high,
                            scan_pulse[domain] ? "scan" : "functional"));
@@ -144,6 +166,19 @@ module occ_tb;
 
     realtime last_rx_rise;
     always @(posedge clk_rx) last_rx_rise = $realtime;
+
+    always @(posedge clk_rx) begin
+        last_edge[0] = $realtime;
+        clock_edges[0].push_back($realtime);
+    end
+
+    always @(posedge clk_core) begin
+        last_edge[1] = $realtime;
+        clock_edges[1].push_back($realtime);
+    end
+
+    always @(window_first[0]) if (in_window && taken[0] == 0) taken[0] = $realtime;
+    always @(window_first[1]) if (in_window && taken[1] == 0) taken[1] = $realtime;
 
     // Programming bit polarity at the head of chains 0 and 1
     bit head_polarity [2][2];
@@ -187,6 +222,34 @@ module occ_tb;
         scan_clk = 1'b0;
     endtask
 
+    // Functional edges before a time, edge 0 being the last one before scan_en fell
+    function automatic int edges_before(input int domain, input realtime moment);
+        int count = 0;
+        for (int index = 1; index < clock_edges[domain].size(); index++) begin
+            if (clock_edges[domain][index] <= moment) begin
+                count = index;
+            end
+        end
+        return count;
+    endfunction
+
+    // Number of a timed pulse's edge counted from the one on which the synchronizer took scan_en, or 0 where it
+    // took none or the pulse comes half a period or more after its edge
+    function automatic int timed_edge(input int domain, input realtime pulse_time);
+        int pulse_edge = edges_before(domain, pulse_time);
+        realtime insertion = pulse_time - clock_edges[domain][pulse_edge];
+        if (taken[domain] == 0 || insertion >= period[domain] / 2) begin
+            return 0;
+        end
+        if (insertion < least_insertion[domain]) begin
+            least_insertion[domain] = insertion;
+        end
+        if (insertion > most_insertion[domain]) begin
+            most_insertion[domain] = insertion;
+        end
+        return pulse_edge - edges_before(domain, taken[domain]) + 1;
+    endfunction
+
     // One capture window: load both OCCs, drop scan_en, wait, raise it and count
     int windows;
     int failed_windows;
@@ -220,14 +283,19 @@ module occ_tb;
         end
         foreach (pulses[domain]) begin
             pulses[domain].delete();
+            highs[domain].delete();
             edges[domain].delete();
+            clock_edges[domain] = '{last_edge[domain]};
+            taken[domain] = 0;
         end
+        in_window = 1'b1;
         rx_phase = $realtime - last_rx_rise;
         scan_en = 1'b0;
         #(CAPTURE_TIME);
         if (root !== 2'b00) begin
             fail($sformatf("roots are %b when scan_en rises", root));
         end
+        in_window = 1'b0;
         scan_en = 1'b1;
 
         line = $sformatf("occ: offset %0.3f ns, rx phase %0.3f ns, %s code %0d:", offset, rx_phase, name[tested],
@@ -242,6 +310,9 @@ module occ_tb;
                         edge_number = index + 1;
                     end
                 end
+                if (timed) begin
+                    edge_number = timed_edge(domain, pulses[domain][pulse]);
+                end
                 numbers = {numbers, $sformatf(" %0d", edge_number)};
                 if (edge_number != 4 + pulse) begin
                     good = 1'b0;
@@ -249,6 +320,14 @@ module occ_tb;
             end
             if (pulses[domain].size() == 0) begin
                 line = {line, $sformatf(" %s none,", name[domain])};
+            end else if (timed) begin
+                string widths = "";
+                for (int pulse = 0; pulse < highs[domain].size(); pulse++) begin
+                    widths = {widths, $sformatf(" %0.3f", highs[domain][pulse])};
+                end
+                line = {line, $sformatf(" %s %0d at edges%s high%s ns (scan_en taken at port edge %0d),",
+                                        name[domain], pulses[domain].size(), numbers, widths,
+                                        edges_before(domain, taken[domain]))};
             end else begin
                 line = {line, $sformatf(" %s %0d at edges%s,", name[domain], pulses[domain].size(), numbers)};
             end
@@ -275,6 +354,7 @@ module occ_tb;
             seed = 1;
         end
         void'($urandom(seed));
+        timed = $test$plusargs("timed");
         read_table();
 
         // The OCC clock gates and window flops settle in shift.
@@ -292,6 +372,12 @@ module occ_tb;
 
         $display("occ: narrowest functional pulse %0.0f%% (clk_rx) and %0.0f%% (clk_core) of the period high, %0.0f%% and %0.0f%% low before it",
                  100 * narrowest_high[0], 100 * narrowest_high[1], 100 * narrowest_low[0], 100 * narrowest_low[1]);
+        if (timed) begin
+            $display("occ: shortest functional pulse %0.3f ns (clk_rx) and %0.3f ns (clk_core) high",
+                     shortest_high[0], shortest_high[1]);
+            $display("occ: roots %0.3f to %0.3f ns (clk_rx) and %0.3f to %0.3f ns (clk_core) after the clock ports",
+                     least_insertion[0], most_insertion[0], least_insertion[1], most_insertion[1]);
+        end
         if (errors != 0) begin
             $display("occ: FAIL (%0d of %0d windows wrong, %0d errors)", failed_windows, windows, errors);
             $fatal(1, "occ failed");
