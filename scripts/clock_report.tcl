@@ -1,4 +1,4 @@
-# Clock insertion and skew by domain in one mode, with the slack that the tree leaves
+# Clock insertion, skew and clock-path slew by domain in one mode, with the slack that the tree leaves
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -9,6 +9,23 @@ set max_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW)
 set mode [file rootname [file tail $::env(CLOCK_MODE_SDC)]]
 
 set_thread_count 4
+
+# Clock-path slew limit of the layout's constraints, the smallest if clocks differ
+set slew_sdc $::env(CLOCK_SLEW_SDC)
+set limits {}
+set sdc_file [open $slew_sdc]
+foreach line [split [read $sdc_file] \n] {
+    if {![regexp {^\s*set_max_transition\s} $line] || ![regexp {\s-clock_path\s} $line]} continue
+    if {![regexp {\s([0-9]+(\.[0-9]*)?)\s} $line -> value]} {
+        error "clock_report: no slew value in '$line' of $slew_sdc"
+    }
+    lappend limits $value
+}
+close $sdc_file
+if {![llength $limits]} {
+    error "clock_report: $slew_sdc has no set_max_transition -clock_path line"
+}
+set max_slew [tcl::mathfunc::min {*}$limits]
 
 # Corners, layout and constraints
 define_corners ss ff
@@ -101,6 +118,83 @@ foreach {check side corner} {setup max ss setup max ff hold min ss hold min ff} 
         [tcl::mathfunc::min {*}$worst] $total [llength $paths]]
 }
 
+# Clock-tree pins as the timer sees them in this mode, register and macro clock pins included
+set clock_pins {}
+foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin]} { dict set clock_pins [get_full_name $pin] $pin }
+}
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] $pin
+}
+dict for {name pin} $sinks {
+    dict set clock_pins $name $pin
+}
+set network_count [dict size $clock_pins]
+
+# Clock-tree pins as the layout marks them: every pin and port on a clock net.
+# Pins that this mode's case analysis cuts off the tree are read as well.
+set layout_pins {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        set pin [sta::db_to_sta_pin $iterm]
+        dict set layout_pins [get_full_name $pin] $pin
+    }
+    foreach bterm [$net getBTerms] {
+        dict set layout_pins [$bterm getName] [get_ports [$bterm getName]]
+    }
+}
+if {![dict size $layout_pins]} {
+    error "clock_report: the layout has no clock nets"
+}
+set clock_pins [dict merge $clock_pins $layout_pins]
+
+# Slew at each pin, the worse of rise and fall, late
+set slew_failures 0
+set unread {}
+foreach corner {ss ff} {
+    set slews {}
+    dict for {name pin} $clock_pins {
+        with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
+        set number {-?[0-9]+\.[0-9]+}
+        if {![regexp "\\^ $number:($number) v $number:($number)" $text -> rise fall]} {
+            dict set unread $name $corner
+            continue
+        }
+        lappend slews [list [expr {max($rise, $fall)}] $name]
+    }
+    set slews [lsort -real -decreasing -index 0 $slews]
+    set over [lmap entry $slews { if {[lindex $entry 0] > $max_slew} { set entry } else continue }]
+    set verdict pass
+    if {[llength $over]} {
+        set verdict FAIL
+        incr slew_failures
+    }
+    puts [format "%-8s slew  %-3s pins %6d  worst %6.1f ps at %s  limit %.1f ps  over %d  %s" $mode $corner \
+        [llength $slews] [lindex $slews 0 0] [lindex $slews 0 1] $max_slew [llength $over] $verdict]
+    foreach entry [lrange $over 0 9] {
+        puts [format "    over %6.1f ps  %s" {*}$entry]
+    }
+}
+
+# Every pin must have been read at both corners
+puts [format "%-8s slew  pins read %d of %d: %d on the clock network in this mode, %d on the layout's clock nets, %d unread" \
+    $mode [expr {[dict size $clock_pins] - [dict size $unread]}] [dict size $clock_pins] $network_count \
+    [dict size $layout_pins] [dict size $unread]]
+foreach name [lrange [dict keys $unread] 0 9] {
+    puts "    unread $name"
+}
+
+set messages {}
 if {$failures} {
-    error "clock_report: $failures domains of mode $mode over $max_insertion ps of insertion or $max_skew ps of skew"
+    lappend messages "$failures domains of mode $mode over $max_insertion ps of insertion or $max_skew ps of skew"
+}
+if {$slew_failures} {
+    lappend messages "clock-path slew over $max_slew ps in mode $mode at $slew_failures corners"
+}
+if {[dict size $unread]} {
+    lappend messages "[dict size $unread] clock-tree pins of mode $mode without a slew reading"
+}
+if {[llength $messages]} {
+    error "clock_report: [join $messages {; }]"
 }
