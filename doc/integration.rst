@@ -36,39 +36,218 @@ from the final layout. The sides follow the data flow:
 Hand-off views
 --------------
 
+``make handoff`` writes every view into build/views from the final layout, then checks the set and writes
+``MANIFEST.csv``, which lists each file with its mode, corner, use and the script that made it.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Made by
-   * - GDS
-     - build/flow_cts/6_final.gds
-     - ``make gds``
-   * - Netlist (no fill or taps)
-     - build/flow_cts/6_final.v
-     - ``make route``
-   * - DEF and parasitics
-     - build/flow_cts/5_2_route.def, build/flow_cts/5_2_route.spef
-     - ``make route``
-   * - Constraints by mode
-     - constraints/func.sdc, shift.sdc, capture.sdc
-     - committed
-   * - Abstract LEF
-     - build/views/nisqually_ptd.lef
-     - ``make handoff``
-   * - Timing model per mode and corner
-     - build/views/nisqually_ptd_MODE_CORNER.lib (func, shift, capture at ss and ff)
-     - ``make handoff``
-   * - Pin order
-     - build/views/pins.csv
-     - ``make handoff``
+   * - File
+     - Mode
+     - Corner
+     - Use and origin
+   * - nisqually_ptd.gds
+     - all
+     - all
+     - Layout, a copy of the final GDS. The SRAM macros have no layout in the kit, so they stand as empty cells of
+       their LEF names.
+   * - nisqually_ptd.lef
+     - all
+     - all
+     - Abstract for placement and routing at the top, written from the final database.
+   * - nisqually_ptd.v
+     - all
+     - all
+     - Final netlist, a copy. It has no fill or tap cells.
+   * - nisqually_ptd_nominal.spef
+     - all
+     - nominal
+     - Parasitics of the final layout, a copy. The ASAP7 platform gives one set of extraction rules
+       (``rcx_patterns.rules``, with no process corners), so this one file serves both timing corners.
+   * - nisqually_ptd_MODE_CORNER.lib
+     - func, shift, capture
+     - ss, ff
+     - Timing model, one per mode and corner, each written in a session with only its own corner's libraries.
+   * - nisqually_ptd_MODE.sdc
+     - func, shift, capture
+     - ss and ff
+     - Constraints of the mode as the timer resolved them on the final tree. They stand alone.
+   * - pins.csv
+     - all
+     - all
+     - Pin order: side, layer and place of each of the 1,000 signal pins, from the final DEF.
+   * - occ_programming.csv
+     - shift, capture
+     - all
+     - OCC programming bits with their chain, position and the scan_in values that load each count.
 
-The SRAM macros have no layout of their own in the kit, so the GDS holds them as empty cells of their LEF names. Each
-timing model is written in a session with only its own corner's libraries loaded, from the mode's constraints without the
-input driving cell, which the model would otherwise count into every arc from an input. Exceptions that name a point
-inside the block or an end point are not kept in a model, so a model may be tighter than the block. ``make handoff`` also checks that the LEF and every
-model carry the 1,000 signal pins of the final layout with their directions.
+A timing model comes from the mode's constraints without the input driving cell, which the model would otherwise count
+into every arc from an input. With both corners loaded, a fast model would take the slow clock-to-output times and hide
+hold misses at the top, so each corner gets a session of its own.
+
+Each mode SDC of the project sources the budget procedure of the sign-off installation, which places every port budget
+against the register nearest the mean clock arrival. The hand-off SDC is what the timer makes of it: we read the mode
+SDC on the final database with both corners and the extracted wires loaded, with the clock tree marked as built, and
+write it out again. The budgets then name their reference register (``-reference_pin``) and nothing is sourced. Each
+written SDC is read back in a fresh session on the final layout, and the check fails on any message while it is read
+(an object that matches nothing, for example) and on any change of the worst setup or hold slack at either corner.
+Because the reference registers and the few exceptions on inner cells name instances of this layout, the SDCs must be
+written again whenever the layout changes, which ``make handoff`` does.
+
+The OCC programming table is taken from a trace of the scan chains of the final netlist, so it follows any reordering
+of the chains. It gives, for each OCC bit, the scan_in value at the shift that loads it (the last shift for position
+0, the one before for position 1) for counts 0 to 3, after the polarity of the links before that position. The rule
+behind it is given under Scan (OCC programming table). On the current layout both OCCs take the count directly, so code 2
+is loaded as 1 at the second-to-last shift and 0 at the last.
+
+``make handoff`` fails where a view is missing or empty, where the LEF, the netlist, the SPEF or a timing model lacks a
+signal pin of the final DEF, has one more or turns its direction, where an SDC sources a file or reads back unclean, or
+where the chain trace does not place both bits of each OCC at positions whose polarity it knows. ``make
+check-views-test`` shows the check refusing a LEF without rec_valid, an SDC that sources a file and an SDC that names a
+pin that the layout lacks.
+
+Timing models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-views`` holds every arc of the six models to the block's own timing of the same port. For each mode and
+corner, a timer session reads the final database, its parasitics and the committed mode SDC, with its input driving
+cells (BUFx2) and 4 fF output loads, at that corner alone. A port that the mode leaves without a clocked arrival (the
+resets, and the scan pins outside shift) gets one for the session, so that the checks behind it are found. For each
+input and each capture clock the session takes the worst setup and hold requirement over the port's paths, against
+the capture edge at the clock pin, with the block's uncertainty and its pessimism removal taken out, since a model
+carries neither. For each output it takes the latest and earliest arrival from the rising clock edge at the clock
+pin. Each model arc is looked up at the slews and load that the block saw (clock pin slew, data pin slew, and the load
+at the port plus the model's own pin capacitance), with linear interpolation as the timer does it. The result is
+``build/views/compare.txt``, with the worst difference for each interface and model.
+
+The models' setup and hold values include the 5% derates of the mode, but their clock-to-output arcs do not. A
+timer applies a derate to the delay arcs of a model like those of any cell, and not to its checks, so the top must
+apply the same derates as the block (``set_timing_derate -early 0.95 -late 1.05``, which the hand-off SDCs carry) for
+the arcs to match. The comparison applies them to the clock-to-output arcs in the same way. Without them the model's
+clock-to-output times at SS were 25 to 31 ps shorter than the block's, and its earliest times longer, which would hide
+both setup and hold misses at the top.
+
+An arc fails where the model differs from the block by more than its interpolation bound plus 1 ps. The interpolation
+bound comes from the table itself: at the lookup point we take the largest gap between the straight segment and the
+parabolas through that segment and either neighbouring index point, on each axis, and add both axes. On the current
+layout it ranges from 0.004 to 1.10 ps, the most where the load falls between 2.88 and 11.52 fF. The 1 ps covers
+what remains where interpolation adds nothing. We ran the comparison once with every input slew at 20 ps and every
+output load on its table's second index point, so each lookup fell on a table entry. The model then differed from the
+block by at most 0.25 ps in setup, 0.005 ps in hold, 0.80 ps in the latest clock to output and 0.50 ps in the earliest,
+about 0.1% of those arcs. 1 ps is also an eighth of the 8 ps hold uncertainty, so a model error within it cannot turn a
+hold result at the top. ``make compare-views-test`` adds 30 ps to the setup table of rx_data[5] in a copy of the func
+SS model, and the comparison must fail on that pin (it reports +30.10 ps against a bound of 1.12 ps).
+
+On the current layout every compared arc is within its bound. Worst differences, model minus block, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+     - capture SS
+     - capture FF
+   * - Ingest (rx_*)
+     - +0.19
+     - +0.17
+     - +0.18
+     - +0.14
+     - +0.19
+     - +0.18
+   * - Records (rec_*)
+     - +0.70
+     - -0.33
+     - -0.71
+     - +0.33
+     - +0.72
+     - -0.34
+   * - Marks (mark_*)
+     - +0.04
+     - -0.06
+     - +0.03
+     - +0.02
+     - +0.04
+     - -0.06
+   * - Capture-write bus (cap_in_*, cap_out_*)
+     - +0.73
+     - -0.46
+     - -0.99
+     - -0.45
+     - +0.80
+     - -0.53
+   * - Scan (scan_in, scan_out)
+     - +0.74
+     - -0.38
+     - -0.78
+     - -0.37
+     - +0.75
+     - -0.39
+   * - Resets (rst_core_n, rst_rx_n)
+     - none compared
+     - none compared
+     - none compared
+     - none compared
+     - none compared
+     - none compared
+
+Each func and capture model compares 3,844 arcs and each shift model 3,972. The resets are never compared, and nor
+are the scan_in setup arcs in func and capture (64 arcs a model), because the mode bounds those pins by exceptions
+rather than by clocked checks, as the next section explains. The models' SRAM timing rests on typical-only views, so
+figures of paths through the macros are estimates, but no port arc passes through one, since every port is
+registered at the edge.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A timing model keeps no exception with ``-through`` or ``-to``, and no exception can name a point inside it. The
+constraints that name inner cells or pins, or bound a port by an exception, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Modes
+     - Objects
+     - In the model
+   * - Elastic buffer crossings: set_max_delay and hold false path
+     - func, capture
+     - u_elastic.write_gray*, write_request*, read_acknowledge*, read_request* to the first stage of each synchronizer
+     - Inside the block, not seen at the ports
+   * - Chain 0 lockup latch: set_max_delay and hold false path
+     - func, capture
+     - scan_lockup_*/Q
+     - Inside the block, not seen at the ports
+   * - OCC programming bits: set_max_delay and hold false path
+     - shift
+     - u_occ_core.prog* and u_occ_rx.prog* to the window registers
+     - Inside the block, not seen at the ports
+   * - Typical-only macro derates (10%)
+     - all
+     - the fakeram and fakeregfile library cells
+     - Included in the arcs
+   * - Reset pins: set_max_delay of one period and hold false path
+     - all
+     - rst_core_n to u_reset_sync_core.stage*, rst_rx_n to u_reset_sync_rx.stage*
+     - Left out. The model has recovery and removal arcs (setup and hold against the reset's clock) instead
+   * - Scan pins out of shift: set_max_delay of 1,250 ps and hold false path
+     - func, capture
+     - scan_in[*], scan_out[*]
+     - Bound left out. scan_in has setup arcs and no hold arcs, scan_out has clock-to-output arcs
+   * - test_mode and scan_en held by case analysis
+     - all
+     - the two pins
+     - No arcs on either pin
+
+The inner exceptions need nothing from the top, because the block is signed off with them. The top must do the rest
+itself. It holds test_mode and scan_en at the mode's values at the block's pins and uses the model of that mode. It
+treats rst_core_n and rst_rx_n as asynchronous, as the block does, with a hold false path and a bound on its own
+reset path that leaves the block one period of the reset's clock, or else it times them against the models' recovery
+and removal arcs, which are tighter. In func and capture it bounds or false-paths its scan_in and scan_out routes, since
+the tester holds scan_in and does not strobe scan_out there, and in shift it times them against the model's arcs.
+A top that times the block flat, from the netlist, the SPEF and the hand-off SDC, gets every exception from the SDC.
 
 Clocks
 ------
@@ -106,6 +285,10 @@ Each clock pin drives its own tree through an OCC. The insertion delay from each
      - 176.4
 
 clk_rx and clk_core are asynchronous to each other and to scan_clk. scan_clk runs only in shift, at 10 ns or slower.
+
+The layout's constraints limit the slew on clock paths to 45 ps, at every pin of the trees at SS and at FF, and
+``make clock-report`` reads it on the extracted layout. These figures assume that each clock pin is driven like a BUFx2
+cell, which gives 27 ps at the clk_core pin at SS, so the top must drive the clock pins at least as sharply.
 
 Scan
 ----
@@ -175,6 +358,76 @@ The count is ``2 * bit1 + bit0``. Code 3 gives two pulses, like code 2.
 
 Edges count the functional clock's rising edges from the first at which the OCC sees scan_en low. One domain is pulsed per
 pattern.
+
+OCC simulation
+~~~~~~~~~~~~~~
+
+``make occ-sim`` runs the OCC testbench on the final netlist with zero delay. ``make occ-sim-ss`` and ``make occ-sim-ff``
+(or ``make occ-sim-sdf`` for both) run the same testbench with the delays of the final layout. For each corner the timer
+writes a delay file from the final database, its extracted parasitics and the layout's constraints, and the simulator
+puts its late values (SS) or early values (FF) on the specify paths of the kit's cell models and on every wire. Both
+functional clocks run at full rate. Each run loads every code into each OCC at four phases against clk_core, 32 capture
+windows in all, and fails on a wrong count, a pulse at the wrong edge, any pulse on the other root, an unknown root, a
+root edge in shift without scan_clk, or a high or low time under 45% of the period.
+
+With delays, scan_en reaches each window synchronizer through its buffer tree and the clock through its own buffers, so
+the first synchronizer flop can take the fall of scan_en one edge earlier or later than the pins show. The testbench
+then counts edges from the one on which that flop took it, and prints that edge for each window. At SS this happened
+once, in a clk_rx window (edge 2 at the pins), and the pulse still came at edge 4 of the OCC's own count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - OCC
+     - Codes 1, 2, 3
+     - High time of every pulse
+     - Least low time before a pulse
+     - Clock pin to OCC output
+   * - SS
+     - clk_rx
+     - 1, 2, 2 pulses
+     - 0.808 ns (50.5%)
+     - 49%
+     - 0.114 ns
+   * - SS
+     - clk_core
+     - 1, 2, 2 pulses
+     - 0.633 ns (50.6%)
+     - 49%
+     - 0.144 ns
+   * - FF
+     - clk_rx
+     - 1, 2, 2 pulses
+     - 0.800 ns (50.0%)
+     - 50%
+     - 0.064 ns
+   * - FF
+     - clk_core
+     - 1, 2, 2 pulses
+     - 0.629 ns (50.3%)
+     - 50%
+     - 0.087 ns
+
+All 32 windows pass at both corners, and no window pulses the other root.
+
+Timing checks run on every cell and are listed, but a violation does not drive the flop to X. We treat a violation on
+the first flop of an OCC window synchronizer as expected, because scan_en has no clock relation to it and silicon
+resolves it one edge early or late, which the testbench follows. Any other violation fails the run. At SS the clk_rx
+synchronizer's first flop saw scan_en fall 4 ps inside its 20 ps hold window once, in a window that pulsed clk_core.
+FF had no violation. With notifiers driving X, an OCC programmed for pulses would turn its root unknown on such an
+event, which silicon does not do.
+
+The memory models have no timing of their own. The simulator applies the delay file's pin delays and checks to the
+macros at their pins, and these come from the macros' typical-only views, so memory timing in these runs is an
+estimate. The OCC checks do not depend on it. The wires from the last cells to the output ports are not annotated, and
+the 665 cell arcs that start at an output pin (the adders' carry to sum) are not in the delay file, since a Verilog
+path cannot start there. The timer does not time the 60 set and clear arcs of the reset synchronizer flops, so the file
+gives them 0. None of these lies on a clock path, and the OCC testbench holds both resets high.
+
+``make netlist-sims-test`` also runs two broken delay files at SS, which must fail. In one the clk_core OCC clock gate
+rises 400 ps late, and the run reports pulses of 0.233 ns (19% of the period). In the other a clk_core window flop
+needs 600 ps of hold, and every violation on it is reported as unexpected.
 
 Resets
 ------

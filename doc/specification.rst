@@ -438,6 +438,72 @@ output, so every link inverts, except the link from bit 0 to bit 1 of each OCC's
 shift that the Interface specification (Modes) gives. scan_en reaches its 13,437 SE pins (scan flops and clock gates) through a
 tree of 372 buffers that placement repair builds.
 
+Entry into capture
+^^^^^^^^^^^^^^^^^^
+
+The tester drops scan_en while scan_clk is low, and each OCC counts functional edges from the first one that its window
+synchronizer samples low. Edges 1 and 2 pass scan_en through the synchronizer, edge 3 opens the OCC's clock gate, and edge 4
+is the first capture pulse. No sign-off mode times this, because each mode holds scan_en constant. By edge 4, scan_en must
+have settled at every pin it reaches: the SE pins of the scan flops and of the clock gates in the tree, the enable of the
+OCC's own clock gate (the window ANDed with the inverse of scan_en), and the hold multiplexers of the OCC programming bits,
+which are clocked from the OCC output and so see edge 4 first.
+
+We count time from scan_en's transition at its pin. The worst case is the one in which the synchronizer's first stage takes
+the new value at the earliest edge, with scan_en arriving there just at its setup time. If scan_en reaches that stage at
+a_sync, the stage's setup is S_sync and its late clock insertion is L_sync, edge 1 leaves the clock pin at
+t1 = a_sync + S_sync - L_sync. Edge 4 leaves it three periods later, so a pin with early clock insertion L and setup S
+(both at SS) must see scan_en by
+
+    t1 + 3 T + L - S - U
+
+where T is the period and U the clock's setup uncertainty. The budget of a domain is the smallest of these over its pins.
+The gating check where scan_en meets scan_clk inside the OCC is left out, because scan_clk stays low and scan_en never
+reaches a clock there. With the routed layout of run first_signoff, the budgets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - clk_core (ps)
+     - clk_rx (ps)
+   * - scan_en at the synchronizer's first stage (a_sync)
+     - 333.1
+     - 482.6
+   * - Setup of the first stage (S_sync, DFFHQNx1)
+     - 19.7
+     - 23.2
+   * - Late clock insertion at the first stage (L_sync)
+     - 322.3
+     - 300.5
+   * - Edge 1 at the clock pin (t1)
+     - 30.5
+     - 205.3
+   * - Three periods (3 T)
+     - 3750
+     - 4800
+   * - Early clock insertion at the tightest pin, the OCC gate enable (L)
+     - 77.0
+     - 56.9
+   * - Setup of the OCC gate enable (S, ICGx4)
+     - 45.4
+     - 38.2
+   * - Setup uncertainty (U)
+     - 38
+     - 48
+   * - Budget
+     - 3774.1
+     - 4976.1
+   * - Latest arrival of scan_en
+     - 822.6 (a clock gate SE pin)
+     - 678.9 (an OCC programming bit)
+   * - Margin
+     - 2951.5
+     - 4297.2
+
+A scan flop sits lower in the tree, so its own limit is later (clock 283 ps and SE setup 44 ps give 3982 ps for clk_core).
+The check is ``make scan-enable-report``, which recomputes each term from the final layout and its extracted wires, holds
+every pin to its domain's budget, and fails if it finds fewer scan-flop SE pins than scan flops.
+
 Floorplan
 ---------
 
