@@ -69,7 +69,8 @@
       "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=decode +seed=6",
       "+test=decode +seed=16",
-      "+test=occ +seed=7"
+      "+test=occ +seed=7",
+      "+test=carry +seed=9"
     ]
   },
   "spec": "doc/interface.rst",
