@@ -49,8 +49,17 @@ type, so the saved one is not read then either. The mutant therefore changes no 
 every window that ends on a packet boundary after an IP or context packet holds it. We checked this by induction on a copy of
 the lane, with its clock gates written as enables and a shadow of the type that takes the mutant's value. The shadow equals the
 real type in every core with a packet in flight, and both give the same packet ends (pass with yices and with z3 in a few
-seconds, and a fail when the stuck bit is moved onto the continuing path). The sign-off's own proof stops at its time limit, so
-it stays a survivor.
+seconds, and a fail when the stuck bit is also put onto the continuing path). The sign-off's own proof stops at its time limit,
+so it stays a survivor.
+
+The proof is ``make mutant-proof``, which runs outside CI in about 10 seconds. A script reads the lane's RTL at run time and
+writes the copy into ``build/mutant_proof``. It turns each of the six clock gates into an enable on ``clk`` and inserts the
+shadow from ``tests/cases/lane_continue_end_shadow.vh`` and its per-core register from
+``tests/cases/lane_continue_end_shadow_core.vh``. The gates' scan_enable input is dropped, so the proof covers functional
+operation only. The script stops when it finds a different number of gates or no place for the shadow. The induction runs on z3
+at depth 2, because the installed Yices can pass a false property over 64-bit sums. A control copy with the stuck bit also on
+the continuing path must fail with a base-case trace. The target fails unless the proof passes and the control fails, and an
+error or the 900 s limit counts as a failure.
 
 Mutant 100 holds bit 26 of ``drop_count`` at 0. The count holds the pops dropped since the last return-reserve overflow record,
 so the bit shows only after 2^26 (67,108,864) pops are dropped with no overflow record between them. That is a pop in every
