@@ -3,10 +3,6 @@
 
 include tools/tools.mk
 include scripts/netlist_sims.mk
-include scripts/views.mk
-include scripts/clock_checks.mk
-include scripts/hold_report.mk
-include scripts/release_figures.mk
 .DEFAULT_GOAL := all
 
 FLOW := build/flow
@@ -16,11 +12,11 @@ FLOW_SDC := constraints/nisqually_ptd.sdc
 MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcells.tcl \
-	flow/pdn.tcl flow/scan_swap.tcl
+	flow/occ_place.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
 SYNTH_NETLIST := $(FLOW)/1_synth.v
-FLOORPLAN_DB := $(FLOW)/2_6_scan.odb
+FLOORPLAN_DB := $(FLOW)/2_7_scan.odb
 PLACED_DB := $(FLOW)/3_4_place.odb
 PLACED_DEF := $(FLOW)/3_4_place.def
 PLACED_NETLIST := $(FLOW)/3_place.v
@@ -75,7 +71,7 @@ $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(CONSTRAINTS) $
 # Clock trees, post-tree repair and detailed placement
 cts: $(CTS_DB)
 
-$(CTS_DB) $(CTS_DEF) $(CTS_SDC) &: $(PLACED_DB) $(CONSTRAINTS) flow/cts.tcl flow/setup.tcl | $(LATE_LOGS)
+$(CTS_DB) $(CTS_DEF) $(CTS_SDC) &: $(PLACED_DB) $(CONSTRAINTS) flow/cts.tcl flow/scan_reorder.tcl flow/setup.tcl | $(LATE_LOGS)
 	FLOW_OUT=$(LATE) FLOW_DB=$(PLACED_DB) FLOW_SDC=$(FLOW_SDC) \
 		$(LAYOUT) flow/cts.tcl > $(LATE_LOGS)/4_cts.log 2>&1 \
 		|| { tail -20 $(LATE_LOGS)/4_cts.log; exit 1; }
@@ -164,7 +160,8 @@ ci:
 ci-flow: place timing checks check-floorplan check-floorplan-test check-cells-test early
 
 # Every check on the final layout: the project's own checks, then the sign-off command
-OWN_CHECKS := check-final clock-report scan-chains scan-sim occ-sim reset-x-sim
+OWN_CHECKS := check-final clock-report scan-enable-report scan-chains scan-sim occ-sim occ-sim-sdf reset-x-sim \
+	handoff compare-views hold-report release-figures
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
 signoff: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
@@ -178,3 +175,10 @@ picture: $(FINAL_DEF) | $(LATE_LOGS)
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(realpath $(LATE))/layout_route.png $(DRAW) scripts/draw_layout.tcl \
 		> $(LATE_LOGS)/picture.log 2>&1 || { tail -5 $(LATE_LOGS)/picture.log; exit 1; }
 	convert $(LATE)/layout_route.png -resize 480x -colors 16 runs/layout_route.png
+
+# Rules that read the layout's file names above
+include scripts/views.mk
+include scripts/clock_checks.mk
+include scripts/hold_report.mk
+include scripts/release_figures.mk
+include scripts/mutant_proof.mk

@@ -1,4 +1,4 @@
-# Floorplan stage: die, macros, pins, taps, power grid and scan flops
+# Floorplan stage: die, macros, pins, taps, the clk_core OCC, power grid and scan flops
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -64,8 +64,11 @@ save_stage 2_3_pins
 source [file join [file dirname [info script]] tapcells.tcl]
 save_stage 2_4_tapcells
 
+source [file join [file dirname [info script]] occ_place.tcl]
+save_stage 2_5_occ
+
 source [file join [file dirname [info script]] pdn.tcl]
-save_stage 2_5_pdn
+save_stage 2_6_pdn
 
 source [file join [file dirname [info script]] scan_swap.tcl]
-save_stage 2_6_scan
+save_stage 2_7_scan

@@ -12,6 +12,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.65 -skip_io
 save_stage 3_1_global_place
 
+# The clk_core OCC, held at the die centre so far, may move as little as
+# legalization needs from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_occ_core.* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 save_stage 3_2_scan_stitch
 
