@@ -21,45 +21,22 @@ proc output_of {inst} {
     return ""
 }
 
-# OCC of clk_core at the die centre
-# Global placement pulls the OCC to the test pins on the west edge, which puts
-# 200 um of raw clk_core wire ahead of the tree. Its clock cells, window flops
-# and the gates that serve only them move to the centre and are legalized
-# there. The programming flops stay at the head of chain 1.
-set occ {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match u_occ_core.* $name] && ![string match u_occ_core.prog* $name]} {
-        dict set occ $name $inst
+# Clock buffers added by hand
+proc insert_clock_buffer {master name driver_net loads location} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
     }
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }
-set growing 1
-while {$growing} {
-    set growing 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[dict exists $occ [$inst getName]] || [$master isBlock] || [$master isSequential]} continue
-        set output [output_of $inst]
-        if {$output eq "" || [$output getNet] eq "NULL"} continue
-        set net [$output getNet]
-        set inside [expr {![llength [$net getBTerms]]}]
-        foreach load [$net getITerms] {
-            if {$load ne $output && ![dict exists $occ [[$load getInst] getName]]} { set inside 0 }
-        }
-        if {$inside} {
-            dict set occ [$inst getName] $inst
-            set growing 1
-        }
-    }
-}
-set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-dict for {name inst} $occ {
-    $inst setLocation $centre_x $centre_y
-}
-detailed_placement
-puts "cts: [dict size $occ] cells of the clk_core OCC moved to the die centre"
 
 # Clock gate sizes
 # The kit's ICGx1 is too weak to drive a subtree, which then needs a level
@@ -116,25 +93,48 @@ foreach size {4 6f 8 10 12f 16f 24} { lappend clock_buffers BUFx${size}_ASAP7_75
 set_max_transition 45 -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -apply_ndr none
 report_cts -out_file $report_dir/cts.txt
+
+# clk_core root drivers
+# The builder drives the 90 um from the east pin to the OCC at the die centre
+# with three buffers, 85 ps in all. They give way to a BUFx24 at the pin on a
+# wire of 0.16 um on M6 and M7 (rule clock_root below) and a BUFx16f three
+# quarters of the way to the OCC. The BUFx24 alone left 46 to 49 ps of slew at
+# the OCC, on the wide wire or the trunk's thin one. A second buffer halfway
+# added 20 ps of insertion, and one BUFx24 halfway left 81 ps at the pin,
+# which the input's BUFx2 drives.
+set root_buffers {}
+set root_loads {}
+set pending [list [[$block findBTerm clk_core] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend root_buffers $inst
+            lappend pending [[output_of $inst] getNet]
+        } else {
+            lappend root_loads $iterm
+        }
+    }
+}
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set core [$block getCoreArea]
+set pin_x [expr {[$core xMax] - [$root_master getWidth]}]
+set occ_x [[[$block findInst u_occ_core.u_mux.u_cell] getBBox] xMax]
+set repeater [insert_clock_buffer BUFx16f_ASAP7_75t_SL clkbuf_core_repeater [[$block findBTerm clk_core] getNet] \
+    $root_loads [list [expr {round($pin_x - 0.75 * ($pin_x - $occ_x))}] [$pin_box yMin]]]
+insert_clock_buffer BUFx24_ASAP7_75t_SL clkbuf_core_root [[$block findBTerm clk_core] getNet] \
+    [list [$repeater findITerm A]] [list $pin_x [$pin_box yMin]]
+foreach inst $root_buffers {
+    set net [[output_of $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "cts: [llength $root_buffers] buffers from the clk_core pin replaced by two, driving [llength $root_loads] pins"
 estimate_parasitics -placement
 elapsed "clock_tree_synthesis"
-
-# Clock buffers added by hand
-proc insert_clock_buffer {master name driver_net loads location} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    foreach load $loads {
-        $load disconnect
-        $load connect $net
-    }
-    [$buffer findITerm A] connect $driver_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    return $buffer
-}
 
 # Rising-edge insertion at a pin, midway between early and late
 proc midway {pin clock} {
@@ -152,8 +152,11 @@ proc median_midway {pins clock} {
 }
 
 # SRAM clock pins on the register tree
-# Each macro gets a buffer of its own at its clock pin, fed from the input of
-# a leaf buffer of its tree. The 25 fF pin stays off the long wire that way.
+# Each macro gets a buffer of its own, fed from the input of a leaf buffer of
+# its tree, so that the 25 fF pin stays off the tree's wire. The buffer stands
+# halfway between the leaf and the pin: at the pin, the wire of up to 75 um
+# to a return-stack macro took the slew at the leaves beside the feed to
+# 60 ps.
 # Of the leaves within 40 um (or 20 um beyond the nearest), the one whose
 # output arrives nearest the tree's median is taken.
 proc leaf_buffers {net} {
@@ -208,8 +211,9 @@ foreach entry $macro_clocks {
     set radius [expr {max(40.0, [lindex $ranked 0 0] + 20.0)}]
     set near [lmap candidate $ranked { if {[lindex $candidate 0] > $radius} break; set candidate }]
     lassign [lindex [lsort -real -index 1 $near] 0] distance gap leaf
+    lassign [$leaf getLocation] leaf_x leaf_y
     insert_clock_buffer BUFx12f_ASAP7_75t_SL clkbuf_macro_[incr count] [[$leaf findITerm A] getNet] \
-        [list $iterm] [list [expr {round($pin_x)}] [expr {round($pin_y)}]]
+        [list $iterm] [list [expr {round(($pin_x + $leaf_x) / 2)}] [expr {round(($pin_y + $leaf_y) / 2)}]]
     puts [format "cts: %s/%s fed beside %s, %.1f um away, %.1f ps from the median" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $distance $gap]
 }
@@ -250,9 +254,11 @@ for {set stage 1} {$stage <= 12} {incr stage} {
 
 # OCC window flops
 # The window flops count on the raw clock, which the tree builder balanced
-# against the functional path alone. They get buffers until they are less than
-# 8 ps ahead of the middle of their tree's functional and capture arrivals, so
-# that they fit the tree in both modes.
+# against the functional path alone. They get buffers, about 23 ps each, until
+# they are less than half a buffer ahead of the middle of their tree's
+# functional and capture arrivals, so that they fit the tree in both modes.
+# Stopped at 8 ps instead, the last buffer put them 14 ps past the middle, and
+# 22 ps once routed, which set the functional skew of clk_core (63 ps).
 foreach clock {clk_core clk_rx} {
     set flops [dict get $window_flops $clock]
     for {set stage 1} {$stage <= 12} {incr stage} {
@@ -260,15 +266,67 @@ foreach clock {clk_core clk_rx} {
         set gap [expr {[median_midway [dict get $tree_pins $clock] $clock] - [median_midway [lmap iterm $flops {
             get_pins [[$iterm getInst] getName]/CLK }] $clock]}]
         puts [format "cts: %s window flops %.1f ps ahead of their tree" $clock $gap]
-        if {$gap < 8.0} break
+        if {$gap < 12.0} break
         set driver_net [[lindex $flops 0] getNet]
         insert_clock_buffer BUFx2_ASAP7_75t_R clkbuf_${clock}_window_$stage $driver_net $flops \
             [[[lindex $flops 0] getInst] getLocation]
     }
 }
 global_connect
+
+# Gated branches
+# The latest registers of clk_core in capture sit behind the packer slots'
+# clock gates, whose branches have a gate and two buffer stages below a
+# free branch's leaf. The first buffer behind each gate is raised to BUFx16f,
+# which takes a few ps off every gated branch.
+set gated_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]]} continue
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        set buffer [$load getInst]
+        if {$load eq [$inst findITerm GCLK] || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(.*)$} [[$buffer getMaster] getName] -> size vt]} continue
+        if {$size >= 16} continue
+        $buffer swapMaster [$db findMaster BUFx16f_ASAP7_75t_$vt]
+        incr gated_count
+    }
+}
+puts "cts: $gated_count buffers behind clock gates raised to BUFx16f"
+
+# Clock-path slew
+# The builder meets the 45 ps limit on its own tree, but the macro feeds and
+# balancing buffers load some of its nets further. The driver of every clock
+# net with a pin over 40 ps on the estimate is sized up a step at a time.
+set buffer_sizes {2 3 4 6f 8 10 12f 16f 24}
+set_max_transition 40 -clock_path [all_clocks]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    estimate_parasitics -placement
+    with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne ""} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+    }
+    set sized 0
+    dict for {name inst} $drivers {
+        if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> size vt]} continue
+        set next [lindex $buffer_sizes [expr {[lsearch -exact $buffer_sizes $size] + 1}]]
+        if {$next eq ""} continue
+        $inst swapMaster [$db findMaster BUFx${next}_ASAP7_75t_$vt]
+        incr sized
+    }
+    puts "cts: clock slew pass $pass, [dict size $drivers] drivers over 40 ps, $sized sized up"
+    if {!$sized} break
+}
+set_max_transition 45 -clock_path [all_clocks]
 detailed_placement
 elapsed "macro and window balancing"
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+global_connect
+detailed_placement
+elapsed "scan chain order"
 
 # Post-tree constraints
 # The port budgets follow the tree's mean arrival, so the constraints are read
@@ -300,6 +358,17 @@ while {[llength $pending]} {
 }
 set_clock_uncertainty -hold 28 [get_pins [lmap name [dict keys $port_registers] { string cat $name /CLK }]]
 puts "cts: [dict size $port_registers] port registers keep 28 ps of hold uncertainty"
+
+# SRAM inputs
+# The SRAM views are typical only, and their 50 ps of hold is not scaled to
+# the fast corner. Their inputs keep 12 ps more hold uncertainty in the flow,
+# so that at least 10 ps stands at every SRAM pin at the fast corner.
+set sram_clock_pins [lmap entry $macro_clocks {
+    set iterm [lindex $entry 0]
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+set_clock_uncertainty -hold 20 $sram_clock_pins
+puts "cts: [llength $sram_clock_pins] SRAM clock pins keep 20 ps of hold uncertainty"
 estimate_parasitics -placement
 report_clock_latency > $report_dir/cts_latency_before_repair.txt
 report_worst_slack -max
@@ -313,7 +382,10 @@ elapsed "setup repair"
 # The kit's delay cells (HB*xp67) are barred with the other weak cells. Hold
 # repair may use them, which took a quarter fewer cells than BUFx2 and BUFx4.
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
-repair_timing -hold
+# Left alone, hold repair also pads ends that meet hold narrowly. That put a
+# delay cell on one scan link in six, most of them where the sign-off showed
+# 10 ps and more without it. Only ends under a 4 ps margin are padded now.
+repair_timing -hold -hold_margin 4 -hold_missed_only
 elapsed "hold repair"
 detailed_placement
 check_placement -verbose
@@ -339,9 +411,12 @@ foreach net [$block getNets] {
         }
     }
     if {$leaf || $driver eq ""} continue
+    if {[$net getName] eq "clkbuf_core_root_net"} continue
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_count
 }
+create_ndr -name clock_root -width {M6:M7 0.16} -spacing {M6:M7 *2}
+assign_ndr -ndr clock_root -net clkbuf_core_root_net
 puts "cts: $trunk_count trunk nets on the clock_trunk rule"
 
 # Reports and database

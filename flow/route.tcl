@@ -77,14 +77,14 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # Hold on the global routes
-# The routes take 12 to 15 ps of hold from the clock tree's estimate, nearly
-# all of it on scan links. Those ends are padded again, with the kit's delay
-# cells freed as at the clock tree, and the new nets are routed. Extraction
-# after detailed routing took up to 8 ps more from single ends, and a 3 ps
-# margin here kept every end positive for about the same 2,000 cells as none.
+# Ends that the routes take under a 3 ps margin are padded again, with the
+# kit's delay cells freed as at the clock tree, and the new nets are routed.
+# As at the clock tree, ends that meet the margin are left alone: the repair's
+# own padding of such ends had added about 2,000 cells here, nearly all on
+# scan links that met hold.
 global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 3 -hold_missed_only
 
 # Slew after hold repair
 # The delay cells are weak. On the routed wires, ten of them into the elastic
