@@ -72,8 +72,11 @@ Findings on the plan
        table).
    * - Capture-mode insertion was estimated at 377 ps, over the 350 ps limit.
      - medium
-     - Trunk on M6 and M7 with a double-width, double-spacing rule, for about 315 ps.
-     - The insertion and skew report per domain and mode at SS on the routed layout, not built yet.
+     - Trunk on M6 and M7 with double spacing (ASAP7 has no double-width wire there), the clk_core OCC at the die centre
+       from the floorplan on, a BUFx24 at the pin and a BUFx16f near the OCC on a 0.16 um root wire, and a BUFx16f behind
+       every clock gate (Specification, Clock tree).
+     - The clock report (``make clock-report``) per domain and mode at SS on the routed layout: 341.2 ps with the trunk rule
+       alone (run first_signoff), 323.6 ps at most and 41.3 ps of skew (run second_signoff).
    * - A pop on an empty stack read a never-written entry.
      - medium
      - A per-core count of valid entries; a pop on an empty stack gives an empty-stack record, and a push on a full stack
@@ -132,3 +135,33 @@ Later cases
        the RTL and the Interface specification (Modes) have them. The integration notes give the programming table.
      - Bench run occ on the final netlist (sign-off gate simulation), and the OCC netlist simulation (``make occ-sim``),
        every count on both OCCs at full clock rates.
+   * - The scan chains were stitched by location before the clock tree, so most links joined flops on different leaves,
+       and hold repair also padded ends that met hold. The routed block had 5,025 hold buffers, 4,317 of them on scan
+       links, against a plan of about 50,000 cells.
+     - medium
+     - The chains are stitched again on the tree, leaf by leaf and from the latest clock to the earliest, and hold repair
+       pads only ends under its margin (Specification, Scan).
+     - ``make hold-report`` on the final layout: 1,436 hold buffers, 499 on scan links (run second_signoff). The chain
+       trace, the scan shift and OCC netlist simulations and the sign-off's gate simulation pass on the new order.
+   * - The SRAM views are typical only, so their 50 ps hold time is not scaled to the fast corner, and an SRAM data input
+       had the least hold at FF, 4.3 ps at sign-off.
+     - medium
+     - 12 ps more hold uncertainty at every SRAM clock pin in the flow (Specification, Clock tree).
+     - Hold at FF at the SRAM inputs in the mode constraints on the extracted final layout: 17.3 ps at the least (run second_signoff).
+   * - The clock-tree stage limits clock-path slew to 45 ps, but nothing measured it on the final layout, where 32 tree
+       pins were over it at SS, up to 75.8 ps (run first_signoff).
+     - medium
+     - The clock report reads the slew at every pin of every tree at SS and FF in every mode and fails where one is over;
+       drivers of clock nets over 40 ps on the estimate are sized up, and macro feeds stand halfway to their pins.
+     - ``make clock-report`` (shown failing by ``make clock-report-test``): 43.4 ps at most at SS (run second_signoff).
+   * - No mode times scan_en, since each holds it constant, but it must settle at every SE pin before the first capture
+       pulse, the fourth functional edge after the OCC sees it low.
+     - low
+     - A budget derived in the Specification (Scan, Entry into capture), held by an own check.
+     - ``make scan-enable-report`` (shown failing by ``make scan-enable-report-test``).
+   * - The timing models' clock-to-output arcs leave out the 5% OCV derate that their setup and hold arcs include, so a
+       top without the derate sees clock-to-output 25 to 31 ps short at SS.
+     - medium
+     - The hand-off SDCs carry the derate, and the integration notes tell the top to apply it.
+     - ``make compare-views`` holds every arc of the six models to the block's own timing (shown failing by
+       ``make compare-views-test``).

@@ -254,7 +254,7 @@ Clocks
 
 Each clock pin drives its own tree through an OCC. The insertion delay from each clock pin to the registers is at most
 350 ps in every mode at the slow corner. The mean arrival at the registers, which the top balances its neighbours to, was
-(run first_signoff, extracted wires):
+(run second_signoff, extracted wires, as the sign-off measures it):
 
 .. list-table::
    :header-rows: 1
@@ -265,24 +265,24 @@ Each clock pin drives its own tree through an OCC. The insertion delay from each
      - Mean arrival at FF (ps)
    * - clk_core
      - func
-     - 275.5
-     - 177.9
+     - 272.3
+     - 177.5
    * - clk_core
      - capture
-     - 306.8
-     - 196.1
+     - 306.6
+     - 197.0
    * - clk_rx
      - func
-     - 253.4
-     - 149.7
+     - 246.9
+     - 137.6
    * - clk_rx
      - capture
-     - 283.2
-     - 166.8
+     - 277.5
+     - 155.2
    * - scan_clk
      - shift
-     - 282.4
-     - 176.4
+     - 288.0
+     - 178.2
 
 clk_rx and clk_core are asynchronous to each other and to scan_clk. scan_clk runs only in shift, at 10 ns or slower.
 

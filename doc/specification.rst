@@ -405,19 +405,35 @@ Budgets count from the mean clock arrival at the port registers.
      - output 680 ps
      - 532 ps
 
-The capture-write bus has a full cycle between its stages across the die, with stage 1 by the north pins and stage 2 by the
-south pins.
+The capture-write bus has a full cycle between its stages, and its input and output budgets leave 750 and 570 ps inside
+the block, so each of its three paths can take the 185 um run from north to south. Placement puts most bits of both stages
+toward the south pins, so the input path carries the run.
 
 Clock tree
 ~~~~~~~~~~
 
-Insertion delay is at most 350 ps from each clock pin, OCC included, and skew at most 80 ps per domain and mode. The OCC adds
-about 120 ps at SS, and the trunk from the east pin to the centre and on to a far corner is about 285 um. The trunk is routed
-on M6 and M7 with a rule of double spacing, and the SRAM clock pins are fed from the register tree near its median arrival.
-ASAP7 allows no double-width wire on M6 and M7 (the legal widths jump from 0.032 to 0.16 um), and the 0.16 um width raised
-capture insertion to 367 ps, so the trunk keeps the minimum width. The gated branches have two more stages than the free
-ones, so the tree is built to 45 ps of slew rather than 60 ps, which makes every stage quicker. The routed tree gives at most
-341 ps of insertion (capture, clk_core) and 49 ps of skew (run first_signoff).
+Insertion delay is at most 350 ps from each clock pin, OCC included, and skew at most 80 ps per domain and mode. We aim
+at 330 ps and 60 ps, so that the top has some room when it balances its neighbours to the block. The clk_core pin is at the
+middle of the east edge and its OCC at the die centre, 90 um away. A BUFx24 at the pin drives a 0.16 um wire on M6 and M7 to a
+BUFx16f three quarters of the way, which drives the OCC's multiplexer, its clock gate and its window flops, so that the clock
+arrives at the OCC about 55 ps after the pin at SS. The tree builder had put three buffers on that wire (85 ps). The OCC adds
+about 20 ps in func, through its multiplexer, and about 57 ps in capture, where the clock also passes its gate and the OR with
+scan_clk.
+
+Below the OCC the tree builder's tree takes over. Its nets that reach no register (the trunk) are routed on M6 and M7 with a
+rule of double spacing. ASAP7 allows no double-width wire there (the legal widths jump from 0.032 to 0.16 um), and the 0.16 um
+width on every trunk net raised capture insertion to 367 ps, so only the root wire is wide. The latest registers sit behind
+the clock gates of the packer slots, whose branches have a gate and two buffer stages more than a free leaf. The first buffer
+behind every clock gate is therefore a BUFx16f. The tree is built to the 45 ps clock-path slew limit of the constraints at
+SS, and the driver of any clock net that the estimate puts over 40 ps is sized up after the tree.
+
+Each SRAM clock pin has a BUFx12f of its own, fed from the input of a leaf buffer of the register tree that arrives near the
+tree's median. It stands halfway between that leaf and the pin, since the wire of up to 75 um to a return-stack macro would
+otherwise load the tree. The SRAM views are typical only, so their 50 ps hold time is not scaled to the fast corner. The flow
+therefore keeps 12 ps more hold uncertainty at every SRAM clock pin (20 ps in all), which leaves at least 10 ps of hold at FF
+at every SRAM input in the flow's timing and at sign-off.
+
+The routed tree gives at most 323.6 ps of insertion (capture, clk_core) and 41.3 ps of skew (run second_signoff).
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -437,6 +453,13 @@ first stage, and clock-gate test enables are tied to scan_en except inside the O
 output, so every link inverts, except the link from bit 0 to bit 1 of each OCC's programming bits, where an inverter keeps the
 shift that the Interface specification (Modes) gives. scan_en reaches its 13,437 SE pins (scan flops and clock gates) through a
 tree of 372 buffers that placement repair builds.
+
+The chains are stitched by location after global placement, so that placement sees their wires, and stitched again once the
+clock tree stands. The second order goes leaf by leaf, the leaves in serpentine order of their flops' centre, and within a
+leaf from the latest clock to the earliest, so that a link never captures later than it launches. Only a link between two
+leaves can then see real skew. On the first order most links joined flops of different leaves, and 4,317 of them carried a
+hold buffer (run first_signoff). Now 12,599 of the 13,260 links between flops stay within one leaf, and 498 carry a hold
+buffer (run second_signoff). The heads, lengths and the rules above are kept, so the OCC programming table does not change.
 
 Entry into capture
 ^^^^^^^^^^^^^^^^^^
@@ -513,11 +536,13 @@ the middle of the west edge with the ingest registers beside it, and the dispatc
 lane, either side of the centre line) sit just east of it. The output buffer is a 2x2 block at the middle of the east side with
 its pins facing the formatter, and the east port registers run in a strip along the east edge. A macro-free corridor about
 20 um wide runs from the north edge to the south edge between the return-stack rows and the output buffer, with the
-capture-write pins over it, stage 1 at its north end and stage 2 at its south end, and a partial placement blockage that keeps
-room for its repeaters. The return-stack rows take the west part of the north and south edges rather than the middle third,
+capture-write pins over it and a partial placement blockage that keeps room for its repeaters. Placement is free to put the
+bus's two stages anywhere along it, and puts most bits of both toward the south pins, so the long north-south run falls in
+the input path from cap_in to stage 1 (Port budgets). The return-stack rows take the west part of the north and south edges rather than the middle third,
 because four macros with their pin channels need about 72 um, which sets the core width together with the corridor, the
 output buffer and the east strip (184.36 um).
 
-The OCC of clk_core is moved to the die centre before the clock tree, because global placement pulls it toward the test pins. It is fed from the clk_core pin at the middle of the east edge, and the SRAM clock pins hang
-on the register tree. The OCC of clk_rx sits beside the elastic buffer. The power grid has M1 and M2 rails, an M5 and M6 mesh
+The OCC of clk_core stands in the rows nearest the die centre from the floorplan on, and is held there through global
+placement, which would otherwise pull it toward the test pins on the west edge. It is fed from the clk_core pin at the middle
+of the east edge (Clock tree), and the SRAM clock pins hang on the register tree. The OCC of clk_rx sits beside the elastic buffer. The power grid has M1 and M2 rails, an M5 and M6 mesh
 that crosses the macros' M4 supply pins, and M7 and M8 straps, with the block's supply pins on M8. Signals stay on M1 to M7.

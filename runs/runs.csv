@@ -11,3 +11,5 @@ first_signoff (60 ps clock slew; routed),detailed route,43.5,0.0,-1.3,0,0,not re
 first_signoff (45 ps clock slew; routed),detailed route,89.3,0.0,-5.3,0,0,19797
 first_signoff (ECO),eco,89.3,0.0,5.2,0,0,19797
 first_signoff (sign-off timing of the ECO layout),sign-off,100.6,0.0,4.3,0,0,19797
+second_signoff (chains on the tree, root drivers; routed),detailed route,111.3,0.0,-10.3,0,0,19574
+second_signoff (ECO),eco,111.3,0.0,5.1,0,0,19579
