@@ -58,16 +58,17 @@ proc report_paths {command port_name} {
             continue
         }
         set section [dict get $path section]
-        if {[regexp {^\s*([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+[v^]\s+(\S+) \((in|out)\)\s*$} $line -> slew delay time name]} {
+        if {[regexp {^\s*([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([v^])\s+(\S+) \((in|out)\)\s*$} $line -> slew delay time \
+                transition name]} {
             if {$section eq "launch" && $name eq $port_name} {
-                dict set path data [list $time $slew]
+                dict set path data [list $time $slew $transition]
             } elseif {$section eq "launch" && ![dict exists $path launch_clock]} {
-                dict set path launch_clock [list $time $slew]
+                dict set path launch_clock [list $time $slew $transition $name]
             } elseif {$section eq "capture" && ![dict exists $path capture_clock]} {
-                dict set path capture_clock [list $time $slew]
+                dict set path capture_clock [list $time $slew $transition]
             }
-        } elseif {[regexp {^\s*[-\d.]+\s+([-\d.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> time edge]} {
-            dict set path ${section}_edge [list $time $edge]
+        } elseif {[regexp {^\s*[-\d.]+\s+([-\d.]+)\s+clock (\S+) \((rise|fall) edge\)} $line -> time clock edge]} {
+            dict set path ${section}_edge [list $time $edge $clock]
         } elseif {[regexp {data arrival time} $line]} {
             dict set path section capture
         } elseif {[regexp {^\s*([-\d.]+)\s+[-\d.]+\s+clock uncertainty} $line -> value]} {
@@ -86,24 +87,46 @@ proc report_paths {command port_name} {
     return $paths
 }
 
-# Clock port arrival and slew, late and early, from one register path of each clock
+# Clock port arrival and slew of the rising edge, late and early
+# Both come from the launch side of a register path from the rising edge: the
+# late one from a setup path and the early one from a hold path. The capture
+# side of a setup path does not serve: in shift mode the worst setup path of
+# scan_clk ends at a lock-up latch, whose check is taken at the falling edge.
 set port_clock {}
 set anchor ""
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set paths [report_paths [list report_checks -rise_from $clock -rise_to $clock -path_delay max \
-        -format full_clock -digits 3 -fields slew] ""]
-    set path [lindex $paths 0]
-    if {![dict exists $path launch_clock] || ![dict exists $path capture_clock]} {
+    set figures {}
+    set clock_pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    foreach {side path_delay} {late max early min} {
+        if {![llength $clock_pins]} break
+        set paths [report_paths [list report_checks -from $clock_pins -path_delay $path_delay \
+            -format full_clock -digits 3 -fields slew -group_path_count 20 -endpoint_path_count 1] ""]
+        # A path under a max or min delay exception is reported without its clock,
+        # and one from a register that another clock of the mode drives is not this one's.
+        set path [lsearch -inline -index 1 [lmap path $paths {
+            list $path [expr {[dict get $path exception] eq "" && [dict exists $path launch_clock]
+                && [dict exists $path launch_edge] && [lindex [dict get $path launch_edge] 2] eq $name}] }] 1]
+        if {$path eq ""} {
+            break
+        }
+        set path [lindex $path 0]
+        lassign [dict get $path launch_clock] time slew transition pin
+        lassign [dict get $path launch_edge] edge_time edge
+        set source [get_full_name [get_property $clock sources]]
+        if {$pin ne $source || $edge ne "rise" || $transition ne "^"} {
+            error "compare_views: the $path_delay path from $name starts at $pin ($edge edge, $transition),\
+                not at the rising edge of $source"
+        }
+        dict set figures $side [list [expr {$time - $edge_time}] $slew]
+    }
+    if {[dict size $figures] != 2} {
         puts $out "clock\t$name\tno register path"
         continue
     }
-    lassign [dict get $path launch_clock] late_time late_slew
-    lassign [dict get $path capture_clock] early_time early_slew
-    set late_time [expr {$late_time - [lindex [dict get $path launch_edge] 0]}]
-    set early_time [expr {$early_time - [lindex [dict get $path capture_edge] 0]}]
-    dict set port_clock $name late [list $late_time $late_slew]
-    dict set port_clock $name early [list $early_time $early_slew]
+    dict set port_clock $name $figures
+    lassign [dict get $figures late] late_time late_slew
+    lassign [dict get $figures early] early_time early_slew
     puts $out [format "clock\t%s\tlate %.3f %.3f\tearly %.3f %.3f" $name $late_time $late_slew \
         $early_time $early_slew]
     if {$anchor eq ""} { set anchor $name }
