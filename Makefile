@@ -11,9 +11,10 @@ RTL := $(sort $(wildcard rtl/*.v))
 FLOW_SDC := constraints/nisqually_ptd.sdc
 MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcells.tcl \
+SETUP_SCRIPTS := flow/setup.tcl flow/libraries.tcl
+FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcells.tcl \
 	flow/occ_place.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
 
 SYNTH_NETLIST := $(FLOW)/1_synth.v
 FLOORPLAN_DB := $(FLOW)/2_7_scan.odb
@@ -71,7 +72,7 @@ $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(CONSTRAINTS) $
 # Clock trees, post-tree repair and detailed placement
 cts: $(CTS_DB)
 
-$(CTS_DB) $(CTS_DEF) $(CTS_SDC) &: $(PLACED_DB) $(CONSTRAINTS) flow/cts.tcl flow/scan_reorder.tcl flow/setup.tcl | $(LATE_LOGS)
+$(CTS_DB) $(CTS_DEF) $(CTS_SDC) &: $(PLACED_DB) $(CONSTRAINTS) flow/cts.tcl flow/scan_reorder.tcl $(SETUP_SCRIPTS) | $(LATE_LOGS)
 	FLOW_OUT=$(LATE) FLOW_DB=$(PLACED_DB) FLOW_SDC=$(FLOW_SDC) \
 		$(LAYOUT) flow/cts.tcl > $(LATE_LOGS)/4_cts.log 2>&1 \
 		|| { tail -20 $(LATE_LOGS)/4_cts.log; exit 1; }
@@ -80,7 +81,7 @@ $(CTS_DB) $(CTS_DEF) $(CTS_SDC) &: $(PLACED_DB) $(CONSTRAINTS) flow/cts.tcl flow
 # Global route, hold repair on its wires, detailed route and fill
 route: $(ROUTED_DB)
 
-$(ROUTED_DB) $(ROUTED_DEF) $(ROUTED_SPEF) &: $(CTS_DB) $(CTS_SDC) flow/route.tcl flow/setup.tcl | $(LATE_LOGS)
+$(ROUTED_DB) $(ROUTED_DEF) $(ROUTED_SPEF) &: $(CTS_DB) $(CTS_SDC) flow/route.tcl $(SETUP_SCRIPTS) | $(LATE_LOGS)
 	FLOW_OUT=$(LATE) FLOW_DB=$(CTS_DB) FLOW_SDC=$(CTS_SDC) \
 		$(LAYOUT) flow/route.tcl > $(LATE_LOGS)/5_route.log 2>&1 \
 		|| { grep '^route:' $(LATE_LOGS)/5_route.log; tail -5 $(LATE_LOGS)/5_route.log; exit 1; }
@@ -89,7 +90,7 @@ $(ROUTED_DB) $(ROUTED_DEF) $(ROUTED_SPEF) &: $(CTS_DB) $(CTS_SDC) flow/route.tcl
 # ECO on the routed layout: the last hold ends, on its extracted wires
 eco: $(FINAL_DB)
 
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_NETLIST) &: $(ROUTED_DB) $(ROUTED_SPEF) $(CTS_SDC) flow/eco.tcl flow/setup.tcl | $(LATE_LOGS)
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_NETLIST) &: $(ROUTED_DB) $(ROUTED_SPEF) $(CTS_SDC) flow/eco.tcl $(SETUP_SCRIPTS) | $(LATE_LOGS)
 	FLOW_OUT=$(LATE) FLOW_DB=$(ROUTED_DB) FLOW_SDC=$(CTS_SDC) FLOW_SPEF=$(ROUTED_SPEF) \
 		$(LAYOUT) flow/eco.tcl > $(LATE_LOGS)/6_eco.log 2>&1 \
 		|| { grep '^eco:' $(LATE_LOGS)/6_eco.log; tail -5 $(LATE_LOGS)/6_eco.log; exit 1; }

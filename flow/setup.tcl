@@ -1,28 +1,11 @@
 # Libraries, views, corners and wire values for nisqually_ptd in ASAP7
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform_dir/lib/NLDM
-set lef_dir $platform_dir/lef
-set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
+source [file join [file dirname [info script]] libraries.tcl]
 
 set_thread_count 4
 
-# Corners
-# The slow corner comes first, so its library sets the units (ps, fF). The macros
-# have one typical view, which serves both corners.
-define_corners ss ff
-foreach {corner kit_corner} {ss SS ff FF} {
-    foreach vt {LVT RVT SLVT} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-    }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${kit_corner}_nldm_220123.lib
-    foreach master $macro_masters {
-        read_liberty -corner $corner $lib_dir/$master.lib
-    }
-}
+# Corners: both, the slow one first
+read_corner_libraries {ss ff}
 
 # Design database
 # The first stage starts from the LEFs and the netlist, later ones from the

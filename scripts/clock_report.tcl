@@ -1,9 +1,6 @@
 # Clock insertion, skew and clock-path slew by domain in one mode, with the slack that the tree leaves
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform_dir/lib/NLDM
-set lef_dir $platform_dir/lef
-set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
+source [file join [file dirname [info script]] .. flow libraries.tcl]
 set max_insertion [expr {[info exists ::env(CLOCK_MAX_INSERTION)] ? $::env(CLOCK_MAX_INSERTION) : 350.0}]
 set max_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 80.0}]
 set mode [file rootname [file tail $::env(CLOCK_MODE_SDC)]]
@@ -28,19 +25,7 @@ if {![llength $limits]} {
 set max_slew [tcl::mathfunc::min {*}$limits]
 
 # Corners, layout and constraints
-define_corners ss ff
-foreach {corner kit_corner} {ss SS ff FF} {
-    foreach vt {LVT RVT SLVT} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-    }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${kit_corner}_nldm_220123.lib
-    foreach master $macro_masters {
-        read_liberty -corner $corner $lib_dir/$master.lib
-    }
-}
+read_corner_libraries {ss ff}
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -1,25 +1,12 @@
 # Port timing of the final layout in one mode at one corner, for comparison with the timing models
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform_dir/lib/NLDM
-set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
+source [file join [file dirname [info script]] .. flow libraries.tcl]
 set mode $::env(COMPARE_MODE)
 set corner $::env(COMPARE_CORNER)
 set_thread_count 4
 
 # One corner, as for the models
-set kit_corner [dict get {ss SS ff FF} $corner]
-define_corners $corner
-foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-}
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${kit_corner}_nldm_220123.lib
-foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
-}
+read_corner_libraries $corner
 read_db $::env(FLOW_DB)
 
 # Constraints on the extracted layout

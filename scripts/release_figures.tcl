@@ -1,24 +1,13 @@
 # Known-risk figures of the final layout in one mode at the slow corner
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform_dir/lib/NLDM
-set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
+source [file join [file dirname [info script]] .. flow libraries.tcl]
 set mode [file rootname [file tail $::env(FIGURES_MODE_SDC)]]
 set max_insertion 350.0
 
 set_thread_count 4
 
 # Slow corner, layout and extracted wires
-foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-}
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
-}
+read_corner_libraries ss
 read_db $::env(FIGURES_DB)
 read_spef $::env(FIGURES_SPEF)
 

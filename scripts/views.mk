@@ -26,17 +26,17 @@ $(VIEWS)/sdc/func.sdc: $(CONSTRAINTS)
 	cp $(CONSTRAINTS) $(VIEWS)/sdc/
 	sed -i '/set_driving_cell/d' $(VIEWS)/sdc/ports.sdc
 
-$(VIEWS)/nisqually_ptd.lef: $(FINAL_DB) flow/views.tcl | $(VIEWS)
+$(VIEWS)/nisqually_ptd.lef: $(FINAL_DB) flow/views.tcl flow/libraries.tcl | $(VIEWS)
 	FLOW_OUT=$(VIEWS) FLOW_DB=$(FINAL_DB) VIEW_KIND=lef VIEW_CORNER=ss \
 		$(LAYOUT) flow/views.tcl > $(VIEWS)/lef.log 2>&1 || { tail -5 $(VIEWS)/lef.log; exit 1; }
 
-$(VIEWS)/nisqually_ptd_%.lib: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl $(VIEWS)/sdc/func.sdc | $(VIEWS)
+$(VIEWS)/nisqually_ptd_%.lib: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl flow/libraries.tcl $(VIEWS)/sdc/func.sdc | $(VIEWS)
 	stem=$*; FLOW_OUT=$(VIEWS) FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) VIEW_SDC_DIR=$(VIEWS)/sdc \
 		VIEW_KIND=model VIEW_MODE=$${stem%_*} VIEW_CORNER=$${stem##*_} \
 		$(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -5 $(VIEWS)/$*.log; exit 1; }
 
 # Mode SDCs that stand alone, each read back in a fresh session
-$(VIEWS)/nisqually_ptd_%.sdc: $(FINAL_DB) $(FINAL_SPEF) $(CONSTRAINTS) flow/views.tcl flow/setup.tcl \
+$(VIEWS)/nisqually_ptd_%.sdc: $(FINAL_DB) $(FINAL_SPEF) $(CONSTRAINTS) flow/views.tcl $(SETUP_SCRIPTS) \
 		scripts/handoff_sdc.tcl | $(VIEWS)
 	FLOW_OUT=$(VIEWS) FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) VIEW_KIND=sdc VIEW_MODE=$* \
 		VIEW_MODE_SDC=constraints/$*.sdc \
@@ -106,7 +106,7 @@ check-views-test: $(VIEWS)/nisqually_ptd.lef $(VIEWS)/nisqually_ptd_func_ss.lib 
 # Timing models against the block
 # Each model's arcs against the port timing of the final layout in the same
 # mode and corner. The tolerance is derived in the integration notes.
-$(VIEWS)/compare/%.txt: $(FINAL_DB) $(FINAL_SPEF) $(CONSTRAINTS) scripts/compare_views.tcl | $(VIEWS)/compare
+$(VIEWS)/compare/%.txt: $(FINAL_DB) $(FINAL_SPEF) $(CONSTRAINTS) scripts/compare_views.tcl flow/libraries.tcl | $(VIEWS)/compare
 	stem=$*; FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) COMPARE_MODE=$${stem%_*} COMPARE_CORNER=$${stem##*_} \
 		COMPARE_SDC=constraints/$${stem%_*}.sdc COMPARE_OUT=$@.new \
 		$(LAYOUT) scripts/compare_views.tcl > $(VIEWS)/compare/$*.log 2>&1 \

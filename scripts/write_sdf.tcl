@@ -1,8 +1,6 @@
 # Delays of the final layout at one corner, for the timed netlist simulations
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform_dir/lib/NLDM
-set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
+source [file join [file dirname [info script]] .. flow libraries.tcl]
 
 set_thread_count 4
 
@@ -11,17 +9,7 @@ set_thread_count 4
 # reads one set of values anyway.
 set corner $::env(SDF_CORNER)
 set kit_corner [dict get {ss SS ff FF} $corner]
-define_corners $corner
-foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-}
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${kit_corner}_nldm_220123.lib
-foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
-}
+read_corner_libraries $corner
 
 # Layout, constraints and extracted wires
 # The layout's constraints name the slow library in their driving cells, so
