@@ -116,7 +116,9 @@ resets, and the scan pins outside shift) gets one for the session, so that the c
 input and each capture clock the session takes the worst setup and hold requirement over the port's paths, against
 the capture edge at the clock pin, with the block's uncertainty and its pessimism removal taken out, since a model
 carries neither. For each output it takes the latest and earliest arrival from the rising clock edge at the clock
-pin. Each model arc is looked up at the slews and load that the block saw (clock pin slew, data pin slew, and the load
+pin. The clock pin's own rising-edge arrival and slew come from the launch side of a register path of that clock: the
+late figures from the worst setup path that starts at a rising-edge register of the clock, the early ones from the
+worst hold path, each refused unless it starts at the rising edge of that clock's pin. Each model arc is looked up at the slews and load that the block saw (clock pin slew, data pin slew, and the load
 at the port plus the model's own pin capacitance), with linear interpolation as the timer does it. The result is
 ``build/views/compare.txt``, with the worst difference for each interface and model.
 
@@ -129,16 +131,17 @@ both setup and hold misses at the top.
 
 An arc fails where the model differs from the block by more than its interpolation bound plus 1 ps. The interpolation
 bound comes from the table itself: at the lookup point we take the largest gap between the straight segment and the
-parabolas through that segment and either neighbouring index point, on each axis, and add both axes. On the current
-layout it ranges from 0.004 to 1.10 ps, the most where the load falls between 2.88 and 11.52 fF. The 1 ps covers
-what remains where interpolation adds nothing. We ran the comparison once with every input slew at 20 ps and every
+parabolas through that segment and either neighbouring index point, on each axis, and add both axes. On run
+first_signoff's layout it ranged from 0.004 to 1.10 ps, the most where the load falls between 2.88 and 11.52 fF. The
+1 ps covers what remains where interpolation adds nothing. We ran the comparison once with every input slew at 20 ps and every
 output load on its table's second index point, so each lookup fell on a table entry. The model then differed from the
 block by at most 0.25 ps in setup, 0.005 ps in hold, 0.80 ps in the latest clock to output and 0.50 ps in the earliest,
 about 0.1% of those arcs. 1 ps is also an eighth of the 8 ps hold uncertainty, so a model error within it cannot turn a
 hold result at the top. ``make compare-views-test`` adds 30 ps to the setup table of rx_data[5] in a copy of the func
 SS model, and the comparison must fail on that pin (it reports +30.10 ps against a bound of 1.12 ps).
 
-On the current layout every compared arc is within its bound. Worst differences, model minus block, in ps:
+On run second_signoff's layout (``make compare-views`` at commit 4a0bf9b), every compared arc is within its bound.
+Worst differences, model minus block, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -151,40 +154,40 @@ On the current layout every compared arc is within its bound. Worst differences,
      - capture SS
      - capture FF
    * - Ingest (rx_*)
-     - +0.19
-     - +0.17
-     - +0.18
-     - +0.14
-     - +0.19
-     - +0.18
+     - +0.20
+     - +0.20
+     - +0.20
+     - +0.21
+     - +0.20
+     - +0.20
    * - Records (rec_*)
-     - +0.70
-     - -0.33
-     - -0.71
+     - +0.55
+     - +0.29
+     - +0.55
+     - +0.31
+     - +0.61
      - +0.33
-     - +0.72
-     - -0.34
    * - Marks (mark_*)
-     - +0.04
-     - -0.06
      - +0.03
-     - +0.02
-     - +0.04
+     - +0.01
      - -0.06
+     - -0.10
+     - +0.03
+     - +0.01
    * - Capture-write bus (cap_in_*, cap_out_*)
-     - +0.73
-     - -0.46
-     - -0.99
-     - -0.45
-     - +0.80
-     - -0.53
+     - +0.65
+     - +0.35
+     - +0.62
+     - -0.57
+     - +0.65
+     - +0.38
    * - Scan (scan_in, scan_out)
-     - +0.74
-     - -0.38
-     - -0.78
-     - -0.37
-     - +0.75
-     - -0.39
+     - +0.62
+     - +0.31
+     - +0.62
+     - -0.43
+     - +0.65
+     - +0.28
    * - Resets (rst_core_n, rst_rx_n)
      - none compared
      - none compared
@@ -192,6 +195,12 @@ On the current layout every compared arc is within its bound. Worst differences,
      - none compared
      - none compared
      - none compared
+
+Before commit 4a0bf9b the comparison took the clock pin's early figures from the capture side of the worst setup path.
+In shift mode that path ends at a scan lock-up latch, whose check is taken at the falling edge of scan_clk, so every
+earliest clock-to-output in shift was measured from the falling edge (1.3 ps earlier at SS) and the model looked up at
+the falling edge's slew. On run second_signoff's layout the shift SS comparison then failed at all 1,106 earliest
+clock-to-output arcs, by 2.0 to 2.5 ps against bounds of 1.1 to 1.5 ps; the models themselves were not at fault.
 
 Each func and capture model compares 3,844 arcs and each shift model 3,972. The resets are never compared, and nor
 are the scan_in setup arcs in func and capture (64 arcs a model), because the mode bounds those pins by exceptions

@@ -481,7 +481,7 @@ t1 = a_sync + S_sync - L_sync. Edge 4 leaves it three periods later, so a pin wi
 
 where T is the period and U the clock's setup uncertainty. The budget of a domain is the smallest of these over its pins.
 The gating check where scan_en meets scan_clk inside the OCC is left out, because scan_clk stays low and scan_en never
-reaches a clock there. With the routed layout of run first_signoff, the budgets are:
+reaches a clock there. With the routed layout of run second_signoff, the budgets are:
 
 .. list-table::
    :header-rows: 1
@@ -490,40 +490,41 @@ reaches a clock there. With the routed layout of run first_signoff, the budgets 
      - clk_core (ps)
      - clk_rx (ps)
    * - scan_en at the synchronizer's first stage (a_sync)
-     - 333.1
-     - 482.6
+     - 474.5
+     - 422.0
    * - Setup of the first stage (S_sync, DFFHQNx1)
-     - 19.7
-     - 23.2
+     - 19.3
+     - 19.1
    * - Late clock insertion at the first stage (L_sync)
-     - 322.3
-     - 300.5
+     - 304.7
+     - 283.9
    * - Edge 1 at the clock pin (t1)
-     - 30.5
-     - 205.3
+     - 189.1
+     - 157.2
    * - Three periods (3 T)
      - 3750
      - 4800
    * - Early clock insertion at the tightest pin, the OCC gate enable (L)
-     - 77.0
-     - 56.9
+     - 63.0
+     - 40.1
    * - Setup of the OCC gate enable (S, ICGx4)
-     - 45.4
-     - 38.2
+     - 44.1
+     - 38.1
    * - Setup uncertainty (U)
      - 38
      - 48
    * - Budget
-     - 3774.1
-     - 4976.1
+     - 3920.0
+     - 4911.1
    * - Latest arrival of scan_en
-     - 822.6 (a clock gate SE pin)
-     - 678.9 (an OCC programming bit)
+     - 765.7 (a scan flop SE pin)
+     - 562.1 (an OCC programming bit)
    * - Margin
-     - 2951.5
-     - 4297.2
+     - 3154.3
+     - 4349.1
 
-A scan flop sits lower in the tree, so its own limit is later (clock 283 ps and SE setup 44 ps give 3982 ps for clk_core).
+A scan flop sits lower in the tree, so its own limit is later: on run second_signoff the earliest clk_core flop clock
+is at 282.2 ps in capture, against 63.0 ps at the OCC gate.
 The check is ``make scan-enable-report``, which recomputes each term from the final layout and its extracted wires, holds
 every pin to its domain's budget, and fails if it finds fewer scan-flop SE pins than scan flops.
 

@@ -147,6 +147,11 @@ FF model, but misses in shift at SS: the models' min clock-to-output against sca
 block's own timing at all 1,106 output arcs, against a tolerance of 1.1 to 1.5 ps. The cause is not found yet, and the miss
 stands in ``signoff/pending``.
 
+Added after the run: the cause was in the comparison, not in the models. It took the clock pin's earliest arrival from
+the capture side of the worst setup path, which in shift ends at a lock-up latch checked on the falling edge of
+scan_clk. Since commit 4a0bf9b it reads the rising edge from the launch side of register paths, and on this layout all
+six models are within their bounds (shift SS worst +0.62 ps); the pending row is closed.
+
 Known risks
 -----------
 
