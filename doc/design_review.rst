@@ -165,3 +165,19 @@ Later cases
      - The hand-off SDCs carry the derate, and the integration notes tell the top to apply it.
      - ``make compare-views`` holds every arc of the six models to the block's own timing (shown failing by
        ``make compare-views-test``).
+   * - The model comparison took the clock pin's earliest arrival from the capture side of the worst setup path, which in
+       shift ends at a scan lock-up latch checked on the falling edge of scan_clk, so all 1,106 earliest clock-to-output
+       arcs of the shift SS model failed by 2.0 to 2.5 ps although the model was right.
+     - medium
+     - The comparison reads the clock pin's rising edge from the launch side of register paths of that clock, and stops
+       where a path starts anywhere else (commit 4a0bf9b).
+     - ``make compare-views``: all six models within their bounds, shift SS worst +0.62 ps (run release_1_0).
+   * - The sign-off's clock skew (62.4 ps) and the own clock report's (41.3 ps) disagreed, with no reason given.
+     - low
+     - No change to the design. The sign-off's clock arrivals on run second_signoff explain the difference: it counts the
+       scan lock-up latch at its falling, active edge (328.1 ps in shift at SS, against 265.7 ps at the earliest flop), and
+       the OCC's own window flops, which sit on the clk_core root ahead of the OCC (156.4 ps at FF in capture). Without the
+       latch its largest spread is 55.2 ps (capture, FF); without the latch and the window flops it is 40.3 ps at most
+       (SS), against 41.3 ps in the own report, which reads rising edges at SS and counts the SRAM clock pins too. All
+       stay under the 80 ps limit per domain and mode.
+     - Sign-off clock arrivals of every mode and corner, run second_signoff; the layout of run release_1_0 is the same.

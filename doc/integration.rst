@@ -140,7 +140,8 @@ about 0.1% of those arcs. 1 ps is also an eighth of the 8 ps hold uncertainty, s
 hold result at the top. ``make compare-views-test`` adds 30 ps to the setup table of rx_data[5] in a copy of the func
 SS model, and the comparison must fail on that pin (it reports +30.10 ps against a bound of 1.12 ps).
 
-On run second_signoff's layout (``make compare-views`` at commit 4a0bf9b), every compared arc is within its bound.
+On run second_signoff's layout (``make compare-views`` at commit 4a0bf9b) and on run release_1_0, which has the same
+layout and gave the same figures, every compared arc is within its bound.
 Worst differences, model minus block, in ps:
 
 .. list-table::

@@ -14,3 +14,4 @@ first_signoff (sign-off timing of the ECO layout),sign-off,100.6,0.0,4.3,0,0,197
 second_signoff (chains on the tree, root drivers; routed),detailed route,111.3,0.0,-10.3,0,0,19574
 second_signoff (ECO),eco,111.3,0.0,5.1,0,0,19579
 second_signoff (sign-off timing of the ECO layout),sign-off,131.9,0.0,4.0,0,0,19579
+release_1_0 (release sign-off; same layout as second_signoff),sign-off,131.9,0.0,4.0,0,0,19579

@@ -8,38 +8,41 @@ in ASAP7 at 800 MHz on the slow corner (SS, 0.63 V, 100 C), with about 50,000 pl
 
 ![Routed layout](runs/layout_route.png)
 
-The picture is the routed design (run second_signoff, fill and taps left out): return-stack macros along the north and south
+The picture is the routed design (runs second_signoff and release_1_0, fill and taps left out): return-stack macros along the north and south
 edges, the elastic buffer on the west edge with the reassembly macros east of it, the output buffer on the east side, and the
 corridor of the capture-write bus down the middle, full of its repeaters.
 
 ## Status
 
-The design is **signed off** on run second_signoff: `make signoff` on a clean checkout of commit d6787b0 gave SIGNOFF PASS
-(28 checks passed, none open) in func, shift and capture, and every own check of the final layout passed except the comparison of the
-chip top's timing models with the block, which misses by about 1 ps in shift at SS and stands in `signoff/pending`. Release
-1.0 (`signoff run --release`) has not been run yet. The RTL is frozen at commit 01eee95, with the outline of 186.516 x
-187.650 um that 52% utilization gives (35,000 um2). The figures below come from that run (records in `runs/`). Every figure on
-a macro path rests on the typical-only SRAM views, with the 10% derate that the constraints give them, so it is an estimate.
+**Release 1.0** is commit 7e1289d, signed off on run release_1_0: `make signoff SIGNOFF_ARGS=--release` on a clean
+checkout of that commit gave SIGNOFF PASS (29 checks passed, none open, the record check included) in func, shift and
+capture, and every own check of the final layout passed, the comparison of the chip top's timing models with the block
+included. Nothing stands in `signoff/pending`. The layout is the same, byte for byte, as that of run second_signoff, which
+wrote the record `runs/signoff.csv` (the sign-off takes no record in a release run). Commits after 7e1289d change only
+documents and `runs/`. The RTL is frozen at commit 01eee95, with the outline of 186.516 x 187.650 um that 52%
+utilization gives (35,000 um2). The figures below come from run release_1_0 (records in `runs/`). Every figure on a
+macro path rests on the typical-only SRAM views, with the 10% derate that the constraints give them, so it is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | second_signoff |
-| Setup at SS, func and capture | clk_core 1.25 ns, clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +131.9 ps, the worst of both clocks | second_signoff |
-| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +937.1 ps (own timing) | second_signoff |
-| Hold at SS and FF, every mode | 8 ps uncertainty | +4.0 ps at FF, +23.1 ps at SS (own timing); SRAM inputs at least +17.3 ps at FF | second_signoff |
-| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 323.6 ps at most (capture clk_core) | second_signoff |
-| Skew | at most 80 ps per domain and mode | 41.3 ps at most by the own clock report (clk_core, scan_clk); 62.4 ps by the sign-off's measure | second_signoff |
-| Clock-path slew | 45 ps, the layout's constraints | 43.4 ps at most at SS, 35.2 ps at FF, every tree pin | second_signoff |
-| SLVT share | at most 32% of cells | 4.8% (2,483 of 51,691 cells) | second_signoff |
-| Starting utilization | 52% | 51.9% at the floorplan (57% routed) | second_signoff |
-| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | second_signoff |
-| Placed cells | about 50,000 | 51,691 routed (910 clock buffers, 1,436 hold buffers), plus the taps | second_signoff |
-| Signal layers | M1 to M7 | M1 to M7 | second_signoff |
-| Router DRC | none | 0 markers | second_signoff |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV), fed over the M8 pins | second_signoff |
-| Scan | 32 chains of at most 500 flops | 32 chains of 415 and 416, ordered on the clock tree, shifted through on the netlist | second_signoff |
-| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | second_signoff |
-| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | second_signoff |
+| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | release_1_0 |
+| Setup at SS, func and capture | clk_core 1.25 ns, clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +131.9 ps, the worst of both clocks | release_1_0 |
+| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +937.1 ps (own timing) | release_1_0 |
+| Hold at SS and FF, every mode | 8 ps uncertainty | +4.0 ps at FF, +23.1 ps at SS (own timing); SRAM inputs at least +17.3 ps at FF | release_1_0 (SRAM inputs: second_signoff, the same layout) |
+| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 323.6 ps at most (capture clk_core) | release_1_0 |
+| Skew | at most 80 ps per domain and mode | 41.3 ps at most by the own clock report (clk_core, scan_clk); 62.4 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | release_1_0 |
+| Clock-path slew | 45 ps, the layout's constraints | 43.4 ps at most at SS, 35.2 ps at FF, every tree pin | release_1_0 |
+| SLVT share | at most 32% of cells | 4.8% (2,483 of 51,691 cells) | release_1_0 |
+| Starting utilization | 52% | 51.9% at the floorplan (57% routed) | release_1_0 |
+| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | release_1_0 |
+| Placed cells | about 50,000 | 51,691 routed (910 clock buffers, 1,436 hold buffers), plus the taps | release_1_0 |
+| Signal layers | M1 to M7 | M1 to M7 | release_1_0 |
+| Router DRC | none | 0 markers | release_1_0 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV), fed over the M8 pins | release_1_0 |
+| Scan | 32 chains of at most 500 flops | 32 chains of 415 and 416, ordered on the clock tree, shifted through on the netlist | release_1_0 |
+| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | release_1_0 |
+| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | release_1_0 |
 
 The clock trunk has the plan's double spacing but not its double width, because ASAP7 allows no such width on M6 and M7
 (record clock_tree_first); only the root wire of clk_core is 0.16 um wide.
@@ -55,11 +58,13 @@ synthesis through placement with its own checks (timing in every mode, legal mac
 and cell check and its failing cases, and the early sign-off of the placed DEF), the equivalence proof of the placed netlist
 against the RTL, and the clock trees, routing, ECO and GDS with the checks of the final layout (floorplan, scan and cell
 targets, insertion, skew and clock slew, the chain trace, the netlist simulations with zero delay and with the layout's
-delays, and the hand-off set for the chip top, each also shown failing on a broken input). It closes with a line `N passed, N failed`, and took about 20 minutes on a clean
-checkout of this machine (15 cores).
+delays, the hand-off set for the chip top and the comparison of its timing models with the block, each also shown
+failing on a broken input). It closes with a line `N passed, N failed`, and took about 20 minutes on a clean checkout of
+this machine (15 cores).
 
 The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout, runs the project's own checks of the
-final layout and then `signoff run signoff/nisqually_ptd.toml`. It takes about 45 minutes on 8 cores, so CI leaves it
+final layout and then `signoff run signoff/nisqually_ptd.toml` (`make signoff SIGNOFF_ARGS=--release` for a release).
+From a clean checkout it took 56 minutes on run release_1_0, 42 of them in the sign-off on 8 cores, so CI leaves it
 out.
 
 ## Tools
@@ -100,16 +105,18 @@ make repeats a layout exactly. The integration notes list the views that the chi
 
 ## Open items
 
-- Release 1.0: the sign-off with `--release` has not been run on this layout yet.
-- The timing models miss the block's own timing in shift at SS: their min clock-to-output against scan_clk is 2.0 to 2.5 ps
-  earlier than the block's at all 1,106 output arcs, against a tolerance of 1.1 to 1.5 ps (`signoff/pending`). The cause is
-  not found. Their clock-to-output arcs also leave out the 5% OCV derate, which the hand-off SDCs carry and the top must
-  apply, and they keep no exception on an inner point (integration notes).
-- Hold at FF has 4.0 ps to spare at sign-off. A top that times the block flat may see a few picoseconds less.
+Release 1.0 closes every item of the sign-off; what follows is left to the chip top or is a known limit of the kit.
+
+- The timing models' clock-to-output arcs leave out the 5% OCV derate, which the hand-off SDCs carry and the top must
+  apply, and the models keep no exception on an inner point (integration notes).
+- Hold at FF has 4.0 ps to spare at sign-off, on top of the 8 ps hold uncertainty. A top that times the block flat may
+  see a few picoseconds less.
 - The SRAMs have typical views only, and no layout in the kit, so macro paths are estimates and the macros are black boxes
-  in DRC and LVS. DRC runs on part of the die's windows, as the sign-off draws them.
-- The sign-off gives 62.4 ps of clock skew, over the aim of 60 ps though under the 80 ps limit, where the own clock report
-  gives 41.3 ps per domain and mode; the two measures have not been reconciled.
+  in DRC and LVS. DRC runs on part of the die's windows (73 of 361), as the sign-off draws them.
+- The sign-off gives 62.4 ps of clock skew where the own clock report gives 41.3 ps per domain and mode. The sign-off
+  counts the scan lock-up latch at its falling, active edge (328.1 ps in shift at SS) and the OCC's window flops on the
+  clk_core root; without them its arrivals spread by 40.3 ps at most (design review, Later cases). Both are under the
+  80 ps limit; the 60 ps aim is met by the own measure only.
 - Capture insertion of clk_core is 323.6 ps, under the aim of 330 ps but with 26 ps to the 350 ps limit; the branches behind
   the packer slots' clock gates set it.
 - 1,436 hold buffers remain, most at the port registers (507) and the SRAM inputs (366), which keep extra hold uncertainty
@@ -119,3 +126,5 @@ make repeats a layout exactly. The integration notes list the views that the chi
   CORES_PER_LANE = 12 one return-stack macro per lane would be idle.
 - Three mutants survive within the bars: lane 0's continue_end[1] is equivalent (`make mutant-proof`), drop_count bit 26
   needs 2^26 dropped pops, and write_defer changes only an order that the specification leaves free (record bench).
+- Structural repeats that remain: the chain assembly in `flow/scan_stitch.tcl` and `flow/scan_reorder.tcl`, and the
+  netlist benches' common instance and clock set-up in `tb/gate/`.
