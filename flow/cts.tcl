@@ -46,7 +46,9 @@ proc insert_clock_buffer {master name driver_net loads location} {
 set gate_count 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set fanout [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set fanout [expr {[llength [$gated_net getITerms]] - 1}]
     if {$fanout <= 4 && ![string match u_occ_* [$inst getName]]} continue
     $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
     incr gate_count
@@ -282,7 +284,9 @@ global_connect
 set gated_count 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]]} continue
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    foreach load [$gated_net getITerms] {
         set buffer [$load getInst]
         if {$load eq [$inst findITerm GCLK] || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(.*)$} [[$buffer getMaster] getName] -> size vt]} continue
         if {$size >= 16} continue

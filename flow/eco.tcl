@@ -102,14 +102,11 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $standing]}] cells ad
 global_route -end_incremental
 elapsed "hold repair"
 
+# The fill goes back before the router runs, as in the routing stage.
+fill_rows
 detailed_route -output_drc $report_dir/6_1_eco_drc.rpt -verbose 1
 elapsed "detailed route"
 
-set fillers {}
-foreach vt {R L SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
-filler_placement $fillers
-global_connect
-check_placement -verbose
 drt::check_drc -output_file $report_dir/6_1_drc.rpt
 puts "eco: [violations $report_dir/6_1_drc.rpt] violations in the filled layout"
 

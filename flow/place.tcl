@@ -1,4 +1,4 @@
-# Placement stage: global placement, scan stitching, repair, detailed placement
+# Placement stage: global placement, spare cells, scan stitching, repair, detailed placement
 
 source [file join [file dirname [info script]] setup.tcl]
 read_sdc $::env(FLOW_SDC)
@@ -11,6 +11,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # corridor's blockage and the channels some air.
 global_placement -timing_driven -density 0.65 -skip_io
 save_stage 3_1_global_place
+
+# Spare cells, fixed at their grid points while the OCC is still held
+source [file join [file dirname [info script]] spares.tcl]
+save_stage 3_1_spares
 
 # The clk_core OCC, held at the die centre so far, may move as little as
 # legalization needs from here on.

@@ -1,4 +1,4 @@
-# Routing stage: global route, antennas, detailed route and fill
+# Routing stage: global route, antennas, fill and detailed route
 
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count 4
@@ -114,18 +114,15 @@ if {$worst_setup < $setup_floor} {
         $worst_setup $setup_floor]
 }
 
+# Fill
+# Decaps carry first metal inside, so they go in before detailed routing,
+# which then keeps its spacing to them.
+fill_rows
+
 # Detailed route
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
 puts "route: [violations $report_dir/5_2_route_drc.rpt] violations left by detailed routing"
 elapsed "detailed route"
-
-# Fill
-# Each threshold voltage has its own implant layer, so each gets its own fillers.
-set fillers {}
-foreach vt {R L SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
-filler_placement $fillers
-global_connect
-check_placement -verbose
 
 # Rule check of the filled layout, macros and supplies included
 drt::check_drc -output_file $report_dir/5_2_drc.rpt

@@ -36,6 +36,20 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 
+# Fill: decaps wherever they fit, fillers in what is left. Each threshold
+# voltage has its own implant layer, so the fill takes the voltage of the cell
+# to its left.
+proc fill_rows {} {
+    set cells {}
+    foreach vt {R L SL} {
+        foreach size {10 6 4 2 1} { lappend cells DECAPx${size}_ASAP7_75t_$vt }
+        lappend cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    }
+    filler_placement $cells
+    global_connect
+    check_placement -verbose
+}
+
 proc save_stage {name} {
     set out_dir $::env(FLOW_OUT)
     write_db $out_dir/$name.odb
