@@ -14,7 +14,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETUP_SCRIPTS := flow/setup.tcl flow/libraries.tcl
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcells.tcl \
 	flow/occ_place.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 SYNTH_NETLIST := $(FLOW)/1_synth.v
 FLOORPLAN_DB := $(FLOW)/2_7_scan.odb
@@ -39,7 +39,8 @@ FINAL_GDS := $(LATE)/6_final.gds
 LATE_LOGS := $(LATE)/logs
 
 .PHONY: all ci picture synth floorplan place timing checks equivalence early check-floorplan \
-        check-floorplan-test ci-flow signoff clean cts route clock-report gds check-final check-cells-test handoff eco check-views-test
+        check-floorplan-test ci-flow signoff clean cts route clock-report gds check-final check-cells-test handoff eco check-views-test \
+        check-spares check-spares-test
 
 all: place
 
@@ -61,7 +62,7 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) | $(LOGS)
 		$(LAYOUT) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
 		|| { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
 
-# Placement: global placement, scan chains, repair, detailed placement
+# Placement: global placement, spare cells, scan chains, repair, detailed placement
 place: $(PLACED_DB)
 
 $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(CONSTRAINTS) $(PLACE_SCRIPTS) | $(LOGS)
@@ -108,6 +109,35 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.sh | $(LATE_LOGS)
 check-final: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_1_floorplan.def --placed $(FINAL_DEF) \
 		--flow flow/route.tcl --limits signoff/nisqually_ptd.limits.toml
+
+# Spare cells of the final layout against the plan that placement wrote
+SPARE_PLAN := $(FLOW)/spare_plan.csv
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+SPARE_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef \
+	$(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeregfile_128x64.lef
+check_spares = python3 scripts/check_spares.py --plan $(SPARE_PLAN) --flow flow/spares.tcl --lef $(SPARE_LEFS) --def
+
+check-spares: $(FINAL_DEF)
+	$(check_spares) $(FINAL_DEF)
+
+# The spare check must refuse a layout without one cluster, with a spare moved
+# or unfixed, and with a spare input off its tie cell.
+SPARES_TEST := build/spares_test
+check-spares-test: $(FINAL_DEF)
+	mkdir -p $(SPARES_TEST)
+	grep -v -- '- spare_x14_y10_' $(FINAL_DEF) > $(SPARES_TEST)/missing.def
+	! $(check_spares) $(SPARES_TEST)/missing.def > $(SPARES_TEST)/missing.log 2>&1
+	grep -q 'spare_x14_y10_inv is missing' $(SPARES_TEST)/missing.log
+	sed -E '/- spare_x14_y10_nand2 /s/\( ([0-9]+) /( 1\1 /' $(FINAL_DEF) > $(SPARES_TEST)/moved.def
+	! $(check_spares) $(SPARES_TEST)/moved.def > $(SPARES_TEST)/moved.log 2>&1
+	grep -q 'spare_x14_y10_nand2 stands at' $(SPARES_TEST)/moved.log
+	sed -E '/- spare_x14_y10_nor2 /s/FIXED/PLACED/' $(FINAL_DEF) > $(SPARES_TEST)/unfixed.def
+	! $(check_spares) $(SPARES_TEST)/unfixed.def > $(SPARES_TEST)/unfixed.log 2>&1
+	grep -q 'spare_x14_y10_nor2 is PLACED, not FIXED' $(SPARES_TEST)/unfixed.log
+	sed -E 's/\( spare_x14_y10_aoi21 B \)//' $(FINAL_DEF) > $(SPARES_TEST)/untied.def
+	! $(check_spares) $(SPARES_TEST)/untied.def > $(SPARES_TEST)/untied.log 2>&1
+	grep -q 'spare_x14_y10_aoi21/B is on None, not tied' $(SPARES_TEST)/untied.log
+	echo "check_spares refused the missing cluster, the moved and the unfixed spare and the untied input"
 
 # Timing of the placed design in the layout's constraints and in each mode
 timing: $(PLACED_DB) | $(LOGS)
@@ -161,7 +191,7 @@ ci:
 ci-flow: place timing checks check-floorplan check-floorplan-test check-cells-test early
 
 # Every check on the final layout: the project's own checks, then the sign-off command
-OWN_CHECKS := check-final clock-report scan-enable-report scan-chains scan-sim occ-sim occ-sim-sdf reset-x-sim \
+OWN_CHECKS := check-final check-spares clock-report scan-enable-report scan-chains scan-sim occ-sim occ-sim-sdf reset-x-sim \
 	handoff compare-views hold-report release-figures
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=

@@ -177,6 +177,9 @@ def describe(path, args):
     for extra in args.extra:
         if extra.endswith("pins.csv"):
             table[extra] = ("all", "all", "pin order: side, layer and place", "scripts/pin_table.py from the final DEF")
+        elif extra.endswith("spare_cells.csv"):
+            table[extra] = ("all", "all", "spare cells: instance, cell, place, cluster and clock",
+                            "scripts/check_spares.py from the final DEF and the spare-cell plan")
         elif "occ" in os.path.basename(extra):
             table[extra] = ("shift capture", "all", "OCC programming table",
                             "scripts/occ_table.py from the chain trace of the final netlist")
@@ -191,7 +194,7 @@ def main():
     parser.add_argument("--spef", help="the hand-off parasitics")
     parser.add_argument("--gds", help="the hand-off GDS")
     parser.add_argument("--sdc", nargs="*", default=[], help="SDC:WRITE_LOG:READ_LOG of each mode")
-    parser.add_argument("--extra", nargs="*", default=[], help="other files of the set (pin order, OCC table)")
+    parser.add_argument("--extra", nargs="*", default=[], help="other files of the set (pin order, OCC table, spare cells)")
     parser.add_argument("--manifest", help="write the manifest here")
     parser.add_argument("libs", nargs="+", help="the timing models")
     args = parser.parse_args()

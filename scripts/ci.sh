@@ -38,11 +38,11 @@ make equivalence > build/ci/equivalence.log 2>&1 &
 equivalence_job=$!
 
 # Clock trees, routing, GDS and the project's own checks of the routed layout:
-# floorplan, scan and cell targets, insertion and skew, the chain trace and the
+# floorplan, scan and cell targets, spare cells, insertion and skew, the chain trace and the
 # netlist simulations, the views for the chip top and their timing against the
 # block, with their failing cases
 final_started=$SECONDS
-make eco gds check-final netlist-sims-test handoff check-views-test compare-views compare-views-test > build/ci/final.log 2>&1 &&
+make eco gds check-final check-spares check-spares-test netlist-sims-test handoff check-views-test compare-views compare-views-test > build/ci/final.log 2>&1 &&
     make clock-report CLOCK_DEF=build/flow_cts/6_1_eco.def CLOCK_SPEF=build/flow_cts/6_1_eco.spef \
         >> build/ci/final.log 2>&1
 report final $? $((SECONDS - final_started))

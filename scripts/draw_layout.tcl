@@ -24,4 +24,7 @@ gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/M1" visible true
+# Spare clusters in a highlight colour of their own
+select -type Inst -name spare_* -highlight 4
+
 save_image -area $area -width 700 $::env(LAYOUT_PICTURE)

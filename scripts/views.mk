@@ -69,12 +69,18 @@ $(VIEW_CHAINS): $(FINAL_NETLIST) scripts/scan_chains.py
 $(VIEW_OCC): $(VIEW_CHAINS) scripts/occ_table.py | $(VIEWS)
 	python3 scripts/occ_table.py $(VIEW_CHAINS) $@ --netlist $(FINAL_NETLIST)
 
+# Spare cells that a later metal-only fix starts from
+VIEW_SPARES := $(VIEWS)/spare_cells.csv
+
+$(VIEW_SPARES): $(FINAL_DEF) $(SPARE_PLAN) scripts/check_spares.py flow/spares.tcl | $(VIEWS)
+	$(check_spares) $(FINAL_DEF) --list $@
+
 VIEW_SET := $(VIEW_GDS) $(VIEWS)/nisqually_ptd.lef $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDCS) \
-	$(VIEW_PINS) $(VIEW_OCC)
+	$(VIEW_PINS) $(VIEW_OCC) $(VIEW_SPARES)
 
 handoff: $(VIEW_SET) $(FINAL_DEF)
 	python3 scripts/check_views.py --def $(FINAL_DEF) --lef $(VIEWS)/nisqually_ptd.lef --gds $(VIEW_GDS) \
-		--netlist $(VIEW_NETLIST) --spef $(VIEW_SPEF) --extra $(VIEW_PINS) $(VIEW_OCC) \
+		--netlist $(VIEW_NETLIST) --spef $(VIEW_SPEF) --extra $(VIEW_PINS) $(VIEW_OCC) $(VIEW_SPARES) \
 		--sdc $(foreach mode,$(VIEW_MODES),$(VIEWS)/nisqually_ptd_$(mode).sdc:$(VIEWS)/sdc_$(mode).log:$(VIEWS)/sdc_$(mode)_read.log) \
 		--manifest $(VIEWS)/MANIFEST.csv $(VIEW_LIBS)
 
