@@ -40,7 +40,7 @@ LATE_LOGS := $(LATE)/logs
 
 .PHONY: all ci picture synth floorplan place timing checks equivalence early check-floorplan \
         check-floorplan-test ci-flow signoff clean cts route clock-report gds check-final check-cells-test handoff eco check-views-test \
-        check-spares check-spares-test
+        check-spares check-spares-test drc-seeds drc-windows-test
 
 all: place
 
@@ -197,6 +197,28 @@ OWN_CHECKS := check-final check-spares clock-report scan-enable-report scan-chai
 SIGNOFF_ARGS ?=
 signoff: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh $(SIGNOFF_CONFIG) $(OWN_CHECKS)
+
+# DRC of the final layout on further draws of the die's windows, a run each,
+# and the windows that the draws and the sign-off's own run cover
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+DIE_UM := 186.516 187.650
+drc-seeds: $(FINAL_DEF) $(FINAL_GDS)
+	failed=0; \
+	for seed in $(DRC_SEEDS); do \
+		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out build/drc_seed_$$seed -j 8 \
+			> build/drc_seed_$$seed.log 2>&1 || failed=1; \
+		echo "seed $$seed: $$(tail -1 build/drc_seed_$$seed.log)"; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py $(wildcard build/signoff/nisqually_ptd) \
+		$(foreach seed,$(DRC_SEEDS),build/drc_seed_$(seed)) --die $(DIE_UM) --table build/drc_windows.csv || failed=1; \
+	exit $$failed
+
+# The window list must refuse a run that left no window GDS.
+drc-windows-test:
+	mkdir -p build/drc_windows_test/drc
+	! $(PYTHON_EXE) scripts/drc_windows.py build/drc_windows_test --die $(DIE_UM) > build/drc_windows_test.log 2>&1
+	grep -q 'FAIL, no window GDS' build/drc_windows_test.log
+	echo "drc_windows refused the run without window GDS"
 
 clean:
 	rm -rf $(FLOW) build/equivalence build/signoff_early
