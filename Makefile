@@ -201,11 +201,12 @@ signoff: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 # DRC of the final layout on further draws of the die's windows, a run each,
 # and the windows that the draws and the sign-off's own run cover
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+DRC_JOBS ?= 8
 DIE_UM := 186.516 187.650
 drc-seeds: $(FINAL_DEF) $(FINAL_GDS)
 	failed=0; \
 	for seed in $(DRC_SEEDS); do \
-		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out build/drc_seed_$$seed -j 8 \
+		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out build/drc_seed_$$seed -j $(DRC_JOBS) \
 			> build/drc_seed_$$seed.log 2>&1 || failed=1; \
 		echo "seed $$seed: $$(tail -1 build/drc_seed_$$seed.log)"; \
 	done; \

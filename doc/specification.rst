@@ -547,3 +547,93 @@ The OCC of clk_core stands in the rows nearest the die centre from the floorplan
 placement, which would otherwise pull it toward the test pins on the west edge. It is fed from the clk_core pin at the middle
 of the east edge (Clock tree), and the SRAM clock pins hang on the register tree. The OCC of clk_rx sits beside the elastic buffer. The power grid has M1 and M2 rails, an M5 and M6 mesh
 that crosses the macros' M4 supply pins, and M7 and M8 straps, with the block's supply pins on M8. Signals stay on M1 to M7.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries clusters of spare cells, so that a functional fix after the base layers are fixed needs new metal
+masks only. A cluster stands in one row, 6.05 um wide, and holds these cells, all in LVT like the flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Name in the cluster
+     - Inputs
+   * - INVx2, BUFx4
+     - inv, buf
+     - tied low
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1
+     - nand2, nor2, and2, or2, xor2
+     - tied low
+   * - AOI21x1, OAI21x1
+     - aoi21, oai21
+     - tied low
+   * - ICGx1 (clock gate)
+     - icg
+     - CLK, ENA and SE tied low
+   * - SDFHx1 (scan flop)
+     - flop
+     - D tied low, CLK on the clock root, SI and SE in its scan chain
+   * - TIELOx1, TIEHIx1
+     - tielo, tiehi
+     - the TIELO holds the cluster's inputs, the TIEHI output is left open for a fix that needs a 1
+
+Every spare is named ``spare_xI_yJ_KIND``, where I and J give the grid point in quarters of the grid pitch from the
+core's south-west corner. Gate outputs are left open. The gates have drives of 1 to 4 from cells that the flow may
+use (none is on its don't-use list), strong enough for the 30 um detour below, and the flop and the clock gate are the
+ones that scan and the clock gates use.
+
+The clusters stand on a grid of 6 by 6 cells over the whole core, 30.73 um wide and 30.92 um tall, one at each cell's
+centre. Where the logic of release 1.0 filled at least 40% of a grid cell, the cell is split in four, with a cluster at
+each quarter point. These are twelve cells, over the lanes, the dispatcher and the formatter. A point that falls on a
+macro moves to the nearest free row within a quarter pitch, and a point with no row that near is dropped. That leaves 70
+clusters on 72 points, since two points lie inside the return-stack rows. The corridor and the port strip get their
+clusters like every other region.
+
+The pitch follows from how far a fix can reach at SS. A fix takes a signal from a register or gate to the nearest
+cluster and back. On the grid that is at most one pitch each way (half a pitch in x and half in y), 30.8 um, or 15.4 um in
+a split cell. With the kit's signal wire values (32.3 ohm and 0.173 fF per um) and the weakest driver of such a detour,
+a register's output at about 5.1 kOhm, the Elmore delay of the way out is 30 ps, and of the way back from an INVx2 at
+about 2.5 kOhm, 16 ps: 46 ps in all, or 22 ps in a split cell. On the routed release 1.0, the median setup slack of the
+register ends in each grid cell lies between 302 ps (the formatter east of the corridor) and 1,109 ps, and one in ten
+ends has less than 256 ps. A detour of 46 ps therefore fits the typical path of every region, and a pitch up to about
+140 um would. The grid is finer than timing needs so that every register has a cluster within 31 um, and finer still
+where most of the logic is.
+
+The 70 clusters add 910 cells, 1.8% of the 51,691 cells of release 1.0, and 114 um2, 1.3% of its 8,988 um2 of
+standard cells. That is 0.33 points of core utilization. Their leakage and the clocks of the 70 flops add to the power.
+
+Each spare flop is a scan flop on a free clock root. The 64 clusters in the clk_core domain put their flop on the net
+that the clk_core OCC drives, ahead of every clock gate, so that a fix can use it with no clock change. The six clusters
+in the clk_rx region at the west edge, where the ingest registers and the write side of the elastic buffer stand (x 10 to
+27 um, y 80 to 123 um), put it on the OCC output of clk_rx. The flops are stitched into the chains by location like
+every other scan flop, so they stay testable and their test patterns load them like any register. The chains then hold
+417 and 418 flops. Chain 0 holds the 171 clk_rx flops, then the lockup latch, and the OCC programming bits keep their
+places at the heads of chains 0 and 1, so the OCC programming table is unchanged.
+
+The clusters are placed and fixed after global placement, before the OCC cells are released and the chains are stitched.
+Global placement is then the same as without them, and legalization only moves the cells that stood on a cluster.
+Fixed before global placement, the clusters had moved the packer slots' registers apart from their clock gates, and the
+routed tree broke the 45 ps clock-path slew limit and 350 ps of insertion. The spare gates, ties and tie nets are marked
+don't-touch. The flops are not, since the tree builder must buffer their clock.
+
+Fill
+~~~~
+
+Every gap in the rows is filled with decap cells where one fits, from DECAPx10 down to DECAPx1, and with plain fillers
+where none does. Each takes the threshold voltage of the cell to its left, since each threshold voltage has its own
+implant layer. The decaps carry first metal inside, so the fill goes in before detailed routing, and again before the
+ECO's routing, so that the router keeps its spacing to it.
+
+Changes after tape-out
+----------------------
+
+A fix in metal starts from the spare-cell list of the hand-off set, which gives each spare's instance, cell, place,
+cluster and clock. It takes the nearest cluster with the cells that the fix needs, takes their inputs off the cluster's
+tie net, and connects them and their outputs into the changed logic. Only the wires change: every cell, decap and filler
+keeps its place, so the base layers stay as they are. A fix that needs a register uses the cluster's flop, which is
+already on its domain's clock and in a scan chain. One that needs a gated clock uses the spare clock gate, whose CLK must
+be taken from a clock net, and is then a clock change that must be timed again at every corner. After the fix, the
+final netlist is proved equal to the fixed RTL, and the layout is held by a sign-off configuration whose frozen table
+keeps the base layers.
