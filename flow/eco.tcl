@@ -60,9 +60,12 @@ if {$hold_ends == 0} {
 proc pins_of {net} {
     lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
+proc place_of {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
 set standing [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} { dict set standing [$inst getName] 1 }
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} { dict set standing [$inst getName] [place_of $inst] }
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -74,9 +77,37 @@ global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin $hold_margin -hold_beyond 5 -hold_missed_only
 
-# New cells take free sites, the rest stay where they are.
+# Delay cells on long nets
+# A delay cell can land in front of a net that reaches both of the elastic
+# buffer's register files: hold6062 on raddr_in[3] gave 384 ps of slew on the
+# extracted wires, against the kit's 320 ps. A new delay cell whose loads span
+# more than 20 um gets a buffer behind it, which drives them.
+proc load_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set buffered 0
 foreach inst [$block getInsts] {
-    if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $standing [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {[load_span $net] <= 20} continue
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name eco_drive
+    incr buffered
+}
+puts "eco: $buffered delay cells on loads over 20 um apart get a buffer"
+
+# New and resized cells take free sites, the rest stay where they are.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [dict get $standing $name] eq [place_of $inst]
+            && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -88,17 +119,28 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Wires of the nets whose pins changed are taken off, so the router makes them
-# again.
+# Wires of the nets whose pins changed or moved are taken off, so the router
+# makes them again.
+set moved [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [dict get $standing $name] ne [place_of $inst]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set moved [[$iterm getNet] getName] 1 }
+        }
+    }
+}
 set rerouted 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [pins_of $net]} continue
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [pins_of $net]
+            && ![dict exists $moved $name]} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr rerouted
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $standing]}] cells added, $rerouted nets to route again"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $standing]}] cells added, [dict size $moved] nets on resized or moved cells, $rerouted nets to route again"
 global_route -end_incremental
 elapsed "hold repair"
 
