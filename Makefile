@@ -211,7 +211,8 @@ drc-seeds: $(FINAL_DEF) $(FINAL_GDS)
 		echo "seed $$seed: $$(tail -1 build/drc_seed_$$seed.log)"; \
 	done; \
 	$(PYTHON_EXE) scripts/drc_windows.py $(wildcard build/signoff/nisqually_ptd) \
-		$(foreach seed,$(DRC_SEEDS),build/drc_seed_$(seed)) --die $(DIE_UM) --table build/drc_windows.csv || failed=1; \
+		$(foreach seed,$(DRC_SEEDS),build/drc_seed_$(seed)) --die $(DIE_UM) --table build/drc_windows.csv \
+		--macros $(FINAL_DEF) $(filter-out %_1x_220121a.lef,$(SPARE_LEFS)) || failed=1; \
 	exit $$failed
 
 # The window list must refuse a run that left no window GDS.
