@@ -113,7 +113,7 @@ check-final: $(FINAL_DEF)
 # Spare cells of the final layout against the plan that placement wrote
 SPARE_PLAN := $(FLOW)/spare_plan.csv
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
-SPARE_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef \
+SPARE_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram_256x64.lef \
 	$(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeregfile_128x64.lef
 check_spares = python3 scripts/check_spares.py --plan $(SPARE_PLAN) --flow flow/spares.tcl --lef $(SPARE_LEFS) --def
 

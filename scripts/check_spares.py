@@ -144,7 +144,7 @@ def main():
     reach = min(pitch_x, pitch_y) / 4
     listed = []
     for name, entries in sorted(clusters.items()):
-        tie_net = f"spare_{name}_tielo"
+        tie_net = f"spare_{name}_low"
         xs = []
         for entry in entries:
             inst = entry["instance"]
@@ -199,6 +199,31 @@ def main():
             table.write("instance,cell,x_um,y_um,orient,cluster,clock\n")
             for inst, master, x, y, orient, name, clock in listed:
                 table.write(f"{inst},{master},{x:.3f},{y:.3f},{orient},{name},{clock}\n")
+
+    # Areas of the spares, the logic and the fill, against the core
+    sizes = {}
+    for path in args.lef:
+        for macro, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY ([\d.]+)",
+                                               open(path).read(), re.S | re.M):
+            sizes[macro] = float(width) * float(height)
+    areas = collections.Counter()
+    counts = collections.Counter()
+    for inst, (master, *_) in components.items():
+        kind = ("macro" if master.startswith("fake") else "spare" if inst.startswith("spare_")
+                else "decap" if master.startswith("DECAP") else "filler" if master.startswith("FILLER")
+                else "tap" if master.startswith("TAPCELL") else "logic")
+        if master not in sizes:
+            errors.append(f"no LEF size for {master}")
+            continue
+        areas[kind] += sizes[master]
+        counts[kind] += 1
+    core = (core_right - core_x) * (core_top - core_y)
+    used = areas["macro"] + areas["logic"] + areas["tap"]
+    print(f"areas: spares {areas['spare']:.1f} um2 in {counts['spare']} cells, decaps {areas['decap']:.1f} um2 in "
+          f"{counts['decap']} cells, fillers {areas['filler']:.1f} um2 in {counts['filler']} cells, "
+          f"core {core:.1f} um2")
+    print(f"utilization: {100 * used / core:.1f}% without spares, {100 * (used + areas['spare']) / core:.1f}% with "
+          f"them, {100 * (used + areas['spare'] + areas['decap']) / core:.1f}% with the decaps")
 
     kinds = collections.Counter(inst.rsplit("_", 1)[1] for inst, *_ in listed)
     print(f"check_spares: {len(clusters)} clusters on {len(expected)} grid points ({len(dropped)} inside macros), "
