@@ -2,16 +2,16 @@ name,figure,value
 nisqually_ptd,bench_cycles,16384
 nisqually_ptd,bench_dropped_words,0
 nisqually_ptd,bench_port_gbps,5
-nisqually_ptd,cell_area_um2,8987.81
+nisqually_ptd,cell_area_um2,9117.6
 nisqually_ptd,core_area_um2,34196.2
 nisqually_ptd,die_area_um2,34999.7
 nisqually_ptd,excepted_endpoints,348
 nisqually_ptd,exceptions,34
-nisqually_ptd,hold_slack_ns,0.004045
+nisqually_ptd,hold_slack_ns,0.00476
 nisqually_ptd,max_delays_ns,3.85
 nisqually_ptd,period_ns,1.25
-nisqually_ptd,power_mw,85.9123
-nisqually_ptd,setup_slack_ns,0.13191
+nisqually_ptd,power_mw,86.0854
+nisqually_ptd,setup_slack_ns,0.098507
 nisqually_ptd,synth_cells,45617
-nisqually_ptd,timed_endpoints,85649
-nisqually_ptd,wire_length_um,568835
+nisqually_ptd,timed_endpoints,85859
+nisqually_ptd,wire_length_um,569799
