@@ -181,3 +181,17 @@ Later cases
        (SS), against 41.3 ps in the own report, which reads rising edges at SS and counts the SRAM clock pins too. All
        stay under the 80 ps limit per domain and mode.
      - Sign-off clock arrivals of every mode and corner, run second_signoff; the layout of run release_1_0 is the same.
+   * - Spare-cell clusters fixed before global placement changed the whole placement. The packer slots' registers were
+       split from their clock gates, and the routed tree gave 371.0 ps of insertion in capture, 79.8 ps of skew and
+       89.9 ps of clock-path slew.
+     - high
+     - The clusters are fixed after global placement and before the chains are stitched, so that global placement is
+       that of release 1.0 and legalization only makes room (Specification, Spare cells).
+     - Run spares_first, then release_1_1: insertion 331.1 ps, skew 49.5 ps and clock slew 44.2 ps by the own clock
+       report.
+   * - A spare cell that moves, loses its tie or is dropped from its grid point leaves a later metal-only fix without
+       the cell it was planned on, and no sign-off check names spare cells.
+     - medium
+     - The placement stage writes each cluster's place to a plan, an own check holds the final layout to it, and the
+       hand-off set lists every spare.
+     - ``make check-spares`` (shown failing by ``make check-spares-test``), run release_1_1.

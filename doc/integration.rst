@@ -80,6 +80,11 @@ Hand-off views
      - shift, capture
      - all
      - OCC programming bits with their chain, position and the scan_in values that load each count.
+   * - spare_cells.csv
+     - all
+     - all
+     - Spare cells: instance, cell, place, orientation, cluster and, for the spare flops, clock. A metal-only fix starts
+       from it (Specification, Changes after tape-out).
 
 A timing model comes from the mode's constraints without the input driving cell, which the model would otherwise count
 into every arc from an input. With both corners loaded, a fast model would take the slow clock-to-output times and hide
@@ -104,7 +109,8 @@ is loaded as 1 at the second-to-last shift and 0 at the last.
 signal pin of the final DEF, has one more or turns its direction, where an SDC sources a file or reads back unclean, or
 where the chain trace does not place both bits of each OCC at positions whose polarity it knows. ``make
 check-views-test`` shows the check refusing a LEF without rec_valid, an SDC that sources a file and an SDC that names a
-pin that the layout lacks.
+pin that the layout lacks. ``make check-spares`` holds every spare cell to its plan, and the spare-cell list is
+written by the same script.
 
 Timing models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,7 +309,8 @@ cell, which gives 27 ps at the clk_core pin at SS, so the top must drive the clo
 Scan
 ----
 
-There are 32 chains, scan_in[i] to scan_out[i], of 415 or 416 flops. Chain 0 holds the 165 clk_rx flops first, then one
+There are 32 chains, scan_in[i] to scan_out[i], of 417 or 418 flops, the 70 spare flops among them. Chain 0 holds the
+171 clk_rx flops first, then one
 lockup latch, then clk_core flops. The other chains hold clk_core flops only. Every scan flop passes the inverse of its
 state to the next one, so a chain of even length gives its input back unchanged and a chain of odd length gives it back
 inverted, after as many shifts as the chain has flops. The pattern generator reads the polarity of each position from the

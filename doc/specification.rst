@@ -433,7 +433,9 @@ otherwise load the tree. The SRAM views are typical only, so their 50 ps hold ti
 therefore keeps 12 ps more hold uncertainty at every SRAM clock pin (20 ps in all), which leaves at least 10 ps of hold at FF
 at every SRAM input in the flow's timing and at sign-off.
 
-The routed tree gives at most 323.6 ps of insertion (capture, clk_core) and 41.3 ps of skew (run second_signoff).
+The routed tree gives at most 323.6 ps of insertion (capture, clk_core) and 41.3 ps of skew (run second_signoff). With
+the spare flops of release 1.1 among its sinks it gives 331.1 ps and 49.5 ps, and 44.2 ps of clock-path slew at most
+(run release_1_1).
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~

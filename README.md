@@ -58,7 +58,7 @@ synthesis through placement with its own checks (timing in every mode, legal mac
 and cell check and its failing cases, and the early sign-off of the placed DEF), the equivalence proof of the placed netlist
 against the RTL, and the clock trees, routing, ECO and GDS with the checks of the final layout (floorplan, scan and cell
 targets, insertion, skew and clock slew, the chain trace, the netlist simulations with zero delay and with the layout's
-delays, the hand-off set for the chip top and the comparison of its timing models with the block, each also shown
+delays, the spare cells against their plan, the hand-off set for the chip top and the comparison of its timing models with the block, each also shown
 failing on a broken input). It closes with a line `N passed, N failed`, and took about 20 minutes on a clean checkout of
 this machine (15 cores).
 
@@ -95,12 +95,14 @@ merge), Verilator (the bench, as sign-off runs it), Yosys with SBY and Z3 (the m
 `make timing` reports every mode, `make checks` holds macros and supplies, `make check-floorplan` the floorplan and scan
 targets, `make equivalence` proves the placed netlist against the RTL and `make early` runs the early sign-off. `make cts`,
 `make route` and `make eco` build the clock trees, the routed layout and its last hold repair into `build/flow_cts/`, and
-`make gds` merges the GDS. `make check-final`, `make clock-report` and `make netlist-sims-test` check the final layout,
+`make gds` merges the GDS. `make check-final`, `make check-spares`, `make clock-report` and `make netlist-sims-test` check
+the final layout,
 `make handoff` writes the full set for the chip top into `build/views/` (GDS, abstract LEF, a timing model per mode and
-corner, netlist, SPEF, an SDC per mode, the pin order and the OCC programming table) and checks it, `make compare-views`
+corner, netlist, SPEF, an SDC per mode, the pin order, the OCC programming table and the spare-cell list) and checks it, `make compare-views`
 holds every model arc to the block's own timing, `make hold-report`, `make scan-enable-report` and `make release-figures`
 report the hold buffers, scan_en's arrival and the known risks, `make mutant-proof` proves lane 0's surviving mutant
-equivalent, and `make picture` draws the layout. Each stage runs on 4 threads, so
+equivalent, `make drc-seeds` runs the sign-off's DRC on ten further draws of windows and lists the windows that they
+cover, and `make picture` draws the layout. Each stage runs on 4 threads, so
 make repeats a layout exactly. The integration notes list the views that the chip top takes.
 
 ## Open items
