@@ -147,7 +147,7 @@ foreach point $points {
     set y_um [ord::dbu_to_microns $y]
     set clock [expr {$x_um >= $rx_low_x && $x_um <= $rx_high_x && $y_um >= $rx_low_y && $y_um <= $rx_high_y
         ? "clk_rx" : "clk_core"}]
-    set tie_net [odb::dbNet_create $block spare_${cluster}_tielo]
+    set tie_net [odb::dbNet_create $block spare_${cluster}_low]
     foreach {kind master_name} $cluster_cells {
         set master [$db findMaster $master_name$vt_suffix]
         set name spare_${cluster}_$kind
