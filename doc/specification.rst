@@ -617,7 +617,7 @@ places at the heads of chains 0 and 1, so the OCC programming table is unchanged
 The clusters are placed and fixed after global placement, before the OCC cells are released and the chains are stitched.
 Global placement is then the same as without them, and legalization only moves the cells that stood on a cluster.
 Fixed before global placement, the clusters had moved the packer slots' registers apart from their clock gates, and the
-routed tree broke the 45 ps clock-path slew limit and 350 ps of insertion. The spare gates, ties and tie nets are marked
+routed tree broke the 45 ps clock-path slew limit and 350 ps of insertion (run spares_first). The spare gates, ties and tie nets are marked
 don't-touch. The flops are not, since the tree builder must buffer their clock.
 
 Fill

@@ -17,3 +17,4 @@ second_signoff (sign-off timing of the ECO layout),sign-off,131.9,0.0,4.0,0,0,19
 release_1_0 (release sign-off; same layout as second_signoff),sign-off,131.9,0.0,4.0,0,0,19579
 spares_first (spares fixed before global placement; clock slew 89.9 ps),eco,21.5,0.0,5.3,0,0,not kept
 record_1_1 (sign-off with --record of the release 1.1 layout; SIGNOFF PASS),sign-off,98.5,0.0,4.8,0,0,19709
+release_1_1 (release sign-off of 3fc37ad; same layout as record_1_1),sign-off,98.5,0.0,4.8,0,0,19709

@@ -8,41 +8,49 @@ in ASAP7 at 800 MHz on the slow corner (SS, 0.63 V, 100 C), with about 50,000 pl
 
 ![Routed layout](runs/layout_route.png)
 
-The picture is the routed design (runs second_signoff and release_1_0, fill and taps left out): return-stack macros along the north and south
-edges, the elastic buffer on the west edge with the reassembly macros east of it, the output buffer on the east side, and the
-corridor of the capture-write bus down the middle, full of its repeaters.
+The picture is the routed design of run release_1_1, with the fill and the taps left out and the spare-cell clusters in
+orange: return-stack macros along the north and south edges, the elastic buffer on the west edge with the reassembly
+macros east of it, the output buffer on the east side, and the corridor of the capture-write bus down the middle, full of
+its repeaters.
 
 ## Status
 
-**Release 1.0** is commit 7e1289d, signed off on run release_1_0: `make signoff SIGNOFF_ARGS=--release` on a clean
+**Release 1.1** is commit 3fc37ad, signed off on run release_1_1: `make signoff SIGNOFF_ARGS=--release` on a clean
 checkout of that commit gave SIGNOFF PASS (29 checks passed, none open, the record check included) in func, shift and
-capture, and every own check of the final layout passed, the comparison of the chip top's timing models with the block
-included. Nothing stands in `signoff/pending`. The layout is the same, byte for byte, as that of run second_signoff, which
-wrote the record `runs/signoff.csv` (the sign-off takes no record in a release run). Commits after 7e1289d change only
-documents and `runs/`. The RTL is frozen at commit 01eee95, with the outline of 186.516 x 187.650 um that 52%
-utilization gives (35,000 um2). The figures below come from run release_1_0 (records in `runs/`). Every figure on a
-macro path rests on the typical-only SRAM views, with the 10% derate that the constraints give them, so it is an
-estimate.
+capture, and every own check of the final layout passed. Release 1.1 adds to release 1.0 what a later fix in metal
+only needs: 70 clusters of spare cells on a grid over the core (910 cells, each cluster with gates, a scan flop on the
+clock root and in a chain, a clock gate and tie cells), held by an own check and listed in the hand-off set, and decap
+cells in place of plain fill wherever they fit. The spare plan is derived in the Specification (Spare cells, Changes
+after tape-out), and `runs/release_1_1.rst` compares every figure with release 1.0. The record `runs/signoff.csv` was
+written by run record_1_1 on the same layout, byte for byte. Nothing stands in `signoff/pending`. Commits after 3fc37ad
+change only documents and `runs/`.
+
+**Release 1.0** is commit 7e1289d, signed off on run release_1_0 (`runs/release_1_0.rst`), with the same RTL and outline,
+no spare cells and plain fill.
+
+The RTL is frozen at commit 01eee95, with the outline of 186.516 x 187.650 um that 52% utilization gives (35,000 um2).
+The figures below come from run release_1_1 (records in `runs/`). Every figure on a macro path rests on the typical-only
+SRAM views, with the 10% derate that the constraints give them, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | release_1_0 |
-| Setup at SS, func and capture | clk_core 1.25 ns, clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +131.9 ps, the worst of both clocks | release_1_0 |
-| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +937.1 ps (own timing) | release_1_0 |
-| Hold at SS and FF, every mode | 8 ps uncertainty | +4.0 ps at FF, +23.1 ps at SS (own timing); SRAM inputs at least +17.3 ps at FF | release_1_0 (SRAM inputs: second_signoff, the same layout) |
-| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 323.6 ps at most (capture clk_core) | release_1_0 |
-| Skew | at most 80 ps per domain and mode | 41.3 ps at most by the own clock report (clk_core, scan_clk); 62.4 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | release_1_0 |
-| Clock-path slew | 45 ps, the layout's constraints | 43.4 ps at most at SS, 35.2 ps at FF, every tree pin | release_1_0 |
-| SLVT share | at most 32% of cells | 4.8% (2,483 of 51,691 cells) | release_1_0 |
-| Starting utilization | 52% | 51.9% at the floorplan (57% routed) | release_1_0 |
-| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | release_1_0 |
-| Placed cells | about 50,000 | 51,691 routed (910 clock buffers, 1,436 hold buffers), plus the taps | release_1_0 |
-| Signal layers | M1 to M7 | M1 to M7 | release_1_0 |
-| Router DRC | none | 0 markers | release_1_0 |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV), fed over the M8 pins | release_1_0 |
-| Scan | 32 chains of at most 500 flops | 32 chains of 415 and 416, ordered on the clock tree, shifted through on the netlist | release_1_0 |
-| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | release_1_0 |
-| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | release_1_0 |
+| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | release_1_1 |
+| Setup at SS, func and capture | clk_core 1.25 ns, clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | release_1_1 |
+| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.1 ps | release_1_1 |
+| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | release_1_1 |
+| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | release_1_1 |
+| Skew | at most 80 ps per domain and mode | 49.6 ps at most by the own clock report (clk_core, scan_clk); 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | release_1_1 |
+| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | release_1_1 |
+| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | release_1_1 |
+| Starting utilization | 52% | 51.9% at the floorplan; routed 57.3% without the spares, 57.6% with them, 94.5% with the decaps | release_1_1 |
+| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | release_1_1 |
+| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | release_1_1 |
+| Signal layers | M1 to M7 | M1 to M7 | release_1_1 |
+| Router DRC | none | 0 markers | release_1_1 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV), fed over the M8 pins | release_1_1 |
+| Scan | 32 chains of at most 500 flops | 32 chains of 417 and 418 with the 70 spare flops, ordered on the clock tree, shifted through on the netlist | release_1_1 |
+| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | release_1_1 |
+| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | release_1_1 |
 
 The clock trunk has the plan's double spacing but not its double width, because ASAP7 allows no such width on M6 and M7
 (record clock_tree_first); only the root wire of clk_core is 0.16 um wide.
@@ -64,8 +72,8 @@ this machine (15 cores).
 
 The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout, runs the project's own checks of the
 final layout and then `signoff run signoff/nisqually_ptd.toml` (`make signoff SIGNOFF_ARGS=--release` for a release).
-From a clean checkout it took 56 minutes on run release_1_0, 42 of them in the sign-off on 8 cores, so CI leaves it
-out.
+From a clean checkout it took 56 minutes on run release_1_0, 42 of them in the sign-off on 8 cores, and 68 minutes on
+run release_1_1, whose sign-off shared the cores with other runs, so CI leaves it out.
 
 ## Tools
 
@@ -107,22 +115,24 @@ make repeats a layout exactly. The integration notes list the views that the chi
 
 ## Open items
 
-Release 1.0 closes every item of the sign-off; what follows is left to the chip top or is a known limit of the kit.
+Release 1.1 closes every item of the sign-off; what follows is left to the chip top or is a known limit of the kit.
 
 - The timing models' clock-to-output arcs leave out the 5% OCV derate, which the hand-off SDCs carry and the top must
   apply, and the models keep no exception on an inner point (integration notes).
-- Hold at FF has 4.0 ps to spare at sign-off, on top of the 8 ps hold uncertainty. A top that times the block flat may
+- Hold at FF has 4.8 ps to spare at sign-off, on top of the 8 ps hold uncertainty. A top that times the block flat may
   see a few picoseconds less.
 - The SRAMs have typical views only, and no layout in the kit, so macro paths are estimates and the macros are black boxes
-  in DRC and LVS. DRC runs on part of the die's windows (73 of 361), as the sign-off draws them.
-- The sign-off gives 62.4 ps of clock skew where the own clock report gives 41.3 ps per domain and mode. The sign-off
-  counts the scan lock-up latch at its falling, active edge (328.1 ps in shift at SS) and the OCC's window flops on the
-  clk_core root; without them its arrivals spread by 40.3 ps at most (design review, Later cases). Both are under the
-  80 ps limit; the 60 ps aim is met by the own measure only.
-- Capture insertion of clk_core is 323.6 ps, under the aim of 330 ps but with 26 ps to the 350 ps limit; the branches behind
-  the packer slots' clock gates set it.
-- 1,436 hold buffers remain, most at the port registers (507) and the SRAM inputs (366), which keep extra hold uncertainty
-  in the flow, and 499 on scan links (record second_signoff).
+  in DRC and LVS. The decaps have no Liberty view, so the power leaves out their leakage.
+- DRC does not cover the whole die. Each sign-off run draws 73 of its 361 windows. Ten further seeds on the release 1.0
+  layout and six on release 1.1 all passed. They covered 234 and 210 windows, and most of the windows that no draw
+  reached lie under the SRAM macros (`runs/drc_seeds.rst`, `runs/release_1_1.rst`).
+- The sign-off gives 64.7 ps of clock skew where the own clock report gives 49.6 ps per domain and mode. The sign-off
+  counts the scan lock-up latch at its falling, active edge and the OCC's window flops on the clk_core root (design
+  review, Later cases). Both are under the 80 ps limit; the 60 ps aim is met by the own measure only.
+- Capture insertion of clk_core is 331.1 ps, 1.1 ps over the aim of 330 ps and 18.9 ps under the 350 ps limit; lane 0's
+  last-IP registers set it.
+- 1,454 hold buffers remain, most at the port registers (495) and the SRAM inputs (419), which keep extra hold uncertainty
+  in the flow, and 491 on scan links (record release_1_1).
 - The return-stack rows sit west of the corridor rather than in the middle third, because the macro plan sets the core width.
 - The output rule for dense trace (Interface specification, Output handshake) binds the image-walk block, and at
   CORES_PER_LANE = 12 one return-stack macro per lane would be idle.
