@@ -214,7 +214,7 @@ of figures, which the table above gives):
 DRC over the die
 ----------------
 
-On the layout of release 1.1, ``make drc-seeds`` ran seeds 1, 2, 3, 4, 5, 7, a few at a time with 3 or 4 cores
+On the layout of release 1.1, ``make drc-seeds`` ran seeds 1, 2, 3, 4, 5, 6, 7, 8, a few at a time with 3 or 4 cores
 each, beside the release run. Every draw passed:
 
 .. list-table::
@@ -262,16 +262,29 @@ each, beside the release run. Every draw passed:
      - 46,514
      - 13
      - 203
+   * - 6
+     - pass
+     - 0
+     - 44,314
+     - 12
+     - 215
    * - 7
      - pass
      - 0
      - 46,291
-     - 7
-     - 210
+     - 6
+     - 221
+   * - 8
+     - pass
+     - 0
+     - 45,660
+     - 5
+     - 226
 
-The draws cover 210 of the 361 windows (210 windows, 29 of them at least half under macros; 151 windows not drawn, 83
-of them at least half under macros). The die is therefore not covered, as on release 1.0 (``runs/drc_seeds.rst``, 234
-windows with ten seeds). Seeds 6, 8, 9, 10 did not finish before this record was written.
+The draws cover 226 of the 361 windows. Of the 135 windows that no draw reached, 77 are at least half under SRAM
+macros, against 35 of the 226 drawn (the listing's --macros count). The die is therefore not covered, as on release
+1.0 (``runs/drc_seeds.rst``, 234 windows with ten seeds). Seeds 9, 10 did not finish before this record was written,
+and were stopped.
 
 Open after the release
 ----------------------
