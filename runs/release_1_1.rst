@@ -214,7 +214,7 @@ of figures, which the table above gives):
 DRC over the die
 ----------------
 
-On the layout of release 1.1, ``make drc-seeds`` ran seeds 1, 2, 3, 4, 5, 6, 7, 8, a few at a time with 3 or 4 cores
+On the layout of release 1.1, ``make drc-seeds`` ran seeds 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, a few at a time with 3 or 4 cores
 each, beside the release run. Every draw passed:
 
 .. list-table::
@@ -280,11 +280,22 @@ each, beside the release run. Every draw passed:
      - 45,660
      - 5
      - 226
+   * - 9
+     - pass
+     - 0
+     - 47,279
+     - 4
+     - 230
+   * - 10
+     - pass
+     - 0
+     - 46,022
+     - 3
+     - 233
 
-The draws cover 226 of the 361 windows. Of the 135 windows that no draw reached, 77 are at least half under SRAM
-macros, against 35 of the 226 drawn (the listing's --macros count). The die is therefore not covered, as on release
-1.0 (``runs/drc_seeds.rst``, 234 windows with ten seeds). Seeds 9, 10 did not finish before this record was written,
-and were stopped.
+The draws cover 233 of the 361 windows. Of the 128 windows that no draw reached, 74 are at least half under SRAM
+macros, against 38 of the 233 drawn (the listing's --macros count). The die is therefore not covered, as on release
+1.0 (``runs/drc_seeds.rst``, 234 windows with ten seeds).
 
 Open after the release
 ----------------------

@@ -124,7 +124,7 @@ Release 1.1 closes every item of the sign-off; what follows is left to the chip 
 - The SRAMs have typical views only, and no layout in the kit, so macro paths are estimates and the macros are black boxes
   in DRC and LVS. The decaps have no Liberty view, so the power leaves out their leakage.
 - DRC does not cover the whole die. Each sign-off run draws 73 of its 361 windows. Ten further seeds on the release 1.0
-  layout and eight on release 1.1 all passed. They covered 234 and 226 windows, and most of the windows that no draw
+  layout and ten on release 1.1 all passed. They covered 234 and 233 windows, and most of the windows that no draw
   reached lie under the SRAM macros (`runs/drc_seeds.rst`, `runs/release_1_1.rst`).
 - The sign-off gives 64.7 ps of clock skew where the own clock report gives 49.6 ps per domain and mode. The sign-off
   counts the scan lock-up latch at its falling, active edge and the OCC's window flops on the clk_core root (design
