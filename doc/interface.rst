@@ -449,7 +449,11 @@ A word on tag 6'h3F is a configuration write. Its fields:
      - 3'b111
      - [0] TNT records, [1] target records, [2] context records
 
-A write to another address, or a per-core write with a tag outside 0 to 2C-1, is ignored. Bits [31:14] are not checked.
+A write to another address, or a decode_control write whose core tag is 2C or above (tag 63 included), is ignored and
+changes no register. From release 1.2 every ignored write is counted in discarded_words, in port order like a discarded
+trace word, so that trace software can tell that a setting was lost. Releases 1.1 and earlier ignore such a write without
+counting it. Valid writes are never counted, and this includes status requests and decode_control writes that are held or
+replaced. Bits [31:14] are not checked.
 Tag 63 has no enable bit. Disabling a core does not clear its
 queue: words already queued are decoded. Re-enabling it does not restore sync: the first words taken after the enable are
 decoded as they come, so the trace source must start with a sync packet.
@@ -461,7 +465,8 @@ the overflow record when the core resyncs. A held write is not counted. A resync
 the queue; otherwise the word with the sync packet is dropped and counted, and the core stays out of sync.
 
 Status counters are 32 bits, saturating, and cleared by a reset of the clk_core domain. dropped_words and discarded_words are
-read in port order. dropped_pops and decode_errors count what has happened when the request is dispatched, which can lag the
+read in port order. For example, in release 1.2 a write to address 8'h04 directly followed on the port by a status request
+gives a status record whose discarded_words already counts that write. dropped_pops and decode_errors count what has happened when the request is dispatched, which can lag the
 port order by the depth of the queues, so a testbench compares them only after the block has gone idle. A status request
 that arrives while the previous status record has not yet left the formatter's packers for the output buffer, which happens
 only while the output buffer is full, replaces its snapshot, so one record is sent.
@@ -474,7 +479,7 @@ only while the output buffer is full, replaces its snapshot, so one record is se
    * - 0
      - dropped_words (full queue and out of sync)
    * - 1
-     - discarded_words (out-of-range tag, disabled core)
+     - discarded_words (out-of-range tag, disabled core, and from release 1.2 ignored configuration writes)
    * - 2
      - dropped_pops
    * - 3
