@@ -1,6 +1,7 @@
 #!/bin/bash
 # Runs one testbench of tb/gate/ in Poppy, on a gate netlist or on the RTL.
 # Words: options, bench name, netlist (or "rtl"), build folder, then plusargs.
+# The RTL files are those of design.json, or of the file that DESIGN_JSON names.
 # Options for a run with the delays of a layout: --sdf FILE, --delays min|max,
 # and --expected-checks REGEX for the instances whose timing-check violations
 # are listed without failing the run.
@@ -29,7 +30,8 @@ mkdir -p "$build"
 sources=$build/sources.f
 
 if [ "$netlist" = rtl ]; then
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$sources"
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+        "${DESIGN_JSON:-design.json}" > "$sources"
     ls tb/cell_models/*.v >> "$sources"
 else
     # The kit models only the R cells: the L and SL copies get their own module
