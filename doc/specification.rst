@@ -639,3 +639,100 @@ already on its domain's clock and in a scan chain. One that needs a gated clock 
 be taken from a clock net, and is then a clock change that must be timed again at every corner. After the fix, the
 final netlist is proved equal to the fixed RTL, and the layout is held by a sign-off configuration whose frozen table
 keeps the base layers.
+
+Release 1.2: counting ignored configuration writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 counts every configuration write that the block ignores in discarded_words (Interface specification,
+Configuration). It is made on the release 1.1 layout in metal only. The RTL change adds one term to the counter's
+enable in the dispatcher:
+
+.. code-block:: verilog
+
+    wire config_global  = in_data[7:2] == 6'd0;
+    wire config_ignored = word_present & is_config & ~config_global & ~config_decode;
+
+and the counter counts ``trace_discard || config_ignored`` while it is below its maximum. Only the 32 registers of
+discarded_words change their next state. The release 1.1 layout already holds every signal that the term needs, so the
+fix taps existing nets and adds no register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Release 1.1 net
+     - Driver
+   * - address bit 2 and bit 3 low
+     - _011138_, _011139_
+     - QN of u_elastic.word_data[2] and [3]
+   * - address bits 7:4 zero
+     - _018398_
+     - AND4 _050598_
+   * - configuration word valid (tag 63, word present)
+     - _018359_
+     - AND3 _050559_
+   * - decode_control in range (the dispatcher's config_decode)
+     - _018361_
+     - AND2 _050561_
+   * - counter below its maximum
+     - _021334_
+     - OR4 _053533_
+   * - release 1.1 count enable (trace word discarded, counter below its maximum)
+     - _021336_
+     - AND3 remap4602
+
+Five spare gates make the new enable, ``count = enable_1_1 | (ignored & below_maximum)`` with
+``ignored = valid & ~(address[7:2] == 0 | decode_in_range)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare
+     - Inputs
+     - Output net
+   * - address bits 3:2 zero
+     - AND2x2
+     - _011138_, _011139_
+     - eco_address_low_zero
+   * - no register at the address
+     - AOI21x1
+     - A1 eco_address_low_zero, A2 _018398_, B _018361_
+     - eco_address_unclaimed
+   * - ignored configuration write
+     - AND2x2
+     - _018359_, eco_address_unclaimed
+     - eco_config_ignored
+   * - inverted count enable
+     - AOI21x1
+     - A1 eco_config_ignored, A2 _021334_, B _021336_
+     - eco_discard_count_n
+   * - count enable
+     - INVx2
+     - eco_discard_count_n
+     - eco_discard_count, which takes every load of _021336_
+
+Each gate takes the nearest spare of its kind to the cells that it joins. The decode side stands at x 20 to 27 um, y 95
+to 102 um, and the counter's enable at x 75 to 80 um, y 95 to 102 um. The plan's nearest clusters are x3_y13 at (22.4,
+101.5) for the first two gates and x9_y13 at (69.3, 101.5) for the last two. The middle AND2 joins both sides, and
+its nearest free AND2 is the one at x9_y13. The fix uses 5 of the 910 spares, in two clusters.
+
+The nets whose pins change are the five new ones, the six tapped nets, the old enable _021336_ (its loads move), and the
+tie nets of the two clusters, 14 in all. Each is routed again, and nothing else may move, so the bound on rerouted nets
+is 14. The tapped nets and tie nets lie on M1 to M4 in release 1.1, and the new nets run at most about 50 um, so the new
+wires keep to M2 to M4. The masks that change are then M1 to M4 and V1 to V3: M1 and V1 because old pin access and the
+tie nets' links go, M2 to M4 and V2, V3 for the new wiring. V4 and every layer above stay as they are.
+
+The detour's delay against the slack at SS, from release 1.1's reports:
+
+* The old enable path (the core-enable select into the counter) has 254.1 ps of slack. Its enable arrives at 876.8 ps
+  and needs 358 ps more to the counter's D pins. The fix adds the AOI21 and the inverter, about 25 ps each, and the way
+  to x9_y13 and back, about 12 um each way. That is about 14 ps of wire from the AND3 (5.1 kOhm into 2.7 fF), less the
+  11 ps that the AND3 saves now that it drives one pin instead of five. About 53 ps in all, which leaves about 200 ps.
+* The new path starts from the latest tapped net, the decode_control match at 767.8 ps. It runs through the first
+  AOI21 and the 47 um from x3_y13 to x9_y13, about 50 ps for an AOI21 into 8.7 fF, and then the AND2, the second AOI21
+  and the inverter, about 25 ps each. The enable then comes at about 918 ps, which leaves about 208 ps.
+* Hold only gains delay on the new paths. The tapped nets gain one pin and up to 47 um of wire, a few ps on their
+  other paths, whose hold slack at FF is 21 ps or more.
+
+Both paths keep about 200 ps against the 1.25 ns period, so the fix needs no buffer and no second cluster for timing.
