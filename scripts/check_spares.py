@@ -44,7 +44,7 @@ def lef_directions(paths):
 
 
 def read_def(path):
-    """Units, rows, components and the nets that touch spare cells."""
+    """Units, rows, components, port directions and the nets that touch spare cells."""
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     rows = [(int(x), int(y), int(count), int(step)) for x, y, count, step in
@@ -59,6 +59,13 @@ def read_def(path):
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
         components[name] = (master, place.group(1), int(place.group(2)), int(place.group(3)), place.group(4)) \
             if place else (master, "UNPLACED", None, None, None)
+    ports = {}
+    if "\nPINS" in text:
+        section = text[text.index("\nPINS"):text.index("END PINS")]
+        for entry in section.split(";")[1:]:
+            match = re.match(r"\s*-\s+(\S+).*?\+\s+DIRECTION\s+(\w+)", entry, re.S)
+            if match:
+                ports[match.group(1)] = match.group(2)
     pin_net = {}
     net_pins = {}
     section = text[text.index("\nNETS"):text.index("END NETS")]
@@ -71,7 +78,55 @@ def read_def(path):
         net_pins[net] = connections
         for inst, pin in connections:
             pin_net[(inst, pin)] = net
-    return units, rows, components, pin_net, net_pins
+    return units, rows, components, ports, pin_net, net_pins
+
+
+def read_used(path, errors):
+    """Signal pins of the spares that a metal-only fix connects, with their nets."""
+    used = {}
+    with open(path, newline="") as file:
+        reader = csv.DictReader(file)
+        missing = {"instance", "cell", "cluster", "function", "pin", "net"} - set(reader.fieldnames or [])
+        if missing:
+            errors.append(f"{path} lacks the columns {', '.join(sorted(missing))}")
+            return used
+        for raw in reader:
+            row = {key: (value or "").strip() for key, value in raw.items() if key}
+            inst, pin = row["instance"], row["pin"]
+            entry = used.setdefault(inst, {"cell": row["cell"], "cluster": row["cluster"],
+                                           "function": row["function"], "pins": {}})
+            if (row["cell"], row["cluster"], row["function"]) != (entry["cell"], entry["cluster"], entry["function"]):
+                errors.append(f"{path} line {reader.line_num}: {inst} has another cell, cluster or function "
+                              f"than on its first row")
+            if pin in entry["pins"]:
+                errors.append(f"{path} line {reader.line_num}: {inst}/{pin} is listed twice")
+            entry["pins"][pin] = row["net"]
+    return used
+
+
+def check_used_pins(inst, master, expected, directions, components, ports, pin_net, net_pins, errors):
+    """A used spare has each signal pin on the net of its row, and drives its output nets alone."""
+    pins = directions.get(master, {})
+    for pin in sorted(set(expected) - set(pins)):
+        errors.append(f"{inst}/{pin} in the used list is no signal pin of {master}")
+    for pin, direction in pins.items():
+        net = pin_net.get((inst, pin))
+        found = net or "no net"
+        if pin not in expected:
+            errors.append(f"{inst}/{pin} is on {found}, the used list has no row for it")
+            continue
+        if net != (expected[pin] or None):
+            errors.append(f"{inst}/{pin} is on {found}, the used list has {expected[pin] or 'no net'}")
+            continue
+        if direction == "INPUT" and net is None:
+            errors.append(f"{inst}/{pin} is an input left open")
+        if direction == "OUTPUT" and net is not None:
+            drivers = [f"{other}/{other_pin}" for other, other_pin in net_pins.get(net, [])
+                       if (other, other_pin) != (inst, pin) and
+                       (ports.get(other_pin) == "INPUT" if other == "PIN" else
+                        directions.get(components.get(other, ("",))[0], {}).get(other_pin) == "OUTPUT")]
+            if drivers:
+                errors.append(f"{inst}/{pin} drives {net} together with {', '.join(drivers)}")
 
 
 def main():
@@ -81,13 +136,26 @@ def main():
     parser.add_argument("--flow", required=True, help="the spare-cell script, for its grid")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for pin directions")
     parser.add_argument("--list", help="write the spare-cell list here")
+    parser.add_argument("--used", help="the spare pins that a metal-only fix connects, and their nets (CSV)")
     args = parser.parse_args()
 
     errors = []
     columns, rows_count, dense_cells = flow_settings(args.flow)
     directions = lef_directions(args.lef)
-    units, rows, components, pin_net, net_pins = read_def(args.def_file)
+    units, rows, components, ports, pin_net, net_pins = read_def(args.def_file)
     plan = list(csv.DictReader(open(args.plan)))
+
+    # Spares taken by a metal-only fix
+    used_spares = read_used(args.used, errors) if args.used else {}
+    plan_cells = {entry["instance"]: entry for entry in plan if entry["cell"] != "dropped"}
+    for inst, entry in sorted(used_spares.items()):
+        if inst not in plan_cells:
+            errors.append(f"{inst} in the used list is not a spare")
+            continue
+        if inst in components and components[inst][0] != entry["cell"]:
+            errors.append(f"{inst} is {components[inst][0]}, the used list has {entry['cell']}")
+        if entry["cluster"] != plan_cells[inst]["cluster"]:
+            errors.append(f"{inst} is in cluster {plan_cells[inst]['cluster']}, the used list has {entry['cluster']}")
 
     # The lattice of grid points
     core_x = min(x for x, _, _, _ in rows) / units
@@ -162,6 +230,11 @@ def main():
                 errors.append(f"{inst} stands at ({x / units:.3f}, {y / units:.3f}) {orient}, "
                               f"the plan has ({entry['x_um']}, {entry['y_um']}) {entry['orient']}")
             xs.append(x / units)
+            listed.append((inst, master, x / units, y / units, orient, name, entry["clock"]))
+            if inst in used_spares:
+                check_used_pins(inst, master, used_spares[inst]["pins"], directions, components, ports,
+                                pin_net, net_pins, errors)
+                continue
             kind = inst.rsplit("_", 1)[1]
             for pin, direction in directions.get(master, {}).items():
                 net = pin_net.get((inst, pin))
@@ -178,7 +251,6 @@ def main():
                         errors.append(f"{inst}/{pin} is on {net}, not tied to {tie_net}")
                 elif net is not None:
                     errors.append(f"{inst}/{pin} drives {net}; a spare output stays open")
-            listed.append((inst, master, x / units, y / units, orient, name, entry["clock"]))
         for inst, pin in net_pins.get(tie_net, []):
             if not inst.startswith(f"spare_{name}_"):
                 errors.append(f"{tie_net} reaches {inst}/{pin} outside its cluster")
@@ -194,11 +266,17 @@ def main():
         if inst.startswith("spare_"):
             errors.append(f"{inst} is not in the plan")
 
+    # The used and function columns are written only with --used, so that the hand-off list of a layout
+    # without a fix stays as it was.
     if args.list:
-        with open(args.list, "w") as table:
-            table.write("instance,cell,x_um,y_um,orient,cluster,clock\n")
+        with open(args.list, "w", newline="") as file:
+            table = csv.writer(file, lineterminator="\n")
+            table.writerow(["instance", "cell", "x_um", "y_um", "orient", "cluster", "clock"] +
+                           (["used", "function"] if args.used else []))
             for inst, master, x, y, orient, name, clock in listed:
-                table.write(f"{inst},{master},{x:.3f},{y:.3f},{orient},{name},{clock}\n")
+                fix = ["yes", used_spares[inst]["function"]] if inst in used_spares else ["no", ""]
+                table.writerow([inst, master, f"{x:.3f}", f"{y:.3f}", orient, name, clock] +
+                               (fix if args.used else []))
 
     # Areas of the spares, the logic and the fill, against the core
     sizes = {}
@@ -227,7 +305,9 @@ def main():
 
     kinds = collections.Counter(inst.rsplit("_", 1)[1] for inst, *_ in listed)
     print(f"check_spares: {len(clusters)} clusters on {len(expected)} grid points ({len(dropped)} inside macros), "
-          f"{len(listed)} cells: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+          f"{len(listed)} cells: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) +
+          (f"; {sum(inst in used_spares for inst, *_ in listed)} used by the fix, "
+           f"{sum(inst not in used_spares for inst, *_ in listed)} still tied" if args.used else ""))
     for error in errors[:40]:
         print(f"  {error}")
     if errors:
