@@ -31,16 +31,40 @@ CTS_SDC := $(LATE)/4_cts.sdc
 ROUTED_DB := $(LATE)/5_2_route.odb
 ROUTED_DEF := $(LATE)/5_2_route.def
 ROUTED_SPEF := $(LATE)/5_2_route.spef
-FINAL_DB := $(LATE)/6_1_eco.odb
-FINAL_DEF := $(LATE)/6_1_eco.def
-FINAL_SPEF := $(LATE)/6_1_eco.spef
-FINAL_NETLIST := $(LATE)/6_final.v
-FINAL_GDS := $(LATE)/6_final.gds
+BASE_DB := $(LATE)/6_1_eco.odb
+BASE_DEF := $(LATE)/6_1_eco.def
+BASE_SPEF := $(LATE)/6_1_eco.spef
+BASE_NETLIST := $(LATE)/6_final.v
+BASE_GDS := $(LATE)/6_final.gds
 LATE_LOGS := $(LATE)/logs
 
+# The layout that the own checks, the views and the sign-off read: release
+# 1.1's final layout, or with LAYOUT_SET=eco1 that of the release 1.2 ECO.
+# Each writes its results under its own folder.
+LAYOUT_SET ?= base
+ifeq ($(LAYOUT_SET),base)
+FINAL_DB := $(BASE_DB)
+FINAL_DEF := $(BASE_DEF)
+FINAL_SPEF := $(BASE_SPEF)
+FINAL_NETLIST := $(BASE_NETLIST)
+FINAL_GDS := $(BASE_GDS)
+CHECKS_OUT := build
+DESIGN_JSON := design.json
+else ifeq ($(LAYOUT_SET),eco1)
+FINAL_DB := build/eco1/7_eco.odb
+FINAL_DEF := build/eco1/7_eco.def
+FINAL_SPEF := build/eco1/7_eco.spef
+FINAL_NETLIST := build/eco1/7_final.v
+FINAL_GDS := build/eco1/7_final.gds
+CHECKS_OUT := build/eco1
+DESIGN_JSON := eco/design.json
+else
+$(error LAYOUT_SET is base or eco1, not $(LAYOUT_SET))
+endif
+
 .PHONY: all ci picture synth floorplan place timing checks equivalence early check-floorplan \
-        check-floorplan-test ci-flow signoff clean cts route clock-report gds check-final check-cells-test handoff eco check-views-test \
-        check-spares check-spares-test drc-seeds drc-windows-test
+        check-floorplan-test ci-flow signoff signoff-layout clean cts route clock-report gds check-final check-cells-test handoff eco check-views-test \
+        check-spares check-spares-test check-spares-eco-test drc-seeds drc-windows-test
 
 all: place
 
@@ -89,19 +113,19 @@ $(ROUTED_DB) $(ROUTED_DEF) $(ROUTED_SPEF) &: $(CTS_DB) $(CTS_SDC) flow/route.tcl
 	grep '^route:' $(LATE_LOGS)/5_route.log
 
 # ECO on the routed layout: the last hold ends, on its extracted wires
-eco: $(FINAL_DB)
+eco: $(BASE_DB)
 
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_NETLIST) &: $(ROUTED_DB) $(ROUTED_SPEF) $(CTS_SDC) flow/eco.tcl $(SETUP_SCRIPTS) | $(LATE_LOGS)
+$(BASE_DB) $(BASE_DEF) $(BASE_SPEF) $(BASE_NETLIST) &: $(ROUTED_DB) $(ROUTED_SPEF) $(CTS_SDC) flow/eco.tcl $(SETUP_SCRIPTS) | $(LATE_LOGS)
 	FLOW_OUT=$(LATE) FLOW_DB=$(ROUTED_DB) FLOW_SDC=$(CTS_SDC) FLOW_SPEF=$(ROUTED_SPEF) \
 		$(LAYOUT) flow/eco.tcl > $(LATE_LOGS)/6_eco.log 2>&1 \
 		|| { grep '^eco:' $(LATE_LOGS)/6_eco.log; tail -5 $(LATE_LOGS)/6_eco.log; exit 1; }
 	grep '^eco:' $(LATE_LOGS)/6_eco.log
 
 # GDS: the kit's cell layouts merged under the final DEF
-gds: $(FINAL_GDS)
+gds: $(BASE_GDS)
 
-$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.sh | $(LATE_LOGS)
-	scripts/stream_gds.sh $(FINAL_DEF) $@ > $(LATE_LOGS)/6_gds.log 2>&1 \
+$(BASE_GDS): $(BASE_DEF) scripts/stream_gds.sh | $(LATE_LOGS)
+	scripts/stream_gds.sh $(BASE_DEF) $@ > $(LATE_LOGS)/6_gds.log 2>&1 \
 		|| { tail -20 $(LATE_LOGS)/6_gds.log; exit 1; }
 	grep -E '^\[(ERROR|WARNING)\]' $(LATE_LOGS)/6_gds.log | sort | uniq -c | head -5 || true
 
@@ -115,14 +139,16 @@ SPARE_PLAN := $(FLOW)/spare_plan.csv
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SPARE_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram_256x64.lef \
 	$(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeregfile_128x64.lef
-check_spares = python3 scripts/check_spares.py --plan $(SPARE_PLAN) --flow flow/spares.tcl --lef $(SPARE_LEFS) --def
+SPARES_USED := $(if $(filter eco1,$(LAYOUT_SET)),build/eco1/spares_used.csv)
+check_spares = python3 scripts/check_spares.py --plan $(SPARE_PLAN) --flow flow/spares.tcl --lef $(SPARE_LEFS) \
+	$(if $(SPARES_USED),--used $(SPARES_USED)) --def
 
 check-spares: $(FINAL_DEF)
 	$(check_spares) $(FINAL_DEF)
 
 # The spare check must refuse a layout without one cluster, with a spare moved
 # or unfixed, and with a spare input off its tie cell.
-SPARES_TEST := build/spares_test
+SPARES_TEST := $(CHECKS_OUT)/spares_test
 check-spares-test: $(FINAL_DEF)
 	mkdir -p $(SPARES_TEST)
 	grep -v -- '- spare_x14_y10_' $(FINAL_DEF) > $(SPARES_TEST)/missing.def
@@ -190,13 +216,27 @@ ci:
 # The flow through placement, held to its checks
 ci-flow: place timing checks check-floorplan check-floorplan-test check-cells-test early
 
+# Release 1.2's patched sources and its ECO on the release 1.1 layout
+include scripts/eco.mk
+
 # Every check on the final layout: the project's own checks, then the sign-off command
 OWN_CHECKS := check-final check-spares clock-report scan-enable-report scan-chains scan-sim occ-sim occ-sim-sdf reset-x-sim \
 	handoff compare-views hold-report release-figures
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
-	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh $(SIGNOFF_CONFIG) $(OWN_CHECKS)
+# Release 1.1's layout first, then the release 1.2 ECO on it, each with its own
+# checks and its own sign-off configuration.
+signoff: $(BASE_DEF) $(BASE_NETLIST) $(BASE_GDS) $(ECO_SRC)/applied $(ECO_SYNTH) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-layout LAYOUT_SET=base SIGNOFF_LAYOUT_CONFIG=$(SIGNOFF_CONFIG) \
+		SIGNOFF_LAYOUT_CHECKS="$(OWN_CHECKS)" || status=1; \
+	$(MAKE) --no-print-directory signoff-layout LAYOUT_SET=eco1 SIGNOFF_LAYOUT_CONFIG=$(ECO_CONFIG) \
+		SIGNOFF_LAYOUT_CHECKS="$(OWN_CHECKS) $(ECO_OWN_CHECKS)" || status=1; \
+	exit $$status
+
+signoff-layout:
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" LAYOUT_SET=$(LAYOUT_SET) CHECKS_OUT=$(CHECKS_OUT) FINAL_DEF=$(FINAL_DEF) \
+		FINAL_SPEF=$(FINAL_SPEF) scripts/signoff.sh $(SIGNOFF_LAYOUT_CONFIG) $(SIGNOFF_LAYOUT_CHECKS)
 
 # DRC of the final layout on further draws of the die's windows, a run each,
 # and the windows that the draws and the sign-off's own run cover
@@ -226,10 +266,18 @@ clean:
 	rm -rf $(FLOW) build/equivalence build/signoff_early
 
 # Small layout picture of the routed design: drawn large enough that the cells show, then reduced
-picture: $(FINAL_DEF) | $(LATE_LOGS)
-	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(realpath $(LATE))/layout_route.png $(DRAW) scripts/draw_layout.tcl \
-		> $(LATE_LOGS)/picture.log 2>&1 || { tail -5 $(LATE_LOGS)/picture.log; exit 1; }
-	convert $(LATE)/layout_route.png -resize 480x -colors 16 runs/layout_route.png
+# With LAYOUT_SET=eco1 the ECO's used spares and new nets get a colour of their own.
+PICTURE_NAME := $(if $(filter eco1,$(LAYOUT_SET)),layout_release_1_2,layout_route)
+picture: $(FINAL_DEF)
+	mkdir -p $(CHECKS_OUT)/picture
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(realpath $(CHECKS_OUT))/picture/$(PICTURE_NAME).png \
+		$(if $(SPARES_USED),LAYOUT_USED_SPARES=$(SPARES_USED) LAYOUT_DETAIL_AREA="5 85 95 125" \
+		LAYOUT_DETAIL_PICTURE=$(realpath $(CHECKS_OUT))/picture/$(PICTURE_NAME)_detail.png) \
+		$(DRAW) scripts/draw_layout.tcl \
+		> $(CHECKS_OUT)/picture/picture.log 2>&1 || { tail -5 $(CHECKS_OUT)/picture/picture.log; exit 1; }
+	convert $(CHECKS_OUT)/picture/$(PICTURE_NAME).png -resize 480x -colors 16 runs/$(PICTURE_NAME).png
+	$(if $(SPARES_USED),convert $(CHECKS_OUT)/picture/$(PICTURE_NAME)_detail.png -resize 640x -colors 32 \
+		runs/$(PICTURE_NAME)_detail.png)
 
 # Rules that read the layout's file names above
 include scripts/views.mk

@@ -37,6 +37,12 @@ equivalence_started=$SECONDS
 make equivalence > build/ci/equivalence.log 2>&1 &
 equivalence_job=$!
 
+# Release 1.2's patched bench: the new directed test on the patched RTL, and
+# its expected failure on the release 1.1 RTL
+eco_bench_started=$SECONDS
+make eco-bench eco-bench-release-1-1 > build/ci/eco_bench.log 2>&1 &
+eco_bench_job=$!
+
 # Clock trees, routing, GDS and the project's own checks of the routed layout:
 # floorplan, scan and cell targets, spare cells, insertion and skew, the chain trace and the
 # netlist simulations, the views for the chip top and their timing against the
@@ -46,6 +52,15 @@ make eco gds check-final check-spares check-spares-test netlist-sims-test handof
     make clock-report CLOCK_DEF=build/flow_cts/6_1_eco.def CLOCK_SPEF=build/flow_cts/6_1_eco.spef \
         >> build/ci/final.log 2>&1
 report final $? $((SECONDS - final_started))
+
+# The release 1.2 ECO on that layout, with its spare check and the check's failing cases
+eco_started=$SECONDS
+make eco-gds > build/ci/eco.log 2>&1 && make check-spares LAYOUT_SET=eco1 >> build/ci/eco.log 2>&1 &&
+    make check-spares-eco-test >> build/ci/eco.log 2>&1
+report eco $? $((SECONDS - eco_started))
+
+wait "$eco_bench_job"
+report eco_bench $? $((SECONDS - eco_bench_started))
 
 wait "$equivalence_job"
 report equivalence $? $((SECONDS - equivalence_started))

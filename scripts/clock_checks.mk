@@ -7,8 +7,8 @@ CLOCK_SPEF ?=
 CLOCK_MAX_INSERTION ?= 350
 CLOCK_MAX_SKEW ?= 80
 CLOCK_SLEW_SDC ?= $(CTS_SDC)
-CLOCK_REPORT_DIR ?= $(LATE)
-CLOCK_CHECKS := build/clock_checks
+CLOCK_REPORT_DIR ?= $(if $(filter eco1,$(LAYOUT_SET)),build/eco1,$(LATE))
+CLOCK_CHECKS := $(CHECKS_OUT)/clock_checks
 
 .PHONY: clock-report clock-report-test scan-enable-report scan-enable-report-test
 

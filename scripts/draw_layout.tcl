@@ -24,7 +24,30 @@ gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/M1" visible true
-# Spare clusters in a highlight colour of their own
+# Spare clusters in a highlight colour of their own, and the spares that an
+# ECO's list names, with their nets, in another
 select -type Inst -name spare_* -highlight 4
+if {[info exists ::env(LAYOUT_USED_SPARES)]} {
+    set channel [open $::env(LAYOUT_USED_SPARES)]
+    gets $channel
+    set used {}
+    while {[gets $channel line] >= 0} {
+        set fields [split $line ,]
+        set instance [lindex $fields 0]
+        set net [lindex $fields end]
+        if {$instance ni $used} {
+            lappend used $instance
+            select -type Inst -name $instance -highlight 1
+        }
+        if {[string match eco_* $net]} { select -type Net -name $net -highlight 1 }
+    }
+    close $channel
+    puts "picture: [llength $used] used spares highlighted"
+}
 
 save_image -area $area -width 700 $::env(LAYOUT_PICTURE)
+
+# A closer view of one region, in um: x_low y_low x_high y_high
+if {[info exists ::env(LAYOUT_DETAIL_AREA)]} {
+    save_image -area $::env(LAYOUT_DETAIL_AREA) -width 900 $::env(LAYOUT_DETAIL_PICTURE)
+}

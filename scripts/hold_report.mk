@@ -3,7 +3,7 @@
 
 HOLD_DB ?= $(FINAL_DB)
 HOLD_NAME ?= $(notdir $(basename $(HOLD_DB)))
-HOLD_REPORT_DIR := build/hold_report
+HOLD_REPORT_DIR := $(CHECKS_OUT)/hold_report
 HOLD_BROKEN_DB := $(HOLD_REPORT_DIR)/broken_copy.odb
 
 .PHONY: hold-report hold-report-test

@@ -4,11 +4,11 @@
 
 SIM_NETLIST ?= $(FINAL_NETLIST)
 SIMULATE ?= tools/netlist_sim.sh
-NETSIM ?= build/netsim
+NETSIM ?= $(CHECKS_OUT)/netsim
 NETSIM_SEED ?= 1
 NETSIM_TABLE := $(NETSIM)/chains.txt
 NETSIM_FAULTS := $(NETSIM)/faults
-NETSIM_SDF ?= build/netsim_sdf
+NETSIM_SDF ?= $(CHECKS_OUT)/netsim_sdf
 
 .PHONY: scan-chains scan-sim occ-sim occ-sim-ss occ-sim-ff occ-sim-sdf reset-x-sim netlist-sims-test
 .NOTPARALLEL: netlist-sims-test occ-sim-sdf
@@ -74,7 +74,7 @@ occ-sim-sdf: occ-sim-ss occ-sim-ff
 
 # Control outputs known after reset, on the RTL and on the netlist
 reset-x-sim: | $(NETSIM)
-	@$(SIMULATE) reset_x_tb rtl $(NETSIM)/reset_x_rtl > $(NETSIM)/reset_x_rtl.log 2>&1; \
+	@DESIGN_JSON=$(DESIGN_JSON) $(SIMULATE) reset_x_tb rtl $(NETSIM)/reset_x_rtl > $(NETSIM)/reset_x_rtl.log 2>&1; \
 	$(call netsim_verdict,reset-x-sim (RTL),$(NETSIM)/reset_x_rtl.log,^reset_x:)
 	@$(SIMULATE) reset_x_tb $(SIM_NETLIST) $(NETSIM)/reset_x_netlist > $(NETSIM)/reset_x_netlist.log 2>&1; \
 	$(call netsim_verdict,reset-x-sim (netlist),$(NETSIM)/reset_x_netlist.log,^reset_x:)

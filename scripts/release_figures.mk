@@ -2,7 +2,7 @@
 
 # One session per mode at the slow corner. The last-IP loop and the
 # capture-write bus are timed in func, the OCC roots in every mode.
-FIGURES := build/release_figures
+FIGURES := $(CHECKS_OUT)/release_figures
 
 .PHONY: release-figures release-figures-test
 

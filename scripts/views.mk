@@ -2,8 +2,8 @@
 
 # Every view comes from the final layout. Timing models are written one mode
 # and one corner a session, the SDCs with both corners loaded.
-VIEWS := build/views
-VIEWS_TEST := build/views_test
+VIEWS := $(CHECKS_OUT)/views
+VIEWS_TEST := $(CHECKS_OUT)/views_test
 VIEW_MODES := func shift capture
 VIEW_CORNERS := ss ff
 VIEW_STEMS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))

@@ -1,81 +1,8 @@
-# Sign-off configuration of the flat block
-include = "signoff/nisqually_ptd.limits.toml"
+# Sign-off configuration of the flat block, release 1.1 and earlier
+include = ["signoff/nisqually_ptd.limits.toml", "signoff/nisqually_ptd.common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow_cts/6_1_eco.def"
 gds = "build/flow_cts/6_final.gds"
-
-# Modes, main mode first
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# Shift-mode budgets of the tester, at every port: 3 ns of the 10 ns period at
-# each end (the specification leaves shift to the project)
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-# SRAM macros, with the project's own behavioural models
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/sram_models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/sram_models/fakeram7_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/sram_models/fakeregfile_128x64.v"]
-
-# Scan flops, chains and the lockup latch are added after synthesis.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch between the clk_rx and clk_core parts of scan chain 0"
-
-# Crossings between clk_rx and clk_core, and asynchronous inputs
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_elastic.write_gray*"]
-reason = "Gray-coded write pointer of the elastic buffer, clk_rx to clk_core"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_elastic.write_request", "u_elastic.read_acknowledge", "u_elastic.read_request"]
-reason = "levels of the elastic buffer's reset handshake, each held until the other side answers"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_rx_n"]
-modes = ["func", "capture"]
-reason = "asynchronous resets at the pins, asserted at once and released through reset synchronizers; test mode has no reset bypass"
-
-# The OCC programming flops load from scan_in through their hold enable only
-# while scan_en is 1. In func and capture scan_en is 0, the tester holds scan_in,
-# and the bits keep the value that the last shift left.
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-to = ["u_occ_core.prog", "u_occ_rx.prog"]
-modes = ["func", "capture"]
-reason = "OCC programming bits, written only in shift and held while scan_en is 0"

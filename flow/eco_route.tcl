@@ -1,0 +1,35 @@
+# Release 1.2 ECO, routing step: the nets that the change touched, in the copy where every other
+# net's wires stand as special wiring
+
+source [file join [file dirname [info script]] libraries.tcl]
+set_thread_count 4
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+}
+read_def $::env(ECO_HELD_DEF)
+
+set out_dir $::env(FLOW_OUT)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Layers
+# The changed nets of release 1.1 lie on M1 to M4, so the new wires keep to M2
+# to M4 as well and no mask above M4 changes. The nets run at most about 50 um.
+set_routing_layers -signal M2-M4
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+
+global_route -congestion_report_file $report_dir/7_2_congestion.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -output_drc $report_dir/7_2_route_drc.rpt -verbose 1
+
+set channel [open $report_dir/7_2_route_drc.rpt]
+set violations [regexp -all {violation type} [read $channel]]
+close $channel
+puts "eco: $violations violations left by detailed routing"
+
+write_def $out_dir/7_2_routed.def
