@@ -2,7 +2,6 @@
 # The tools behind each step are named in tools/tools.mk.
 
 include tools/tools.mk
-include scripts/netlist_sims.mk
 .DEFAULT_GOAL := all
 
 FLOW := build/flow
@@ -61,6 +60,7 @@ DESIGN_JSON := eco/design.json
 else
 $(error LAYOUT_SET is base or eco1, not $(LAYOUT_SET))
 endif
+include scripts/netlist_sims.mk
 
 .PHONY: all ci picture synth floorplan place timing checks equivalence early check-floorplan \
         check-floorplan-test ci-flow signoff signoff-layout clean cts route clock-report gds check-final check-cells-test handoff eco check-views-test \
@@ -243,15 +243,18 @@ signoff-layout:
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 DRC_JOBS ?= 8
 DIE_UM := 186.516 187.650
+DRC_CONFIG := $(if $(filter eco1,$(LAYOUT_SET)),$(ECO_CONFIG),$(SIGNOFF_CONFIG))
+DRC_RUN := build/signoff/$(basename $(notdir $(DRC_CONFIG)))
 drc-seeds: $(FINAL_DEF) $(FINAL_GDS)
 	failed=0; \
 	for seed in $(DRC_SEEDS); do \
-		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out build/drc_seed_$$seed -j $(DRC_JOBS) \
-			> build/drc_seed_$$seed.log 2>&1 || failed=1; \
-		echo "seed $$seed: $$(tail -1 build/drc_seed_$$seed.log)"; \
+		signoff run $(DRC_CONFIG) --only drc --seed $$seed --out $(CHECKS_OUT)/drc_seed_$$seed -j $(DRC_JOBS) \
+			> $(CHECKS_OUT)/drc_seed_$$seed.log 2>&1 || failed=1; \
+		echo "seed $$seed: $$(tail -1 $(CHECKS_OUT)/drc_seed_$$seed.log)"; \
 	done; \
-	$(PYTHON_EXE) scripts/drc_windows.py $(wildcard build/signoff/nisqually_ptd) \
-		$(foreach seed,$(DRC_SEEDS),build/drc_seed_$(seed)) --die $(DIE_UM) --table build/drc_windows.csv \
+	$(PYTHON_EXE) scripts/drc_windows.py $(wildcard $(DRC_RUN)) \
+		$(foreach seed,$(DRC_SEEDS),$(CHECKS_OUT)/drc_seed_$(seed)) --die $(DIE_UM) \
+		--table $(CHECKS_OUT)/drc_windows.csv \
 		--macros $(FINAL_DEF) $(filter-out %_1x_220121a.lef,$(SPARE_LEFS)) || failed=1; \
 	exit $$failed
 
