@@ -195,3 +195,34 @@ Later cases
      - The placement stage writes each cluster's place to a plan, an own check holds the final layout to it, and the
        hand-off set lists every spare.
      - ``make check-spares`` (shown failing by ``make check-spares-test``), run release_1_1.
+   * - The first frozen table of the release 1.2 ECO listed the layers that the fix rewires (M1 to M4, V1 to V3) under
+       layers. The sign-off holds every layer listed there unchanged, so all seven failed with the 14 changed nets.
+     - medium
+     - The table lists the layers that the fix leaves alone, V4 to M9 and Pad, and the configuration's comments name the
+       rewired ones with the reason for each.
+     - Sign-off frozen check of the ECO's layout: 19 of 19 items, nets_rerouted 14, no cell added, removed, resized or
+       moved (run release_1_2).
+   * - An incremental route of the ECO's nets on the whole database may move wires of untouched neighbours and of the
+       clock trunks, which would change masks and nets that the fix does not need.
+     - medium
+     - The changed nets are routed in a copy in which every other net is special wiring, and only their new wires are
+       spliced back (``flow/eco_hold_wires.py``, ``scripts/def_splice.py``).
+     - Sign-off nets_rerouted is 14, the 14 nets that the ECO lists, and the layers from V4 up are unchanged (run
+       release_1_2).
+   * - The estimate of the fix's detour took the straight 47 um from cluster x3_y13 to x9_y13, but a return-stack macro
+       stands between them, and the route keeps to M4 and below, so it goes round the macro's north edge.
+     - low
+     - No change. The path through the new gates keeps 200.8 ps of setup slack at SS, against about 208 ps estimated.
+     - ECO stage timing report and the sign-off slack check (run release_1_2).
+   * - A random-pattern comparison of the two syntheses with 16,384 patterns missed the top two bits of the saturating
+       discarded_words counter, whose next state changes only when all bits below are 1.
+     - low
+     - The comparison biases half of its patterns towards ones or zeros per bus and runs 65,536 of them, which separate
+       all 32 bits. Equal signatures are taken as evidence only; the proofs are the sign-off's equiv and ``make
+       eco-equivalence``.
+     - ``make eco-compare`` and ``make eco-compare-test`` (run release_1_2).
+   * - The release 1.2 mutant draw left a mutant that holds bit 3 of the stack pointer of the last core in return
+       stack 1 at 1. No test pushed the last tag's stack beyond 8 entries.
+     - medium
+     - The returns test's 65 pushes and 65 pops now run for tag 12 and for the last tag (patch ``eco/release_1_2.patch``).
+     - Mutant run of the ECO's configuration (run release_1_2); the mutated RTL fails returns seeds 2 and 12.

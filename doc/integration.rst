@@ -84,7 +84,8 @@ Hand-off views
      - all
      - all
      - Spare cells: instance, cell, place, orientation, cluster and, for the spare flops, clock. A metal-only fix starts
-       from it (Specification, Changes after tape-out).
+       from it (Specification, Changes after tape-out). From release 1.2 it also says which spares a fix has used, and
+       for what.
 
 A timing model comes from the mode's constraints without the input driving cell, which the model would otherwise count
 into every arc from an input. With both corners loaded, a fast model would take the slow clock-to-output times and hide
@@ -111,6 +112,13 @@ where the chain trace does not place both bits of each OCC at positions whose po
 check-views-test`` shows the check refusing a LEF without rec_valid, an SDC that sources a file and an SDC that names a
 pin that the layout lacks. ``make check-spares`` holds every spare cell to its plan, and the spare-cell list is
 written by the same script.
+
+Release 1.2 is the release 1.1 layout with a fix in metal only (Specification, Changes after tape-out). Its hand-off
+set is written from the ECO's layout by ``make handoff LAYOUT_SET=eco1`` into ``build/eco1/views``, with the same files
+and checks. Every cell, pin and macro stands where release 1.1 put it. The LEF holds the same lines (its file lists the
+supply pins first) and the pin order is the same, but the netlist, the SPEF, the timing models and the SDCs must be
+taken again. The spare-cell list marks the five spares that the fix uses. Only the masks from M1 to M4 and V1 to V3
+differ from release 1.1.
 
 Timing models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
