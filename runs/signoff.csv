@@ -15,3 +15,19 @@ nisqually_ptd,setup_slack_ns,0.098507
 nisqually_ptd,synth_cells,45617
 nisqually_ptd,timed_endpoints,85859
 nisqually_ptd,wire_length_um,569799
+nisqually_ptd_eco1,bench_cycles,16384
+nisqually_ptd_eco1,bench_dropped_words,0
+nisqually_ptd_eco1,bench_port_gbps,5
+nisqually_ptd_eco1,cell_area_um2,9117.6
+nisqually_ptd_eco1,core_area_um2,34196.2
+nisqually_ptd_eco1,die_area_um2,34999.7
+nisqually_ptd_eco1,excepted_endpoints,348
+nisqually_ptd_eco1,exceptions,34
+nisqually_ptd_eco1,hold_slack_ns,0.00476
+nisqually_ptd_eco1,max_delays_ns,3.85
+nisqually_ptd_eco1,period_ns,1.25
+nisqually_ptd_eco1,power_mw,86.0661
+nisqually_ptd_eco1,setup_slack_ns,0.098507
+nisqually_ptd_eco1,synth_cells,45682
+nisqually_ptd_eco1,timed_endpoints,85859
+nisqually_ptd_eco1,wire_length_um,569970

@@ -6,30 +6,37 @@ lanes, and sends 256-bit records east to the image-walk block, which answers wit
 return stacks. A 256-bit capture-write bus passes north to south through it in exactly two cycles. The block is hardened flat
 in ASAP7 at 800 MHz on the slow corner (SS, 0.63 V, 100 C), with about 50,000 placed cells and 18 SRAM macros.
 
-![Routed layout](runs/layout_route.png)
+![Routed layout](runs/layout_release_1_2.png)
 
-The picture is the routed design of run release_1_1, with the fill and the taps left out and the spare-cell clusters in
-orange: return-stack macros along the north and south edges, the elastic buffer on the west edge with the reassembly
+The picture is the routed design of release 1.2, with the fill and the taps left out, the spare-cell clusters in
+orange and the fix's nets in yellow (`runs/layout_release_1_2_detail.png` shows them closer): return-stack macros along the north and south edges, the elastic buffer on the west edge with the reassembly
 macros east of it, the output buffer on the east side, and the corridor of the capture-write bus down the middle, full of
 its repeaters.
 
 ## Status
 
-**Release 1.1** is commit 3fc37ad, signed off on run release_1_1: `make signoff SIGNOFF_ARGS=--release` on a clean
-checkout of that commit gave SIGNOFF PASS (29 checks passed, none open, the record check included) in func, shift and
-capture, and every own check of the final layout passed. Release 1.1 adds to release 1.0 what a later fix in metal
-only needs: 70 clusters of spare cells on a grid over the core (910 cells, each cluster with gates, a scan flop on the
-clock root and in a chain, a clock gate and tie cells), held by an own check and listed in the hand-off set, and decap
-cells in place of plain fill wherever they fit. The spare plan is derived in the Specification (Spare cells, Changes
-after tape-out), and `runs/release_1_1.rst` compares every figure with release 1.0. The record `runs/signoff.csv` was
-written by run record_1_1 on the same layout, byte for byte. Nothing stands in `signoff/pending`. Commits after 3fc37ad
-change only documents and `runs/`.
+**Release 1.2** is commit RELEASE_COMMIT, signed off on run release_1_2: `make signoff SIGNOFF_ARGS=--release` on a
+clean checkout gave SIGNOFF PASS for both sign-off configurations, release 1.1's (`signoff/nisqually_ptd.toml`) and
+release 1.2's (`signoff/nisqually_ptd_eco1.toml`), and every own check of both final layouts passed. Release 1.2
+counts every configuration write that the block ignores in discarded_words, so that trace software can tell that a
+setting was lost (Interface specification, Configuration). It is a fix in metal only on the release 1.1 layout: the
+RTL, model and bench change in `eco/release_1_2.patch`, which make applies to a copy in `build/eco1/src`, and the ECO
+stages (`flow/eco_*.tcl`, `flow/eco_hold_wires.py`) connect five spare cells of clusters x3_y13 and x9_y13 and route
+the 14 changed nets alone. No cell is added, removed, moved or resized, the fill and the clock tree stay, and only the
+masks M1 to M4 and V1 to V3 change; V4 and everything above is held unchanged by the sign-off's frozen check. The
+fix is derived in the Specification (Changes after tape-out) and recorded in `runs/release_1_2.rst`, with the used
+spares, the rerouted nets and every figure against release 1.1. The record `runs/signoff.csv` holds both
+configurations; release 1.2's rows were written by run record_1_2 on the same layout.
+
+**Release 1.1** is commit 3fc37ad, signed off on run release_1_1 (`runs/release_1_1.rst`): 70 clusters of spare cells
+on a grid over the core and decap fill, added to release 1.0. Its routed DEF is rebuilt byte for byte by every later
+commit (MD5 f12feffe6ac77923d4e72e05673b3b18).
 
 **Release 1.0** is commit 7e1289d, signed off on run release_1_0 (`runs/release_1_0.rst`), with the same RTL and outline,
 no spare cells and plain fill.
 
 The RTL is frozen at commit 01eee95, with the outline of 186.516 x 187.650 um that 52% utilization gives (35,000 um2).
-The figures below come from run release_1_1 (records in `runs/`). Every figure on a macro path rests on the typical-only
+The figures below come from run release_1_2 on the ECO's layout (records in `runs/`). Every figure on a macro path rests on the typical-only
 SRAM views, with the 10% derate that the constraints give them, so it is an estimate.
 
 | Target | Specification | Measured | Run |
