@@ -113,3 +113,14 @@ covered. At about 13 minutes a seed on 8 cores, more seeds would add a few windo
     9,2 9,3 9,15 9,16 10,1 10,2 10,7 10,14 10,16 10,17 11,9 11,12 11,15 11,16 12,5 12,7 12,8 12,11 12,13 13,0 13,8 13,9 
     13,11 14,0 14,15 15,11 15,16 15,18 16,1 16,2 16,3 16,4 16,5 16,6 16,8 16,9 16,11 16,12 16,16 16,17 16,18 17,0 17,1 
     17,2 17,4 17,5 17,6 17,7 17,15 17,16 17,17 17,18 18,1 18,2 18,3 18,5 18,7 18,15 18,16 18,18
+
+Release 1.2 layout
+------------------
+
+``make drc-seeds LAYOUT_SET=eco1`` ran seeds 1 to 10 on the ECO's GDS (``build/eco1/7_final.gds``), each as
+``signoff run signoff/nisqually_ptd_eco1.toml --only drc --seed N -j 8``, beside the release sign-off and a CI run, at
+12 to 19 minutes a seed. Every seed passed its DRC check with 0 violations. With the draw of the sign-off's own run
+(run record_1_2, the same windows as the release run) they cover 233 of the 361 windows, the same count as on release
+1.1. The windows along the north edge of the return-stack macro between clusters x3_y13 and x9_y13 (columns 5 to 7 of
+row 11 and column 6 of row 10), where the fix's net eco_address_unclaimed runs, were not drawn (``runs/release_1_2.rst``,
+DRC).

@@ -18,3 +18,6 @@ release_1_0 (release sign-off; same layout as second_signoff),sign-off,131.9,0.0
 spares_first (spares fixed before global placement; clock slew 89.9 ps),eco,21.5,0.0,5.3,0,0,not kept
 record_1_1 (sign-off with --record of the release 1.1 layout; SIGNOFF PASS),sign-off,98.5,0.0,4.8,0,0,19709
 release_1_1 (release sign-off of 3fc37ad; same layout as record_1_1),sign-off,98.5,0.0,4.8,0,0,19709
+eco_frozen_first (release 1.2 ECO; frozen table listed the rewired layers M1-M4 and V1-V3; 7 layer items failed),eco,not judged,not judged,not judged,0,0,19709
+record_1_2 (sign-off with --record of the release 1.2 ECO layout; SIGNOFF PASS; nets_rerouted 14),sign-off,98.5,0.0,4.8,0,0,19709
+release_1_2 (release sign-off of 4e04d16: release 1.1 and the ECO; both SIGNOFF PASS; nets_rerouted 14),sign-off,98.5,0.0,4.8,0,0,19709

@@ -15,8 +15,8 @@ its repeaters.
 
 ## Status
 
-**Release 1.2** is commit RELEASE_COMMIT, signed off on run release_1_2: `make signoff SIGNOFF_ARGS=--release` on a
-clean checkout gave SIGNOFF PASS for both sign-off configurations, release 1.1's (`signoff/nisqually_ptd.toml`) and
+**Release 1.2** is commit 4e04d16, signed off on run release_1_2: `make signoff SIGNOFF_ARGS=--release` on a clean
+checkout gave SIGNOFF PASS for both sign-off configurations, release 1.1's (`signoff/nisqually_ptd.toml`) and
 release 1.2's (`signoff/nisqually_ptd_eco1.toml`), and every own check of both final layouts passed. Release 1.2
 counts every configuration write that the block ignores in discarded_words, so that trace software can tell that a
 setting was lost (Interface specification, Configuration). It is a fix in metal only on the release 1.1 layout: the
@@ -29,8 +29,8 @@ spares, the rerouted nets and every figure against release 1.1. The record `runs
 configurations; release 1.2's rows were written by run record_1_2 on the same layout.
 
 **Release 1.1** is commit 3fc37ad, signed off on run release_1_1 (`runs/release_1_1.rst`): 70 clusters of spare cells
-on a grid over the core and decap fill, added to release 1.0. Its routed DEF is rebuilt byte for byte by every later
-commit (MD5 f12feffe6ac77923d4e72e05673b3b18).
+on a grid over the core and decap fill, added to release 1.0. Run release_1_2 rebuilt its routed DEF byte for byte (MD5
+f12feffe6ac77923d4e72e05673b3b18) and signed it off again with its own configuration.
 
 **Release 1.0** is commit 7e1289d, signed off on run release_1_0 (`runs/release_1_0.rst`), with the same RTL and outline,
 no spare cells and plain fill.
@@ -41,23 +41,24 @@ SRAM views, with the 10% derate that the constraints give them, so it is an esti
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | release_1_1 |
-| Setup at SS, func and capture | clk_core 1.25 ns, clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | release_1_1 |
-| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.1 ps | release_1_1 |
-| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | release_1_1 |
-| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | release_1_1 |
-| Skew | at most 80 ps per domain and mode | 49.6 ps at most by the own clock report (clk_core, scan_clk); 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | release_1_1 |
-| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | release_1_1 |
-| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | release_1_1 |
-| Starting utilization | 52% | 51.9% at the floorplan; routed 57.3% without the spares, 57.6% with them, 94.5% with the decaps | release_1_1 |
-| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | release_1_1 |
-| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | release_1_1 |
-| Signal layers | M1 to M7 | M1 to M7 | release_1_1 |
-| Router DRC | none | 0 markers | release_1_1 |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV), fed over the M8 pins | release_1_1 |
-| Scan | 32 chains of at most 500 flops | 32 chains of 417 and 418 with the 70 spare flops, ordered on the clock tree, shifted through on the netlist | release_1_1 |
-| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | release_1_1 |
-| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | release_1_1 |
+| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | release_1_2 |
+| Setup at SS, func and capture | clk_core 1.25 ns, clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | release_1_2 |
+| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.0 ps | release_1_2 |
+| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | release_1_2 |
+| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | release_1_2 |
+| Skew | at most 80 ps per domain and mode | 49.6 ps at most by the own clock report (clk_core, scan_clk); 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | release_1_2 |
+| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | release_1_2 |
+| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | release_1_2 |
+| Starting utilization | 52% | 51.9% at the floorplan; routed 57.3% without the spares, 57.6% with them, 94.5% with the decaps | release_1_2 |
+| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | release_1_2 |
+| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | release_1_2 |
+| Signal layers | M1 to M7 | M1 to M7 | release_1_2 |
+| Router DRC | none | 0 markers; the ECO's router left 0 as well | release_1_2 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV), fed over the M8 pins | release_1_2 |
+| Scan | 32 chains of at most 500 flops | 32 chains of 417 and 418 with the 70 spare flops, ordered on the clock tree, shifted through on the netlist | release_1_2 |
+| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | release_1_2 |
+| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | release_1_2 |
+| Metal-only fix (release 1.2) | no cell added, removed, resized or moved; at most 14 nets rerouted (Specification, Changes after tape-out) | 0, 0, 0, 0; 14 nets, on M1 to M4 and V1 to V3 only | release_1_2 |
 
 The clock trunk has the plan's double spacing but not its double width, because ASAP7 allows no such width on M6 and M7
 (record clock_tree_first); only the root wire of clk_core is 0.16 um wide.
@@ -74,13 +75,20 @@ and cell check and its failing cases, and the early sign-off of the placed DEF),
 against the RTL, and the clock trees, routing, ECO and GDS with the checks of the final layout (floorplan, scan and cell
 targets, insertion, skew and clock slew, the chain trace, the netlist simulations with zero delay and with the layout's
 delays, the spare cells against their plan, the hand-off set for the chip top and the comparison of its timing models with the block, each also shown
-failing on a broken input). It closes with a line `N passed, N failed`, and took about 20 minutes on a clean checkout of
-this machine (15 cores).
+failing on a broken input). For release 1.2 it also runs the ECO stages on that layout with the spare check of the
+ECO's layout and its two failing cases, and the patched bench's new test on the patched RTL with its expected failure
+on the release 1.1 RTL. It closes with a line `N passed, N failed`. On a clean checkout of commit df6ba88 with an empty HOME it gave 6 passed, 0
+failed, in 39 minutes while the release sign-off and DRC draws shared the machine's 15 cores (release 1.1's took 30).
 
-The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout, runs the project's own checks of the
-final layout and then `signoff run signoff/nisqually_ptd.toml` (`make signoff SIGNOFF_ARGS=--release` for a release).
-From a clean checkout it took 56 minutes on run release_1_0, 42 of them in the sign-off on 8 cores, and 68 minutes on
-run release_1_1, whose sign-off shared the cores with other runs, so CI leaves it out.
+The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout. It runs the project's own checks
+of release 1.1's final layout and `signoff run signoff/nisqually_ptd.toml`, then the same own checks of the release 1.2
+layout with those of the ECO (its spare check's failing cases, the new test and its expected failure, the comparison of
+the two syntheses and its failing case, and the equivalence proof of the ECO's netlist against the patched RTL) and
+`signoff run signoff/nisqually_ptd_eco1.toml` (`make signoff SIGNOFF_ARGS=--release` for a release). The sign-off of the
+patched sources (bench, coverage, mutants of the release 1.2 configuration), its own checks other than those named
+above, and the DRC draws run in `make signoff` only, not in CI. From a clean checkout it took 56 minutes on run
+release_1_0, 68 minutes on run release_1_1 and 136 minutes for both configurations on run release_1_2, the last two
+on cores shared with other runs, so CI leaves it out.
 
 ## Tools
 
@@ -117,12 +125,21 @@ corner, netlist, SPEF, an SDC per mode, the pin order, the OCC programming table
 holds every model arc to the block's own timing, `make hold-report`, `make scan-enable-report` and `make release-figures`
 report the hold buffers, scan_en's arrival and the known risks, `make mutant-proof` proves lane 0's surviving mutant
 equivalent, `make drc-seeds` runs the sign-off's DRC on ten further draws of windows and lists the windows that they
-cover, and `make picture` draws the layout. Each stage runs on 4 threads, so
+cover, and `make picture` draws the layout. Release 1.2's ECO is built by `make eco-source` (the patched copy),
+`make eco-synth`, `make eco-layout` and `make eco-gds` into `build/eco1/`, and every check and view target above takes
+`LAYOUT_SET=eco1` to read the ECO's layout and write under `build/eco1/`. Each stage runs on 4 threads, so
 make repeats a layout exactly. The integration notes list the views that the chip top takes.
 
 ## Open items
 
-Release 1.1 closes every item of the sign-off; what follows is left to the chip top or is a known limit of the kit.
+Releases 1.1 and 1.2 close every item of the sign-off; what follows is left to the chip top or is a known limit of the
+kit, and holds for both releases unless it names one.
+
+- Release 1.2 does not simulate the saturation of discarded_words by ignored writes, since the bench would have to
+  preset the counter inside the design; the fix uses the counter's existing saturation. The bench runs at
+  CORES_PER_LANE = 16 only.
+- Release 1.2's mutant draw left one new survivor in lane 0's slot placement (``offset[14:12] + 3'd1``), shown equal to
+  the RTL by a proof whose scripts are not kept in the repository (`runs/release_1_2.rst`).
 
 - The timing models' clock-to-output arcs leave out the 5% OCV derate, which the hand-off SDCs carry and the top must
   apply, and the models keep no exception on an inner point (integration notes).
@@ -130,9 +147,10 @@ Release 1.1 closes every item of the sign-off; what follows is left to the chip 
   see a few picoseconds less.
 - The SRAMs have typical views only, and no layout in the kit, so macro paths are estimates and the macros are black boxes
   in DRC and LVS. The decaps have no Liberty view, so the power leaves out their leakage.
-- DRC does not cover the whole die. Each sign-off run draws 73 of its 361 windows. Ten further seeds on the release 1.0
-  layout and ten on release 1.1 all passed. They covered 234 and 233 windows, and most of the windows that no draw
-  reached lie under the SRAM macros (`runs/drc_seeds.rst`, `runs/release_1_1.rst`).
+- DRC does not cover the whole die. Each sign-off run draws 73 of its 361 windows. Ten further seeds on each of the
+  release 1.0, 1.1 and 1.2 layouts all passed, and covered 234, 233 and 233 windows with the sign-off's own draw. Most
+  windows that no draw reached lie under the SRAM macros; on release 1.2 four of them hold part of the fix's longest net,
+  where the router's check and the sign-off's routing check stand in (`runs/drc_seeds.rst`, `runs/release_1_2.rst`).
 - The sign-off gives 64.7 ps of clock skew where the own clock report gives 49.6 ps per domain and mode. The sign-off
   counts the scan lock-up latch at its falling, active edge and the OCC's window flops on the clk_core root (design
   review, Later cases). Both are under the 80 ps limit; the 60 ps aim is met by the own measure only.
@@ -145,5 +163,6 @@ Release 1.1 closes every item of the sign-off; what follows is left to the chip 
   CORES_PER_LANE = 12 one return-stack macro per lane would be idle.
 - Three mutants survive within the bars: lane 0's continue_end[1] is equivalent (`make mutant-proof`), drop_count bit 26
   needs 2^26 dropped pops, and write_defer changes only an order that the specification leaves free (record bench).
-- Structural repeats that remain: the chain assembly in `flow/scan_stitch.tcl` and `flow/scan_reorder.tcl`, and the
-  netlist benches' common instance and clock set-up in `tb/gate/`.
+- Structural repeats that remain: the chain assembly in `flow/scan_stitch.tcl` and `flow/scan_reorder.tcl`, the
+  netlist benches' common instance and clock set-up in `tb/gate/`, and the reading of the LEFs in the ECO's routing and
+  final steps, which repeats that of `flow/setup.tcl` because release 1.1's flow scripts stay as they were.
