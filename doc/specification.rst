@@ -736,3 +736,9 @@ The detour's delay against the slack at SS, from release 1.1's reports:
   other paths, whose hold slack at FF is 21 ps or more.
 
 Both paths keep about 200 ps against the 1.25 ns period, so the fix needs no buffer and no second cluster for timing.
+
+Run release_1_2 made the fix as planned, with the five spares and 14 rerouted nets above and the masks M1 to M4 and V1
+to V3. The old enable path kept 232.9 ps of setup slack at SS, more than estimated, because the AND3 no longer drives
+the five loads. The new path kept 200.8 ps, 7 ps under the estimate, because a return-stack macro stands between the
+two clusters and the route, held to M4 and below, goes round its north edge (about 74 um against the 47 um taken).
+Hold at FF rose on every changed path (runs, release 1.2).
