@@ -147,15 +147,18 @@ proc new_net {name} {
 # ignored = config_valid & !(address[7:2] == 0 | decode_control of a core in range)
 # count   = discard_count | (ignored & count_not_full), where discard_count is
 #           release 1.1's enable: a discarded trace word while not saturated
+# Address bits 3:2 zero
 set address_low_zero [new_net eco_address_low_zero]
 connect_spare and2 [joined_point [list $address_bit2_low $address_bit3_low $address_high_zero]] \
     "address bits 3:2 zero" [dict create A $address_bit2_low B $address_bit3_low Y $address_low_zero]
 
+# No register at the address: not 8'h00 to 8'h03, not decode_control in range
 set address_unclaimed [new_net eco_address_unclaimed]
 connect_spare aoi21 [joined_point [list $address_low_zero $address_high_zero $config_decode]] \
     "no register at the address" [dict create A1 $address_low_zero A2 $address_high_zero B $config_decode \
     Y $address_unclaimed]
 
+# Ignored configuration write
 set config_ignored [new_net eco_config_ignored]
 connect_spare and2 [joined_point [list $config_valid $address_unclaimed $discard_count]] \
     "ignored configuration write" [dict create A $config_valid B $address_unclaimed Y $config_ignored]
@@ -166,10 +169,12 @@ set count_loads [lmap iterm [$discard_count getITerms] {
     if {[$iterm isOutputSignal]} continue
     set iterm
 }]
+# Inverted count enable
 set count_low [new_net eco_discard_count_n]
 connect_spare aoi21 [joined_point [list $discard_count $count_not_full]] \
     "inverted count enable" [dict create A1 $config_ignored A2 $count_not_full B $discard_count Y $count_low]
 
+# Count enable, which takes the old enable's loads
 set count_enable [new_net eco_discard_count]
 foreach iterm $count_loads {
     $iterm disconnect
