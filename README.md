@@ -26,7 +26,9 @@ the 14 changed nets alone. No cell is added, removed, moved or resized, the fill
 masks M1 to M4 and V1 to V3 change; V4 and everything above is held unchanged by the sign-off's frozen check. The
 fix is derived in the Specification (Changes after tape-out) and recorded in `runs/release_1_2.rst`, with the used
 spares, the rerouted nets and every figure against release 1.1. The record `runs/signoff.csv` holds both
-configurations; release 1.2's rows were written by run record_1_2 on the same layout.
+configurations; release 1.2's rows were written by run record_1_2 on the same layout. Commits after 4e04d16 change
+only `runs/`, `doc/`, the README and comments in `flow/eco_spares.tcl`; the ECO stages made again after that comment
+change gave the same DEF (MD5 ebf63a2e149023f8d782f7de7f8f923f).
 
 **Release 1.1** is commit 3fc37ad, signed off on run release_1_1 (`runs/release_1_1.rst`): 70 clusters of spare cells
 on a grid over the core and decap fill, added to release 1.0. Run release_1_2 rebuilt its routed DEF byte for byte (MD5
