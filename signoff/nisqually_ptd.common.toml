@@ -1,17 +1,5 @@
-# Modes, constraints, macros and crossings of nisqually_ptd, shared by the sign-off of each release
-
-# Modes, main mode first
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
+# Tester budgets, macros, scan and crossings of nisqually_ptd, shared by the sign-off of each release and
+# grade; the modes and their constraints are each grade's own
 
 # Shift-mode budgets of the tester, at every port: 3 ns of the 10 ns period at
 # each end (the specification leaves shift to the project)

@@ -1,5 +1,6 @@
 # Sign-off configuration of the flat block, release 1.1 and earlier
-include = ["signoff/nisqually_ptd.limits.toml", "signoff/nisqually_ptd.common.toml"]
+include = ["signoff/nisqually_ptd.limits.toml", "signoff/nisqually_ptd.modes.toml",
+    "signoff/nisqually_ptd.common.toml"]
 design = "design.json"
 
 [files]

@@ -1,6 +1,7 @@
 # Sign-off configuration of release 1.2: the metal-only ECO on the release 1.1 layout, which counts
 # ignored configuration writes in discarded_words
-include = ["signoff/nisqually_ptd.limits.toml", "signoff/nisqually_ptd.common.toml"]
+include = ["signoff/nisqually_ptd.limits.toml", "signoff/nisqually_ptd.modes.toml",
+    "signoff/nisqually_ptd.common.toml"]
 design = "eco/design.json"
 
 # The patched RTL and bench are copies in build/eco1/src, and the netlist that
