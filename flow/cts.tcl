@@ -381,6 +381,7 @@ report_worst_slack -min
 # Repair: setup at the slow corner, hold at both
 repair_design
 repair_timing -setup -repair_tns 100
+flow_hook after_tree_repair
 elapsed "setup repair"
 
 # The kit's delay cells (HB*xp67) are barred with the other weak cells. Hold

@@ -45,6 +45,15 @@ set core_height [expr {$row_height * ceil($core_height / $row_height)}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# A speed grade that drops into an earlier release's place keeps that die and
+# core instead of sizing them from its netlist: FLOORPLAN_DIE gives the die's
+# width and height in um, and the core keeps the same margin.
+if {[info exists ::env(FLOORPLAN_DIE)]} {
+    lassign $::env(FLOORPLAN_DIE) die_width die_height
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -58,7 +67,9 @@ save_stage 2_1_floorplan
 source [file join [file dirname [info script]] macros.tcl]
 save_stage 2_2_macros
 
-source [file join [file dirname [info script]] pins.tcl]
+if {![flow_hook pins]} {
+    source [file join [file dirname [info script]] pins.tcl]
+}
 save_stage 2_3_pins
 
 source [file join [file dirname [info script]] tapcells.tcl]

@@ -9,6 +9,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Global placement
 # Cells, taps, macros and the scan flops fill about 56% of the core; 0.65 leaves the
 # corridor's blockage and the channels some air.
+flow_hook before_global_placement
 global_placement -timing_driven -density 0.65 -skip_io
 save_stage 3_1_global_place
 
@@ -35,6 +36,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+flow_hook after_placement_repair
 save_stage 3_3_repair
 
 # Detailed placement

@@ -102,8 +102,8 @@ report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/5_1_h
 save_stage 5_1_grt
 
 # Detailed routing goes on only from a clean global route whose setup slack
-# is within 5% of the clk_core period.
-set setup_floor -62.5
+# is within 5% of the clk_core period (-62.5 ps at 800 MHz, -50 ps at 1 GHz).
+set setup_floor [expr {-0.05 * [get_property [get_clocks clk_core] period]}]
 set worst_setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -corner ss -group_path_count 1] {
     sta::time_sta_ui [$path slack] }]]
 if {$overflow} {

@@ -50,6 +50,18 @@ proc fill_rows {} {
     check_placement -verbose
 }
 
+# Steps of a speed grade
+# A grade's own script (FLOW_GRADE) defines procedures named grade_STEP, which
+# the stages call at fixed points; without one a call does nothing and returns 0.
+proc flow_hook {step} {
+    if {![llength [info procs ::grade_$step]]} {
+        return 0
+    }
+    puts "flow: grade step $step"
+    ::grade_$step
+    return 1
+}
+
 proc save_stage {name} {
     set out_dir $::env(FLOW_OUT)
     write_db $out_dir/$name.odb
@@ -104,4 +116,8 @@ proc clock_root {iterm} {
         if {$clock in $ports && "scan_clk" in $ports} { return $clock }
     }
     return ""
+}
+
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_GRADE)
 }
