@@ -4,13 +4,39 @@
 include tools/tools.mk
 .DEFAULT_GOAL := all
 
+# The layout that a call builds and checks: release 1.1's (base), the release
+# 1.2 ECO on it (eco1), or the 1 GHz grade of release 2.0 (1ghz), which has a
+# flow, constraints and sources of its own. The own checks, the views and the
+# sign-off read the set's final layout and write under its own folder.
+LAYOUT_SET ?= base
+SOURCE_RTL := $(sort $(wildcard rtl/*.v))
+GRADE := build/1ghz
+GRADE_SRC := $(GRADE)/src
+GRADE_CONFIG := signoff/nisqually_ptd_1ghz.toml
+ifeq ($(LAYOUT_SET),1ghz)
+FLOW := $(GRADE)/flow
+LATE := $(GRADE)/flow_cts
+SIGNOFF_CONFIG := $(GRADE_CONFIG)
+LIMITS := signoff/nisqually_ptd_1ghz.limits.toml
+RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(SOURCE_RTL))
+SOURCE_DEPS := $(GRADE_SRC)/applied
+CONSTRAINT_DIR := constraints/1ghz
+# The grade's own flow steps, and release 1.2's die and core
+FLOW_ENV := FLOW_GRADE=flow/grade_1ghz.tcl FLOORPLAN_DIE="186.516 187.650" FLOW_PIN_TABLE=grade_1ghz/pins_release_1_2.csv
+else
 FLOW := build/flow
+LATE := build/flow_cts
 SIGNOFF_CONFIG := signoff/nisqually_ptd.toml
-RTL := $(sort $(wildcard rtl/*.v))
-FLOW_SDC := constraints/nisqually_ptd.sdc
-MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
-CONSTRAINTS := $(wildcard constraints/*.sdc)
-SETUP_SCRIPTS := flow/setup.tcl flow/libraries.tcl
+LIMITS := signoff/nisqually_ptd.limits.toml
+RTL := $(SOURCE_RTL)
+SOURCE_DEPS := $(RTL)
+CONSTRAINT_DIR := constraints
+FLOW_ENV :=
+endif
+FLOW_SDC := $(CONSTRAINT_DIR)/nisqually_ptd.sdc
+MODE_SDC := $(CONSTRAINT_DIR)/func.sdc $(CONSTRAINT_DIR)/shift.sdc $(CONSTRAINT_DIR)/capture.sdc
+CONSTRAINTS := $(wildcard $(CONSTRAINT_DIR)/*.sdc)
+SETUP_SCRIPTS := flow/setup.tcl flow/libraries.tcl $(if $(FLOW_ENV),flow/grade_1ghz.tcl grade_1ghz/pins_release_1_2.csv)
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcells.tcl \
 	flow/occ_place.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
@@ -23,7 +49,6 @@ PLACED_NETLIST := $(FLOW)/3_place.v
 REPORTS := $(FLOW)/reports
 LOGS := $(FLOW)/logs
 
-LATE := build/flow_cts
 CTS_DB := $(LATE)/4_cts.odb
 CTS_DEF := $(LATE)/4_cts.def
 CTS_SDC := $(LATE)/4_cts.sdc
@@ -37,10 +62,7 @@ BASE_NETLIST := $(LATE)/6_final.v
 BASE_GDS := $(LATE)/6_final.gds
 LATE_LOGS := $(LATE)/logs
 
-# The layout that the own checks, the views and the sign-off read: release
-# 1.1's final layout, or with LAYOUT_SET=eco1 that of the release 1.2 ECO.
-# Each writes its results under its own folder.
-LAYOUT_SET ?= base
+# The final layout of each set
 ifeq ($(LAYOUT_SET),base)
 FINAL_DB := $(BASE_DB)
 FINAL_DEF := $(BASE_DEF)
@@ -57,8 +79,16 @@ FINAL_NETLIST := build/eco1/7_final.v
 FINAL_GDS := build/eco1/7_final.gds
 CHECKS_OUT := build/eco1
 DESIGN_JSON := eco/design.json
+else ifeq ($(LAYOUT_SET),1ghz)
+FINAL_DB := $(BASE_DB)
+FINAL_DEF := $(BASE_DEF)
+FINAL_SPEF := $(BASE_SPEF)
+FINAL_NETLIST := $(BASE_NETLIST)
+FINAL_GDS := $(BASE_GDS)
+CHECKS_OUT := $(GRADE)
+DESIGN_JSON := grade_1ghz/design.json
 else
-$(error LAYOUT_SET is base or eco1, not $(LAYOUT_SET))
+$(error LAYOUT_SET is base, eco1 or 1ghz, not $(LAYOUT_SET))
 endif
 include scripts/netlist_sims.mk
 
@@ -74,7 +104,7 @@ $(FLOW) $(REPORTS) $(LOGS) $(LATE_LOGS):
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL) $(CONSTRAINTS) tools/synth.tcl | $(FLOW) $(REPORTS) $(LOGS)
+$(SYNTH_NETLIST): $(SOURCE_DEPS) $(CONSTRAINTS) tools/synth.tcl | $(FLOW) $(REPORTS) $(LOGS)
 	$(SYNTHESIZE) $@ $(REPORTS) $(FLOW)/synth_stages $(FLOW_SDC) $(RTL) > $(LOGS)/1_synth.log 2>&1 \
 		|| { tail -20 $(LOGS)/1_synth.log; exit 1; }
 
@@ -82,7 +112,7 @@ $(SYNTH_NETLIST): $(RTL) $(CONSTRAINTS) tools/synth.tcl | $(FLOW) $(REPORTS) $(L
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) | $(LOGS)
-	FLOW_OUT=$(FLOW) FLOW_NETLIST=$(SYNTH_NETLIST) \
+	$(FLOW_ENV) FLOW_OUT=$(FLOW) FLOW_NETLIST=$(SYNTH_NETLIST) \
 		$(LAYOUT) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
 		|| { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
 
@@ -90,7 +120,7 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) | $(LOGS)
 place: $(PLACED_DB)
 
 $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(CONSTRAINTS) $(PLACE_SCRIPTS) | $(LOGS)
-	FLOW_OUT=$(FLOW) FLOW_DB=$(FLOORPLAN_DB) FLOW_SDC=$(FLOW_SDC) \
+	$(FLOW_ENV) FLOW_OUT=$(FLOW) FLOW_DB=$(FLOORPLAN_DB) FLOW_SDC=$(FLOW_SDC) \
 		$(LAYOUT) flow/place.tcl > $(LOGS)/3_place.log 2>&1 \
 		|| { tail -20 $(LOGS)/3_place.log; exit 1; }
 
@@ -98,7 +128,7 @@ $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(CONSTRAINTS) $
 cts: $(CTS_DB)
 
 $(CTS_DB) $(CTS_DEF) $(CTS_SDC) &: $(PLACED_DB) $(CONSTRAINTS) flow/cts.tcl flow/scan_reorder.tcl $(SETUP_SCRIPTS) | $(LATE_LOGS)
-	FLOW_OUT=$(LATE) FLOW_DB=$(PLACED_DB) FLOW_SDC=$(FLOW_SDC) \
+	$(FLOW_ENV) FLOW_OUT=$(LATE) FLOW_DB=$(PLACED_DB) FLOW_SDC=$(FLOW_SDC) \
 		$(LAYOUT) flow/cts.tcl > $(LATE_LOGS)/4_cts.log 2>&1 \
 		|| { tail -20 $(LATE_LOGS)/4_cts.log; exit 1; }
 	grep '^cts:' $(LATE_LOGS)/4_cts.log | tail -8
@@ -107,7 +137,7 @@ $(CTS_DB) $(CTS_DEF) $(CTS_SDC) &: $(PLACED_DB) $(CONSTRAINTS) flow/cts.tcl flow
 route: $(ROUTED_DB)
 
 $(ROUTED_DB) $(ROUTED_DEF) $(ROUTED_SPEF) &: $(CTS_DB) $(CTS_SDC) flow/route.tcl $(SETUP_SCRIPTS) | $(LATE_LOGS)
-	FLOW_OUT=$(LATE) FLOW_DB=$(CTS_DB) FLOW_SDC=$(CTS_SDC) \
+	$(FLOW_ENV) FLOW_OUT=$(LATE) FLOW_DB=$(CTS_DB) FLOW_SDC=$(CTS_SDC) \
 		$(LAYOUT) flow/route.tcl > $(LATE_LOGS)/5_route.log 2>&1 \
 		|| { grep '^route:' $(LATE_LOGS)/5_route.log; tail -5 $(LATE_LOGS)/5_route.log; exit 1; }
 	grep '^route:' $(LATE_LOGS)/5_route.log
@@ -116,7 +146,7 @@ $(ROUTED_DB) $(ROUTED_DEF) $(ROUTED_SPEF) &: $(CTS_DB) $(CTS_SDC) flow/route.tcl
 eco: $(BASE_DB)
 
 $(BASE_DB) $(BASE_DEF) $(BASE_SPEF) $(BASE_NETLIST) &: $(ROUTED_DB) $(ROUTED_SPEF) $(CTS_SDC) flow/eco.tcl $(SETUP_SCRIPTS) | $(LATE_LOGS)
-	FLOW_OUT=$(LATE) FLOW_DB=$(ROUTED_DB) FLOW_SDC=$(CTS_SDC) FLOW_SPEF=$(ROUTED_SPEF) \
+	$(FLOW_ENV) FLOW_OUT=$(LATE) FLOW_DB=$(ROUTED_DB) FLOW_SDC=$(CTS_SDC) FLOW_SPEF=$(ROUTED_SPEF) \
 		$(LAYOUT) flow/eco.tcl > $(LATE_LOGS)/6_eco.log 2>&1 \
 		|| { grep '^eco:' $(LATE_LOGS)/6_eco.log; tail -5 $(LATE_LOGS)/6_eco.log; exit 1; }
 	grep '^eco:' $(LATE_LOGS)/6_eco.log
@@ -132,7 +162,7 @@ $(BASE_GDS): $(BASE_DEF) scripts/stream_gds.sh | $(LATE_LOGS)
 # Floorplan, scan, layer and cell targets of the routed layout
 check-final: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_1_floorplan.def --placed $(FINAL_DEF) \
-		--flow flow/route.tcl --limits signoff/nisqually_ptd.limits.toml
+		--flow flow/route.tcl --limits $(LIMITS)
 
 # Spare cells of the final layout against the plan that placement wrote
 SPARE_PLAN := $(FLOW)/spare_plan.csv
@@ -184,7 +214,7 @@ checks: $(PLACED_DB) | $(LOGS)
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_1_floorplan.def --placed $(PLACED_DEF) \
-		--flow flow/place.tcl --limits signoff/nisqually_ptd.limits.toml
+		--flow flow/place.tcl --limits $(LIMITS)
 
 # The checker must refuse a floorplan with a flipped macro.
 check-floorplan-test: | $(LOGS)
@@ -203,11 +233,11 @@ check-cells-test: $(PLACED_DEF) | $(LOGS)
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACED_NETLIST)
-	$(PROVE_EQUIVALENCE) $(realpath build)/equivalence $(PLACED_NETLIST) $(FLOW)/synth_stages $(RTL)
+	$(PROVE_EQUIVALENCE) $(abspath $(CHECKS_OUT))/equivalence $(PLACED_NETLIST) $(FLOW)/synth_stages $(RTL)
 
 # Constraints and taps of the placed design, before routing
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early -j 8
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CHECKS_OUT)/signoff_early -j 8
 
 # What CI runs on every landing
 ci:
@@ -218,6 +248,9 @@ ci-flow: place timing checks check-floorplan check-floorplan-test check-cells-te
 
 # Release 1.2's patched sources and its ECO on the release 1.1 layout
 include scripts/eco.mk
+
+# Release 2.0's 1 GHz grade: its sources
+include scripts/grade.mk
 
 # Every check on the final layout: the project's own checks, then the sign-off command
 OWN_CHECKS := check-final check-spares clock-report scan-enable-report scan-chains scan-sim occ-sim occ-sim-sdf reset-x-sim \

@@ -6,7 +6,7 @@
 ECO := build/eco1
 ECO_PATCH := eco/release_1_2.patch
 ECO_SRC := $(ECO)/src
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SOURCE_RTL))
 ECO_LOGS := $(ECO)/logs
 ECO_SYNTH := $(ECO)/1_synth.v
 ECO_CONNECT_DEF := $(ECO)/7_1_connect.def
@@ -32,7 +32,7 @@ $(ECO_LOGS):
 # Patched copy of the sources
 eco-source: $(ECO_SRC)/applied
 
-$(ECO_SRC)/applied: $(RTL) $(wildcard rtl/sram_models/*.v) $(wildcard model/*.sv) $(wildcard tb/*.sv) $(ECO_PATCH)
+$(ECO_SRC)/applied: $(SOURCE_RTL) $(wildcard rtl/sram_models/*.v) $(wildcard model/*.sv) $(wildcard tb/*.sv) $(ECO_PATCH)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb $(ECO_SRC)/
