@@ -57,7 +57,7 @@ clock-report-test:
 	done
 	@mkdir -p $(CLOCK_TEST_DIR)
 	@if $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
-		MODE_SDC=constraints/capture.sdc CLOCK_SLEW_SDC=constraints/capture.sdc \
+		MODE_SDC=$(CONSTRAINT_DIR)/capture.sdc CLOCK_SLEW_SDC=$(CONSTRAINT_DIR)/capture.sdc \
 		CLOCK_REPORT_DIR=$(CLOCK_TEST_DIR)/no_limit > $(CLOCK_TEST_DIR)/no_limit.log 2>&1; then \
 		echo "clock-report-test: FAIL, constraints without a clock-path slew limit passed"; exit 1; fi; \
 	grep -q 'has no set_max_transition -clock_path line' $(CLOCK_TEST_DIR)/no_limit/clock_report.txt \
@@ -68,7 +68,7 @@ clock-report-test:
 		|| { echo "clock-report-test: FAIL, $$net not in $(FINAL_SPEF)"; exit 1; }; \
 	$(call LEAF_NET_LOADS,$$net,CLK) > $(CLOCK_TEST_DIR)/damaged_pins.txt; \
 	if $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CLOCK_TEST_DIR)/damaged.spef \
-		MODE_SDC=constraints/capture.sdc CLOCK_REPORT_DIR=$(CLOCK_TEST_DIR) > $(CLOCK_TEST_DIR)/make.log 2>&1; then \
+		MODE_SDC=$(CONSTRAINT_DIR)/capture.sdc CLOCK_REPORT_DIR=$(CLOCK_TEST_DIR) > $(CLOCK_TEST_DIR)/make.log 2>&1; then \
 		echo "clock-report-test: FAIL, the copy with $$net at a hundred times its capacitance passed"; exit 1; fi; \
 	grep '^    over' $(CLOCK_TEST_DIR)/clock_report.txt | grep -F -f $(CLOCK_TEST_DIR)/damaged_pins.txt | head -3; \
 	grep '^    over' $(CLOCK_TEST_DIR)/clock_report.txt | grep -q -F -f $(CLOCK_TEST_DIR)/damaged_pins.txt \
@@ -79,7 +79,7 @@ clock-report-test:
 # before the first capture edge (Nisqually-PTD specification, Scan)
 SCAN_ENABLE_DB ?= $(FINAL_DB)
 SCAN_ENABLE_SPEF ?= $(FINAL_SPEF)
-SCAN_ENABLE_SDC := constraints/capture.sdc
+SCAN_ENABLE_SDC := $(CONSTRAINT_DIR)/capture.sdc
 SCAN_ENABLE_DIR ?= $(CLOCK_CHECKS)/scan_enable
 scan-enable-report:
 	@for input in $(SCAN_ENABLE_DB) $(SCAN_ENABLE_SPEF) $(SCAN_ENABLE_SDC); do \

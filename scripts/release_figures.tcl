@@ -1,13 +1,19 @@
-# Known-risk figures of the final layout in one mode at the slow corner
+# Known-risk figures of the final layout in one mode at one corner
 
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 set mode [file rootname [file tail $::env(FIGURES_MODE_SDC)]]
+set corner [expr {[info exists ::env(FIGURES_CORNER)] ? $::env(FIGURES_CORNER) : "ss"}]
 set max_insertion 350.0
 
 set_thread_count 4
 
-# Slow corner, layout and extracted wires
-read_corner_libraries ss
+# The fast corner serves only the hold figures of the ports, which are taken in func.
+if {$corner ni {ss ff} || ($corner eq "ff" && $mode ne "func")} {
+    error "release_figures: no figures at corner $corner in mode $mode"
+}
+
+# One corner, layout and extracted wires
+read_corner_libraries $corner
 read_db $::env(FIGURES_DB)
 read_spef $::env(FIGURES_SPEF)
 
@@ -27,18 +33,21 @@ proc miss {what} {
     put "  MISSING $what"
 }
 
-# Setup paths from registers or ports to pins or ports, one per endpoint:
-# count, worst slack in ps, start and end of the worst
-proc setup_paths {from to} {
-    set paths [find_timing_paths -path_delay max -from $from -to $to \
-        -group_path_count 1000000 -endpoint_path_count 1]
+# Count, worst slack in ps, start, end and check of the worst of a set of paths
+proc worst_path {paths} {
     if {![llength $paths]} { return {} }
     set worst [lindex $paths 0]
     foreach path $paths {
         if {[$path slack] < [$worst slack]} { set worst $path }
     }
     list [llength $paths] [sta::time_sta_ui [$worst slack]] \
-        [get_full_name [$worst startpoint]] [get_full_name [$worst endpoint]]
+        [get_full_name [$worst startpoint]] [get_full_name [$worst endpoint]] [$worst check_role]
+}
+
+# Setup paths from registers or ports to pins or ports, one per endpoint
+proc setup_paths {from to} {
+    worst_path [find_timing_paths -path_delay max -from $from -to $to \
+        -group_path_count 1000000 -endpoint_path_count 1]
 }
 
 # Data pins of registers. The scan links between the same flops end at SI and
@@ -61,9 +70,9 @@ proc rising_arrival {pin} {
     return {}
 }
 
-put "Known-risk figures, mode $mode, corner ss, [file tail $::env(FIGURES_DB)] with [file tail $::env(FIGURES_SPEF)]"
+put "Known-risk figures, mode $mode, corner $corner, [file tail $::env(FIGURES_DB)] with [file tail $::env(FIGURES_SPEF)]"
 
-if {$mode eq "func"} {
+if {$mode eq "func" && $corner eq "ss"} {
 
     # Last-IP loop
     # Each core's entry (last IP, IP valid, paging context) is timed only into
@@ -148,83 +157,140 @@ if {$mode eq "func"} {
     }
 }
 
-# Insertion at the OCC roots
+# Port paths
+# Setup is taken at the slow corner and hold at the fast one, one path per
+# endpoint. rec_ready also ends at the enables of the output clock gates, which
+# are listed apart because the clock reaches a gate ahead of the registers
+# behind it, so their setup check is the tighter one.
+if {$mode eq "func"} {
+    set side [dict get {ss max ff min} $corner]
+    set check [dict get {ss setup ff hold} $corner]
+    set gate_enables [get_pins -quiet u_formatter.u_out_gate*/ENA]
+    set gate_names [lmap pin $gate_enables { get_full_name $pin }]
+    put ""
+    put "Port paths, $check at $corner (one path per endpoint)"
+    put [format "  %-28s %6s %9s  %-20s %s" group paths slack_ps check "worst path"]
+    foreach {group patterns ends} {
+        "rx inputs"                     {rx_*}                     all
+        "rec_valid, rec_data outputs"   {rec_valid rec_data[*]}    all
+        "rec_ready to registers"        {rec_ready}                registers
+        "rec_ready to clock gates"      {rec_ready}                gates
+        "mark inputs"                   {mark_*}                   all
+        "cap_in inputs"                 {cap_in_*}                 all
+        "cap_out outputs"               {cap_out_*}                all
+    } {
+        set ports [get_ports -quiet $patterns]
+        if {![llength $ports]} {
+            miss "port paths: no port $patterns"
+            continue
+        }
+        if {[get_property [lindex $ports 0] direction] eq "output"} {
+            set paths [find_timing_paths -path_delay $side -to $ports -group_path_count 1000000 -endpoint_path_count 1]
+        } elseif {$ends eq "gates"} {
+            if {![llength $gate_enables]} {
+                miss "port paths: no pin u_formatter.u_out_gate*/ENA"
+                continue
+            }
+            set paths [find_timing_paths -path_delay $side -from $ports -to $gate_enables \
+                -group_path_count 1000000 -endpoint_path_count 1]
+        } else {
+            set paths [find_timing_paths -path_delay $side -from $ports -group_path_count 1000000 -endpoint_path_count 1]
+            if {$ends eq "registers"} {
+                set paths [lmap path $paths {
+                    if {[get_full_name [$path endpoint]] in $gate_names} continue
+                    set path
+                }]
+            }
+        }
+        set result [worst_path $paths]
+        if {![llength $result]} {
+            miss "port paths: no $check path for $group"
+            continue
+        }
+        lassign $result count slack start end role
+        put [format "  %-28s %6d %9.1f  %-20s %s -> %s" $group $count $slack $role $start $end]
+    }
+}
+
+# Insertion at the OCC roots, at the slow corner
 # The sinks behind a root are found by walking its tree forward through every
 # cell whose output carries a clock in this mode, down to register and macro
 # clock pins. Insertion is taken midway between the early and late arrival, as
 # the clock report takes it, because both carry the 5% derate.
-set register_clock_pins {}
-foreach pin [all_registers -clock_pins] {
-    dict set register_clock_pins [get_full_name $pin] 1
-}
-put ""
-put "OCC roots (arrival of the rising edge from the clock pin in ps, early:late and midway, cap $max_insertion ps)"
-put [format "  %-10s %-8s %15s %6s %6s %15s %6s %6s  %s" occ clock root mid sinks latest mid margin "latest sink"]
-foreach occ {u_occ_core u_occ_rx} {
-    set roots {}
-    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $occ.u_mux.*] -filter "direction == output"] {
-        if {[sta::is_clock $pin]} { lappend roots $pin }
+if {$corner eq "ss"} {
+    set register_clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set register_clock_pins [get_full_name $pin] 1
     }
-    if {[llength $roots] != 1} {
-        miss "$occ: [llength $roots] clock outputs in $occ.u_mux, where one is expected"
-        continue
-    }
-    set root [lindex $roots 0]
-    set root_arrival [rising_arrival $root]
-    if {![llength $root_arrival]} {
-        miss "$occ: no rising clock arrival at [get_full_name $root]"
-        continue
-    }
-    lassign $root_arrival clock root_early root_late
+    put ""
+    put "OCC roots (arrival of the rising edge from the clock pin in ps, early:late and midway, cap $max_insertion ps)"
+    put [format "  %-10s %-8s %15s %6s %6s %15s %6s %6s  %s" occ clock root mid sinks latest mid margin "latest sink"]
+    foreach occ {u_occ_core u_occ_rx} {
+        set roots {}
+        foreach pin [get_pins -quiet -of_objects [get_cells -quiet $occ.u_mux.*] -filter "direction == output"] {
+            if {[sta::is_clock $pin]} { lappend roots $pin }
+        }
+        if {[llength $roots] != 1} {
+            miss "$occ: [llength $roots] clock outputs in $occ.u_mux, where one is expected"
+            continue
+        }
+        set root [lindex $roots 0]
+        set root_arrival [rising_arrival $root]
+        if {![llength $root_arrival]} {
+            miss "$occ: no rising clock arrival at [get_full_name $root]"
+            continue
+        }
+        lassign $root_arrival clock root_early root_late
 
-    set sinks {}
-    set visited {}
-    set frontier [list $root]
-    while {[llength $frontier]} {
-        set next {}
-        foreach driver $frontier {
-            foreach net [get_nets -quiet -of_objects $driver] {
-                foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                    set name [get_full_name $load]
-                    if {[dict exists $visited $name]} continue
-                    dict set visited $name 1
-                    set clock_outputs {}
-                    foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
-                        if {[sta::is_clock $output]} { lappend clock_outputs $output }
-                    }
-                    if {[llength $clock_outputs]} {
-                        lappend next {*}$clock_outputs
-                    } elseif {[dict exists $register_clock_pins $name]} {
-                        lappend sinks $load
+        set sinks {}
+        set visited {}
+        set frontier [list $root]
+        while {[llength $frontier]} {
+            set next {}
+            foreach driver $frontier {
+                foreach net [get_nets -quiet -of_objects $driver] {
+                    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                        set name [get_full_name $load]
+                        if {[dict exists $visited $name]} continue
+                        dict set visited $name 1
+                        set clock_outputs {}
+                        foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+                            if {[sta::is_clock $output]} { lappend clock_outputs $output }
+                        }
+                        if {[llength $clock_outputs]} {
+                            lappend next {*}$clock_outputs
+                        } elseif {[dict exists $register_clock_pins $name]} {
+                            lappend sinks $load
+                        }
                     }
                 }
             }
+            set frontier $next
         }
-        set frontier $next
-    }
 
-    set latest {}
-    set unparsed 0
-    foreach sink $sinks {
-        set arrival [rising_arrival $sink]
-        if {![llength $arrival]} {
-            incr unparsed
+        set latest {}
+        set unparsed 0
+        foreach sink $sinks {
+            set arrival [rising_arrival $sink]
+            if {![llength $arrival]} {
+                incr unparsed
+                continue
+            }
+            lassign $arrival sink_clock early late
+            set mid [expr {($early + $late) / 2}]
+            if {![llength $latest] || $mid > [lindex $latest 3]} {
+                set latest [list [get_full_name $sink] $early $late $mid]
+            }
+        }
+        if {![llength $latest] || $unparsed} {
+            miss "$occ: [llength $sinks] sinks behind [get_full_name $root], $unparsed without a rising clock arrival"
             continue
         }
-        lassign $arrival sink_clock early late
-        set mid [expr {($early + $late) / 2}]
-        if {![llength $latest] || $mid > [lindex $latest 3]} {
-            set latest [list [get_full_name $sink] $early $late $mid]
-        }
+        lassign $latest sink_name sink_early sink_late sink_mid
+        put [format "  %-10s %-8s %15s %6.1f %6d %15s %6.1f %6.1f  %s" $occ $clock \
+            [format %.1f:%.1f $root_early $root_late] [expr {($root_early + $root_late) / 2}] [llength $sinks] \
+            [format %.1f:%.1f $sink_early $sink_late] $sink_mid [expr {$max_insertion - $sink_mid}] $sink_name]
     }
-    if {![llength $latest] || $unparsed} {
-        miss "$occ: [llength $sinks] sinks behind [get_full_name $root], $unparsed without a rising clock arrival"
-        continue
-    }
-    lassign $latest sink_name sink_early sink_late sink_mid
-    put [format "  %-10s %-8s %15s %6.1f %6d %15s %6.1f %6.1f  %s" $occ $clock \
-        [format %.1f:%.1f $root_early $root_late] [expr {($root_early + $root_late) / 2}] [llength $sinks] \
-        [format %.1f:%.1f $sink_early $sink_late] $sink_mid [expr {$max_insertion - $sink_mid}] $sink_name]
 }
 
 close $report

@@ -39,7 +39,7 @@ $(VIEWS)/nisqually_ptd_%.lib: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl flow/libr
 $(VIEWS)/nisqually_ptd_%.sdc: $(FINAL_DB) $(FINAL_SPEF) $(CONSTRAINTS) flow/views.tcl $(SETUP_SCRIPTS) \
 		scripts/handoff_sdc.tcl | $(VIEWS)
 	FLOW_OUT=$(VIEWS) FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) VIEW_KIND=sdc VIEW_MODE=$* \
-		VIEW_MODE_SDC=constraints/$*.sdc \
+		VIEW_MODE_SDC=$(CONSTRAINT_DIR)/$*.sdc \
 		$(LAYOUT) flow/views.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -5 $(VIEWS)/sdc_$*.log; exit 1; }
 	FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) HANDOFF_SDC=$@ HANDOFF_MODE=$* \
 		$(LAYOUT) scripts/handoff_sdc.tcl > $(VIEWS)/sdc_$*_read.log 2>&1 \
@@ -114,7 +114,7 @@ check-views-test: $(VIEWS)/nisqually_ptd.lef $(VIEWS)/nisqually_ptd_func_ss.lib 
 # mode and corner. The tolerance is derived in the integration notes.
 $(VIEWS)/compare/%.txt: $(FINAL_DB) $(FINAL_SPEF) $(CONSTRAINTS) scripts/compare_views.tcl flow/libraries.tcl | $(VIEWS)/compare
 	stem=$*; FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) COMPARE_MODE=$${stem%_*} COMPARE_CORNER=$${stem##*_} \
-		COMPARE_SDC=constraints/$${stem%_*}.sdc COMPARE_OUT=$@.new \
+		COMPARE_SDC=$(CONSTRAINT_DIR)/$${stem%_*}.sdc COMPARE_OUT=$@.new \
 		$(LAYOUT) scripts/compare_views.tcl > $(VIEWS)/compare/$*.log 2>&1 \
 		|| { tail -5 $(VIEWS)/compare/$*.log; exit 1; }
 	mv $@.new $@
