@@ -323,6 +323,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     puts "cts: clock slew pass $pass, [dict size $drivers] drivers over 40 ps, $sized sized up"
     if {!$sized} break
 }
+flow_hook clock_slew
 set_max_transition 45 -clock_path [all_clocks]
 detailed_placement
 elapsed "macro and window balancing"

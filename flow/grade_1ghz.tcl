@@ -75,3 +75,38 @@ proc grade_pins {} {
     }
     puts "grade: $count pins set from $::env(FLOW_PIN_TABLE)"
 }
+
+# Clock gates over the slew limit
+# At 1 GHz repair leaves more registers behind some gates, and a lane's parse
+# gate (ICGx4, the size the tree stage gives every gate of more than four
+# registers) drove its leaf buffers at 47.8 ps on the routed layout, over the
+# 45 ps limit; the stage's own passes size only buffers. A gate whose output
+# net has a pin over 40 ps on the estimate is raised a size at a time.
+proc grade_clock_slew {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set sizes {ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        estimate_parasitics -placement
+        with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+        set gates {}
+        foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+            set driver [net_driver [$iterm getNet]]
+            if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                dict set gates [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+        set sized 0
+        dict for {name inst} $gates {
+            regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> size vt
+            set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+            if {$next eq ""} continue
+            $inst swapMaster [$db findMaster ${next}_ASAP7_75t_$vt]
+            puts "grade: $name raised to $next"
+            incr sized
+        }
+        if {!$sized} break
+    }
+}
