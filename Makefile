@@ -87,6 +87,8 @@ FINAL_NETLIST := $(BASE_NETLIST)
 FINAL_GDS := $(BASE_GDS)
 CHECKS_OUT := $(GRADE)
 DESIGN_JSON := grade_1ghz/design.json
+# The OCC bench runs clk_core at the grade's period.
+NETSIM_PLUSARGS := +core_period_ns=1.0
 else
 $(error LAYOUT_SET is base, eco1 or 1ghz, not $(LAYOUT_SET))
 endif
@@ -249,7 +251,7 @@ ci-flow: place timing checks check-floorplan check-floorplan-test check-cells-te
 # Release 1.2's patched sources and its ECO on the release 1.1 layout
 include scripts/eco.mk
 
-# Release 2.0's 1 GHz grade: its sources
+# Release 2.0's 1 GHz grade: its sources and the checks of its own
 include scripts/grade.mk
 
 # Every check on the final layout: the project's own checks, then the sign-off command
@@ -257,15 +259,36 @@ OWN_CHECKS := check-final check-spares clock-report scan-enable-report scan-chai
 	handoff compare-views hold-report release-figures
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
-# Release 1.1's layout first, then the release 1.2 ECO on it, each with its own
-# checks and its own sign-off configuration.
-signoff: $(BASE_DEF) $(BASE_NETLIST) $(BASE_GDS) $(ECO_SRC)/applied $(ECO_SYNTH) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
+# SIGNOFF_SETS picks the layouts, each with its own checks and its own
+# sign-off configuration: release 1.1's, the release 1.2 ECO on it and the
+# 1 GHz grade of release 2.0, in that order.
+SIGNOFF_SETS ?= base eco1 1ghz
+signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-layout LAYOUT_SET=base SIGNOFF_LAYOUT_CONFIG=$(SIGNOFF_CONFIG) \
-		SIGNOFF_LAYOUT_CHECKS="$(OWN_CHECKS)" || status=1; \
-	$(MAKE) --no-print-directory signoff-layout LAYOUT_SET=eco1 SIGNOFF_LAYOUT_CONFIG=$(ECO_CONFIG) \
-		SIGNOFF_LAYOUT_CHECKS="$(OWN_CHECKS) $(ECO_OWN_CHECKS)" || status=1; \
+	for set in $(SIGNOFF_SETS); do \
+		$(MAKE) --no-print-directory signoff-set LAYOUT_SET=$$set || status=1; \
+	done; \
 	exit $$status
+
+# What each set's sign-off reads, built first. The grade's frozen check
+# compares it with release 1.2's final layout, which a call of its own builds.
+ifeq ($(LAYOUT_SET),1ghz)
+SET_FILES := $(GRADE_SRC)/applied $(SYNTH_NETLIST) $(BASE_DEF) $(BASE_NETLIST) $(BASE_GDS)
+SET_CONFIG := $(GRADE_CONFIG)
+SET_CHECKS := $(OWN_CHECKS) $(GRADE_OWN_CHECKS)
+else ifeq ($(LAYOUT_SET),eco1)
+SET_FILES := $(BASE_DEF) $(BASE_NETLIST) $(BASE_GDS) $(ECO_SRC)/applied $(ECO_SYNTH) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
+SET_CONFIG := $(ECO_CONFIG)
+SET_CHECKS := $(OWN_CHECKS) $(ECO_OWN_CHECKS)
+else
+SET_FILES := $(BASE_DEF) $(BASE_NETLIST) $(BASE_GDS)
+SET_CONFIG := $(SIGNOFF_CONFIG)
+SET_CHECKS := $(OWN_CHECKS)
+endif
+
+signoff-set: $(SET_FILES)
+	$(if $(filter 1ghz,$(LAYOUT_SET)),$(MAKE) --no-print-directory LAYOUT_SET=eco1 eco-layout)
+	$(MAKE) --no-print-directory signoff-layout SIGNOFF_LAYOUT_CONFIG=$(SET_CONFIG) SIGNOFF_LAYOUT_CHECKS="$(SET_CHECKS)"
 
 signoff-layout:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" LAYOUT_SET=$(LAYOUT_SET) CHECKS_OUT=$(CHECKS_OUT) FINAL_DEF=$(FINAL_DEF) \
@@ -321,3 +344,4 @@ include scripts/clock_checks.mk
 include scripts/hold_report.mk
 include scripts/release_figures.mk
 include scripts/mutant_proof.mk
+include scripts/proofs.mk

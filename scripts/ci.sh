@@ -27,10 +27,21 @@ signoff run signoff/nisqually_ptd.toml --only lock,design,bench,coverage,mutants
     --out build/signoff_function -j 6 > build/ci/signoff_function.log 2>&1 &
 function_job=$!
 
+# The same for the 1 GHz grade, on its patched sources with the bench at 1.0 ns
+make grade-source LAYOUT_SET=1ghz > build/ci/grade_source.log 2>&1
+signoff run signoff/nisqually_ptd_1ghz.toml --only lock,design,bench,coverage,mutants \
+    --out build/1ghz/signoff_function -j 4 > build/ci/signoff_function_1ghz.log 2>&1 &
+grade_function_job=$!
+
 # The flow through placement with its own checks, then constraints and taps of the placed design
 flow_started=$SECONDS
 make ci-flow > build/ci/flow.log 2>&1
 report flow $? $((SECONDS - flow_started))
+
+# The grade's flow through placement with its own checks and the early sign-off
+grade_flow_started=$SECONDS
+make ci-flow LAYOUT_SET=1ghz > build/ci/flow_1ghz.log 2>&1 &
+grade_flow_job=$!
 
 # The placed netlist against the RTL, beside the clock trees, routing and GDS
 equivalence_started=$SECONDS
@@ -56,8 +67,11 @@ report final $? $((SECONDS - final_started))
 # The release 1.2 ECO on that layout, with its spare check and the check's failing cases
 eco_started=$SECONDS
 make eco-gds > build/ci/eco.log 2>&1 && make check-spares LAYOUT_SET=eco1 >> build/ci/eco.log 2>&1 &&
-    make check-spares-eco-test >> build/ci/eco.log 2>&1
+    make check-spares-eco-test >> build/ci/eco.log 2>&1 && make grade-pins-check >> build/ci/eco.log 2>&1
 report eco $? $((SECONDS - eco_started))
+
+wait "$grade_flow_job"
+report flow_1ghz $? $((SECONDS - grade_flow_started))
 
 wait "$eco_bench_job"
 report eco_bench $? $((SECONDS - eco_bench_started))
@@ -67,6 +81,9 @@ report equivalence $? $((SECONDS - equivalence_started))
 
 wait "$function_job"
 report signoff_function $? $((SECONDS - started))
+
+wait "$grade_function_job"
+report signoff_function_1ghz $? $((SECONDS - started))
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

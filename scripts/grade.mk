@@ -39,3 +39,6 @@ grade-pins-check:
 	tail -n +2 $(GRADE_PIN_TABLE) | diff -q - $(GRADE)/pins_release_1_2.csv \
 		|| { echo "grade-pins-check: FAIL, $(GRADE_PIN_TABLE) differs from $(RELEASE_1_2_DEF)"; exit 1; }
 	echo "grade-pins-check: PASS, $(GRADE_PIN_TABLE) holds the pins of $(RELEASE_1_2_DEF)"
+
+# The own checks that only the grade has, beside those of every layout
+GRADE_OWN_CHECKS := grade-pins-check saturation-proof slot-mutant-proof
