@@ -9,6 +9,8 @@ NETSIM_SEED ?= 1
 NETSIM_TABLE := $(NETSIM)/chains.txt
 NETSIM_FAULTS := $(NETSIM)/faults
 NETSIM_SDF ?= $(CHECKS_OUT)/netsim_sdf
+# Plusargs added to every OCC run, such as +core_period_ns=1.0 for the 1 GHz grade
+NETSIM_PLUSARGS ?=
 
 .PHONY: scan-chains scan-sim occ-sim occ-sim-ss occ-sim-ff occ-sim-sdf reset-x-sim netlist-sims-test
 .NOTPARALLEL: netlist-sims-test occ-sim-sdf
@@ -43,7 +45,7 @@ scan-sim: scan-chains
 # Capture pulses of both OCCs for every count
 occ-sim: scan-chains
 	@$(SIMULATE) occ_tb $(SIM_NETLIST) $(NETSIM)/occ_sim +chains=$(NETSIM_TABLE) +seed=$(NETSIM_SEED) \
-		> $(NETSIM)/occ_sim.log 2>&1; \
+		$(NETSIM_PLUSARGS) > $(NETSIM)/occ_sim.log 2>&1; \
 	$(call netsim_verdict,occ-sim,$(NETSIM)/occ_sim.log,^occ:)
 
 # Capture pulses with the delays of the final layout, at one corner
@@ -61,7 +63,7 @@ occ_sim_timed = rm -f $(NETSIM_SDF)/nisqually_ptd_$(1).sdf; \
 		|| { tail -n 5 $(NETSIM_SDF)/write_sdf_$(1).log; echo "occ-sim-$(1): FAIL, no delay file"; exit 1; }; \
 	$(SIMULATE) --sdf $(NETSIM_SDF)/nisqually_ptd_$(1).sdf --delays $(2) --expected-checks '$(occ_window_sync)' \
 		occ_tb $(SIM_NETLIST) $(NETSIM_SDF)/occ_sim_$(1) +chains=$(NETSIM_TABLE) +seed=$(NETSIM_SEED) +timed \
-		> $(NETSIM_SDF)/occ_sim_$(1).log 2>&1; \
+		$(NETSIM_PLUSARGS) > $(NETSIM_SDF)/occ_sim_$(1).log 2>&1; \
 	$(call netsim_verdict,occ-sim-$(1),$(NETSIM_SDF)/occ_sim_$(1).log,^occ:|^timing check)
 
 occ-sim-ss: scan-chains | $(NETSIM_SDF)
@@ -92,14 +94,14 @@ netlist-sims-test: scan-chains scan-sim occ-sim occ-sim-ss occ-sim-ff reset-x-si
 	@$(call netsim_refused,scan-sim,$(NETSIM_FAULTS)/scan_sim.log,[0-9]+ unknown: FAIL,\
 		$(SIMULATE) scan_shift_tb $(NETSIM_FAULTS)/scan_enable.v $(NETSIM_FAULTS)/scan_sim +chains=$(NETSIM_TABLE))
 	@$(call netsim_refused,occ-sim,$(NETSIM_FAULTS)/occ_sim.log,clk_core code [123]: .*FAIL,\
-		$(SIMULATE) occ_tb $(NETSIM_FAULTS)/programming.v $(NETSIM_FAULTS)/occ_sim +chains=$(NETSIM_TABLE))
+		$(SIMULATE) occ_tb $(NETSIM_FAULTS)/programming.v $(NETSIM_FAULTS)/occ_sim +chains=$(NETSIM_TABLE) $(NETSIM_PLUSARGS))
 	@python3 scripts/sdf_faults.py $(NETSIM_SDF)/nisqually_ptd_ss.sdf $(NETSIM_SDF)/faults
 	@$(call netsim_refused,occ-sim-ss,$(NETSIM_SDF)/faults/late_gate.log,clk_core root high for 0\.[0-9]+ ns in a functional pulse,\
 		$(SIMULATE) --sdf $(NETSIM_SDF)/faults/late_gate.sdf --delays max --expected-checks '$(occ_window_sync)' \
-		occ_tb $(SIM_NETLIST) $(NETSIM_SDF)/faults/late_gate +chains=$(NETSIM_TABLE) +timed)
+		occ_tb $(SIM_NETLIST) $(NETSIM_SDF)/faults/late_gate +chains=$(NETSIM_TABLE) +timed $(NETSIM_PLUSARGS))
 	@$(call netsim_refused,occ-sim-ss,$(NETSIM_SDF)/faults/long_hold.log,unexpected .hold on u_occ_core.window_armed,\
 		$(SIMULATE) --sdf $(NETSIM_SDF)/faults/long_hold.sdf --delays max --expected-checks '$(occ_window_sync)' \
-		occ_tb $(SIM_NETLIST) $(NETSIM_SDF)/faults/long_hold +chains=$(NETSIM_TABLE) +timed)
+		occ_tb $(SIM_NETLIST) $(NETSIM_SDF)/faults/long_hold +chains=$(NETSIM_TABLE) +timed $(NETSIM_PLUSARGS))
 	@$(call netsim_refused,reset-x-sim,$(NETSIM_FAULTS)/reset_x.log,rec_valid is unknown,\
 		$(SIMULATE) reset_x_tb $(NETSIM_FAULTS)/reset.v $(NETSIM_FAULTS)/reset_x)
 	@echo "netlist-sims-test: PASS"

@@ -4,7 +4,6 @@
 module occ_tb;
 
     localparam realtime SCAN_PERIOD = 10.0;
-    localparam realtime CORE_PERIOD = 1.25;
     localparam realtime RX_PERIOD = 1.6;
     localparam realtime CAPTURE_TIME = 30.0;
     localparam real MIN_PHASE = 0.45;
@@ -47,10 +46,18 @@ module occ_tb;
         .scan_out     (scan_out)
     );
 
-    // Functional clocks at full rate
+    // Functional clocks at full rate, clk_core at 1.25 ns unless +core_period_ns sets it
+    realtime core_period = 1.25;
+    realtime period [2];
+
     initial begin
+        void'($value$plusargs("core_period_ns=%f", core_period));
+        if (!(core_period > 0.0)) begin
+            $fatal(1, "occ: clk_core period of %0.3f ns", core_period);
+        end
+        period = '{RX_PERIOD, core_period};
         #0.31;
-        forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
+        forever #(core_period / 2) clk_core = ~clk_core;
     end
 
     initial begin
@@ -60,7 +67,6 @@ module occ_tb;
 
     // Domain 0 is clk_rx, whose OCC heads chain 0, and domain 1 is clk_core (chain 1)
     string name [2] = '{"clk_rx", "clk_core"};
-    realtime period [2] = '{RX_PERIOD, CORE_PERIOD};
     wire [1:0] functional = {clk_core, clk_rx};
     wire [1:0] root = {dut.\u_occ_core.u_mux.u_cell .Y, dut.\u_occ_rx.u_mux.u_cell .Y};
 
@@ -343,9 +349,26 @@ module occ_tb;
         $display("%s %s", line, good ? "PASS" : "FAIL");
     endtask
 
-    // Phase offsets of the shift and capture sequence after a clk_core edge. They keep scan_en and scan_clk off every
-    // clk_core and clk_rx edge, because a tie would be a race in zero delay.
+    // Phase offsets of the shift and capture sequence after a clk_core edge. With clk_core at 1.25 or 1.0 ns they
+    // keep scan_en and scan_clk off every clk_core and clk_rx edge, because a tie would be a race in zero delay.
+    // Another period may bring a tie, so any tie fails the run.
     realtime offsets [4] = '{0.137, 0.419, 0.733, 1.061};
+    realtime clock_change = -1.0;
+    realtime scan_change = -1.0;
+
+    always @(clk_core or clk_rx) begin
+        clock_change = $realtime;
+        if (started && clock_change == scan_change) begin
+            fail("scan_en or scan_clk changed at a functional clock edge");
+        end
+    end
+
+    always @(scan_en or scan_clk) begin
+        scan_change = $realtime;
+        if (started && scan_change == clock_change) begin
+            fail("scan_en or scan_clk changed at a functional clock edge");
+        end
+    end
 
     initial begin
         int seed;
@@ -382,7 +405,7 @@ module occ_tb;
             $display("occ: FAIL (%0d of %0d windows wrong, %0d errors)", failed_windows, windows, errors);
             $fatal(1, "occ failed");
         end
-        $display("occ: PASS (%0d windows)", windows);
+        $display("occ: PASS (%0d windows, clk_core period %0.3f ns)", windows, core_period);
         $finish;
     end
 
