@@ -49,9 +49,11 @@ make equivalence > build/ci/equivalence.log 2>&1 &
 equivalence_job=$!
 
 # Release 1.2's patched bench: the new directed test on the patched RTL, and
-# its expected failure on the release 1.1 RTL
+# its expected failure on the release 1.1 RTL; the grade's reset seed at 1 GHz,
+# and its expected failure on the release 1.2 RTL
 eco_bench_started=$SECONDS
-make eco-bench eco-bench-release-1-1 > build/ci/eco_bench.log 2>&1 &
+{ make eco-bench eco-bench-release-1-1 && make LAYOUT_SET=1ghz grade-bench-reset grade-bench-release-1-2; } \
+    > build/ci/eco_bench.log 2>&1 &
 eco_bench_job=$!
 
 # Clock trees, routing, GDS and the project's own checks of the routed layout:

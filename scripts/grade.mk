@@ -9,7 +9,7 @@
 GRADE_PATCH := grade_1ghz/rtl.patch
 GRADE_PATCHES := eco/release_1_2.patch $(wildcard $(GRADE_PATCH))
 
-.PHONY: grade-source
+.PHONY: grade-source grade-bench-reset grade-bench-release-1-2
 
 grade-source: $(GRADE_SRC)/applied
 
@@ -41,4 +41,20 @@ grade-pins-check:
 	echo "grade-pins-check: PASS, $(GRADE_PIN_TABLE) holds the pins of $(RELEASE_1_2_DEF)"
 
 # The own checks that only the grade has, beside those of every layout
-GRADE_OWN_CHECKS := grade-pins-check saturation-proof slot-mutant-proof
+GRADE_OWN_CHECKS := grade-pins-check saturation-proof slot-mutant-proof grade-bench-reset grade-bench-release-1-2
+
+# The grade's reset fix on the bench at 1 GHz: reset seed 3 passes on the
+# grade's RTL and must fail on release 1.2's, whose ingest took a word at the
+# fifth clk_rx edge after a clk_core reset alone.
+GRADE_RESET_SEED := 3
+grade-bench-reset: $(GRADE_SRC)/applied
+	RTL_BENCH_PERIOD_NS=1.0 scripts/rtl_bench.sh $(GRADE_SRC)/rtl $(GRADE_SRC)/model $(GRADE_SRC)/tb $(GRADE)/bench \
+		reset $(GRADE_RESET_SEED) > $(GRADE)/bench_reset.log 2>&1 || { tail -20 $(GRADE)/bench_reset.log; exit 1; }
+	grep -E '^(BENCH|rtl_bench)' $(GRADE)/bench_reset.log | tail -3
+
+grade-bench-release-1-2: $(GRADE_SRC)/applied $(ECO_SRC)/applied
+	! RTL_BENCH_PERIOD_NS=1.0 scripts/rtl_bench.sh $(ECO_SRC)/rtl $(GRADE_SRC)/model $(GRADE_SRC)/tb \
+		$(GRADE)/bench_release_1_2 reset $(GRADE_RESET_SEED) > $(GRADE)/bench_release_1_2.log 2>&1
+	grep -m 1 'BENCH FAIL reset' $(GRADE)/bench_release_1_2.log || { tail -20 $(GRADE)/bench_release_1_2.log; \
+		echo "grade-bench-release-1-2: the run failed without a reset failure"; exit 1; }
+	echo "grade-bench-release-1-2: release 1.2's RTL fails the reset seed at 1 GHz, as it must"

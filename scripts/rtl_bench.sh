@@ -58,10 +58,11 @@ if [ "$build" -eq 1 ]; then
     echo "$stamp" > "$out/built_from"
 fi
 
-# One run, with the clk_core period of the sign-off last
+# One run, with the clk_core period of the sign-off last (RTL_BENCH_PERIOD_NS, 1.25 ns unless a grade sets it)
 log=$out/$test.$seed.log
 start=$SECONDS
-"$out/obj/bench" +verilator+seed+1 +test="$test" +seed="$seed" "$@" +period_ns=1.25 2>&1 | tee "$log"
+"$out/obj/bench" +verilator+seed+1 +test="$test" +seed="$seed" "$@" +period_ns="${RTL_BENCH_PERIOD_NS:-1.25}" 2>&1 \
+    | tee "$log"
 status=${PIPESTATUS[0]}
 
 # A run that exits 0 still fails without its BENCH PASS line
