@@ -41,7 +41,7 @@ grade-pins-check:
 	echo "grade-pins-check: PASS, $(GRADE_PIN_TABLE) holds the pins of $(RELEASE_1_2_DEF)"
 
 # The own checks that only the grade has, beside those of every layout
-GRADE_OWN_CHECKS := grade-pins-check saturation-proof slot-mutant-proof grade-bench-reset grade-bench-release-1-2
+GRADE_OWN_CHECKS := grade-pins-check saturation-proof slot-mutant-proof grade-bench-reset grade-bench-release-1-2 leakage-by-vt leakage-by-vt-test grade-mutant-proof
 
 # The grade's reset fix on the bench at 1 GHz: reset seed 3 passes on the
 # grade's RTL and must fail on release 1.2's, whose ingest took a word at the
@@ -58,3 +58,23 @@ grade-bench-release-1-2: $(GRADE_SRC)/applied $(ECO_SRC)/applied
 	grep -m 1 'BENCH FAIL reset' $(GRADE)/bench_release_1_2.log || { tail -20 $(GRADE)/bench_release_1_2.log; \
 		echo "grade-bench-release-1-2: the run failed without a reset failure"; exit 1; }
 	echo "grade-bench-release-1-2: release 1.2's RTL fails the reset seed at 1 GHz, as it must"
+
+# Leakage of the final layout's cells by threshold voltage at TT; the report
+# must refuse a layout with a cell that the kit's Liberty lacks.
+.PHONY: leakage-by-vt leakage-by-vt-test
+leakage-by-vt: $(FINAL_DEF)
+	mkdir -p $(CHECKS_OUT)
+	python3 scripts/leakage_by_vt.py $(FINAL_DEF) | tee $(CHECKS_OUT)/leakage_by_vt.txt
+
+leakage-by-vt-test: $(FINAL_DEF)
+	mkdir -p $(CHECKS_OUT)/leakage_test
+	sed -E '0,/ INVx2_ASAP7_75t_R /s// INVx2_NO_SUCH_CELL_R /' $(FINAL_DEF) > $(CHECKS_OUT)/leakage_test/unknown.def
+	! python3 scripts/leakage_by_vt.py $(CHECKS_OUT)/leakage_test/unknown.def > $(CHECKS_OUT)/leakage_test/unknown.log 2>&1
+	grep -q 'no leakage for 1 masters: INVx2_NO_SUCH_CELL_R' $(CHECKS_OUT)/leakage_test/unknown.log
+	echo "leakage_by_vt refused the layout with an unknown cell"
+
+# Lane 0's continue_end[1] mutant, proved equal on the grade's copy of the lane
+.PHONY: grade-mutant-proof
+grade-mutant-proof: $(GRADE_SRC)/applied
+	$(MAKE) --no-print-directory mutant-proof MUTANT_PROOF_RTL=$(GRADE_SRC)/rtl/ptd_lane.v \
+		MUTANT_PROOF_DIR=$(GRADE)/mutant_proof
