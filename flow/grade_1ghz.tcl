@@ -76,37 +76,128 @@ proc grade_pins {} {
     puts "grade: $count pins set from $::env(FLOW_PIN_TABLE)"
 }
 
-# Clock gates over the slew limit
+# Clock drivers over the slew limit
 # At 1 GHz repair leaves more registers behind some gates, and a lane's parse
 # gate (ICGx4, the size the tree stage gives every gate of more than four
 # registers) drove its leaf buffers at 47.8 ps on the routed layout, over the
-# 45 ps limit; the stage's own passes size only buffers. A gate whose output
-# net has a pin over 40 ps on the estimate is raised a size at a time.
+# 45 ps limit; the stage's own passes size only buffers, and only those over
+# 40 ps on the estimate, which left a buffer into the packer's slot gates at
+# 45.3 ps once routed. Every clock driver, gate or buffer, with a pin over
+# 37 ps on the estimate is raised a size at a time.
 proc grade_clock_slew {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set sizes {ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
-    for {set pass 1} {$pass <= 3} {incr pass} {
+    set gate_sizes {ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+    set buffer_sizes {2 3 4 6f 8 10 12f 16f 24}
+    set_max_transition 37 -clock_path [all_clocks]
+    for {set pass 1} {$pass <= 4} {incr pass} {
         estimate_parasitics -placement
         with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
-        set gates {}
+        set drivers {}
         foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
             set iterm [$block findITerm $pin]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
             set driver [net_driver [$iterm getNet]]
-            if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-                dict set gates [[$driver getInst] getName] [$driver getInst]
-            }
+            if {$driver ne ""} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
         }
         set sized 0
-        dict for {name inst} $gates {
-            regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> size vt
-            set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+        dict for {name inst} $drivers {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(.*)$} $master -> size vt]} {
+                set next [lindex $gate_sizes [expr {[lsearch -exact $gate_sizes $size] + 1}]]
+                set next_master ${next}_ASAP7_75t_$vt
+            } elseif {[regexp {^BUFx([0-9]+f?)_ASAP7_75t_(.*)$} $master -> size vt]} {
+                set next [lindex $buffer_sizes [expr {[lsearch -exact $buffer_sizes $size] + 1}]]
+                set next_master BUFx${next}_ASAP7_75t_$vt
+            } else {
+                continue
+            }
             if {$next eq ""} continue
-            $inst swapMaster [$db findMaster ${next}_ASAP7_75t_$vt]
-            puts "grade: $name raised to $next"
+            $inst swapMaster [$db findMaster $next_master]
+            puts "grade: $name raised to $next_master"
             incr sized
         }
+        puts "grade: clock slew pass $pass, [dict size $drivers] drivers over 37 ps, $sized raised"
         if {!$sized} break
     }
+    set_max_transition 40 -clock_path [all_clocks]
+
+    # The SRAM clock pins lie on the macros' edges, and the routed wire from
+    # each pin's own feed buffer goes round the macro: a return-stack feed
+    # 33 um from its pin reached 46.1 ps routed where the estimate had it under
+    # 35. Feed buffers over 25 um from their pin, or with the pin over 35 ps on
+    # the estimate, are raised a size.
+    # The feeds are first made legal, since a halfway point inside a macro
+    # row can put the buffer well away from both ends.
+    detailed_placement
+    set feed_sizes {12f 16f 24}
+    set_max_transition 35 -clock_path [all_clocks]
+    estimate_parasitics -placement
+    with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+    set feeds {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne "" && [string match clkbuf_macro_* [[$driver getInst] getName]]} {
+            dict set feeds [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_macro_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {[ord::dbu_to_microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]] > 25.0} {
+                dict set feeds [$inst getName] $inst
+            }
+        }
+    }
+    dict for {name inst} $feeds {
+        regexp {^BUFx([0-9]+f?)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> size vt
+        set next [lindex $feed_sizes [expr {[lsearch -exact $feed_sizes $size] + 1}]]
+        if {$next eq ""} continue
+        $inst swapMaster [$db findMaster BUFx${next}_ASAP7_75t_$vt]
+        puts "grade: $name raised to BUFx$next"
+    }
+
+    # A feed still over 40 um from its pin (50 um of routed wire to a
+    # return-stack macro gave 45.9 ps even from a BUFx24) gets a repeater
+    # 10 um from the pin, toward the feed, which adds about 12 ps to that
+    # macro's clock; the repair below the tree sees it. Halfway would put it
+    # inside the next macro of the row.
+    set repeaters 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_macro_* [$inst getName]] || [string match *_repeater [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set net [[$inst findITerm Y] getNet]
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+        if {[llength $loads] != 1} continue
+        lassign [[lindex $loads 0] getAvgXY] found pin_x pin_y
+        set distance [ord::dbu_to_microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+        if {$distance <= 40.0} continue
+        set share [expr {10.0 / $distance}]
+        insert_clock_buffer BUFx16f_ASAP7_75t_SL [$inst getName]_repeater $net $loads \
+            [list [expr {round($pin_x + $share * ($x - $pin_x))}] [expr {round($pin_y + $share * ($y - $pin_y))}]]
+        puts [format "grade: %s, %.1f um from its pin, gets a repeater 10 um from the pin" [$inst getName] $distance]
+        incr repeaters
+    }
+    if {$repeaters} {
+        global_connect
+    }
+    set_max_transition 40 -clock_path [all_clocks]
+}
+
+# Setup on the global routes
+# The formatter's packer completion into the output data registers (28
+# levels, with long nets between the lanes' packers and the output buffer)
+# read from -18 to -90 ps on the global routes between runs whose placement
+# had it met, as the clock tree moved its ends by a few ps and the routes took
+# detours. Setup is repaired once more on the global routes' wires, before
+# their hold repair.
+proc grade_global_route_repair {} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -repair_tns 100
+    estimate_parasitics -global_routing
 }

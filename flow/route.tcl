@@ -83,6 +83,7 @@ report_slack "global route"
 # own padding of such ends had added about 2,000 cells here, nearly all on
 # scan links that met hold.
 global_route -start_incremental
+flow_hook global_route_repair
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin 3 -hold_missed_only
 
