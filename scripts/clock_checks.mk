@@ -31,15 +31,16 @@ clock-report:
 
 # Damaged copies of the final SPEF
 # The first net that the DEF lists with only the given load pin and one Y driver
-# on one line is taken, and its capacitance in the SPEF is scaled.
-FIND_LEAF_NET = awk -v load=$(1) '/^NETS /{ nets = 1; next } /^END NETS/{ exit } \
-	nets && /^ *- / && /\+ USE/ { drivers = 0; loads = 0; others = 0; \
+# is taken, and its capacitance in the SPEF is scaled. Each net is read whole,
+# up to its semicolon, since a net with many pins runs over several lines.
+FIND_LEAF_NET = sed -n '/^NETS /,/^END NETS/p' $(FINAL_DEF) | awk -v load=$(1) 'BEGIN { RS = ";" } \
+	$$1 == "-" { drivers = 0; loads = 0; others = 0; \
 		for (i = 3; i <= NF && $$i != "+"; i++) if ($$i == "(") { \
 			if ($$(i + 2) == "Y") drivers++; else if ($$(i + 2) == load) loads++; else others++ } \
-		if (drivers == 1 && loads > 0 && others == 0) { print $$2; exit } }' $(FINAL_DEF)
-LEAF_NET_LOADS = awk -v net="$(1)" -v load=$(2) '/^NETS /{ nets = 1; next } /^END NETS/{ exit } \
-	nets && $$1 == "-" && $$2 == net { for (i = 3; i <= NF && $$i != "+"; i++) \
-		if ($$i == "(" && $$(i + 2) == load) { name = $$(i + 1) "/" load; gsub(/\\/, "", name); print name }; exit }' $(FINAL_DEF)
+		if (drivers == 1 && loads > 0 && others == 0) { print $$2; exit } }'
+LEAF_NET_LOADS = sed -n '/^NETS /,/^END NETS/p' $(FINAL_DEF) | awk -v net="$(1)" -v load=$(2) 'BEGIN { RS = ";" } \
+	$$1 == "-" && $$2 == net { for (i = 3; i <= NF && $$i != "+"; i++) \
+		if ($$i == "(" && $$(i + 2) == load) { name = $$(i + 1) "/" load; gsub(/\\/, "", name); print name }; exit }'
 SCALE_NET_CAPACITANCE = awk -v net="$(1)" -v factor=$(2) 'BEGIN { id = net } \
 	/^\*NAME_MAP/ { map = 1 } map && $$2 == net { id = $$1 } /^\*PORTS|^\*D_NET/ { map = 0 } \
 	/^\*D_NET/ { inside = ($$2 == id); if (inside) { $$3 = $$3 * factor; scaled = 1 } } \
