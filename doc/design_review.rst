@@ -87,6 +87,59 @@ Findings on the plan
      - A one-word prefetch in each lane.
      - Bench run workload.
 
+Findings on the 1 GHz grade
+---------------------------
+
+The plan's section on the 1 GHz grade of release 2.0 was reviewed against the budgets, each case worked at 1.0 ns from the
+release records. Slack below is at SS for setup and at FF for hold, from run release_2_0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - The setup rows and the retiming lever named only the lanes' parse. The packer (completion to decode_errors, 28
+       levels) and the lanes' u_valid to the packer slots (26 levels) become about -110 and -100 ps at 1.0 ns, and
+       useful skew can add only about 15 ps under the skew and insertion limits.
+     - high
+     - Packer rows in the budget table; retiming allowed in the lanes' parse, the packer and the path between them;
+       useful skew dropped as a lever.
+     - Placed and routed setup at SS with the worst paths of each run (runs, Closing the 1 GHz grade). The flow's repair
+       closed it without retiming: the packer's completion path read -90 ps on the global routes of one run and is
+       repaired there, and the sign-off's worst path is in lane 1's parse (e_long_valid to open_bits[8]), +29.6 ps. The
+       locked bench runs on the grade's RTL, whose only change is the reset fix below.
+   * - The fixed outline and 52% starting utilization leave about 190 um2 for netlist growth, and the floorplan sized
+       the die from the synthesized area, so a netlist synthesized for speed would move the outline.
+     - high
+     - Die and core taken at release 1.2's coordinates; synthesis for area with the same script; speed bought after the
+       floorplan by threshold swaps and sizing.
+     - Floorplan check: 7,367 um2 of cells, 52.1% at the floorplan. Sign-off frozen check on outline, ports, pins and
+       pin order against release 1.2's final layout: 4 of 4 items passed.
+   * - The "left inside" figures left out the 38 ps uncertainty, and rec_ready ends at the output clock gates' enables,
+       which need about 44 ps of ICG setup against an earlier gate clock.
+     - medium
+     - Table corrected (Specification, Release 2.0); rec_ready timed to the gate enables by the gates' own setup arcs.
+     - Port-path slack per group in ``make release-figures``: rec_ready to registers +97.0 ps setup and +20.5 ps hold,
+       to the clock-gate enables +83.3 and +56.1 ps; rec_valid and rec_data +178.8 and +33.5 ps; mark_* +79.9 and
+       +39.3 ps.
+   * - Lever 1 assumed a bus placement that the layout never had: placement put most bits of both stages in the south
+       half, so moving the stages needs constraints on 528 registers, and cap_in then needs hold buffers at FF.
+     - low
+     - Two placement regions hold stage 1 to the north 16 um of the corridor and stage 2 to the south 16 um.
+     - Known-risk figures: all 264 stage-1 flops in the north half and all 264 stage-2 flops in the south half; cap_in
+       to stage 1 +101.6 ps, stage 1 to stage 2 +473.2 ps, stage 2 to cap_out +28.5 ps at SS; hold at FF +32.6 ps
+       (cap_in) and +31.0 ps (cap_out).
+   * - The crossing bounds kept their 1.25 ns values: bounds written as one core period were 1.25 periods at 1 GHz,
+       and the Gray pointers' 1,000 ps bound equalled the new period.
+     - low
+     - Bounds derived again in the grade's own constraints (``constraints/1ghz``), 1,000 ps for one core period and
+       800 ps for the Gray pointers; releases 1.1 and 1.2 keep theirs.
+     - The sign-off's crossing and exception checks on the grade pass, and each exception's comment gives its 1 GHz
+       figure.
+
 Later cases
 -----------
 
@@ -226,3 +279,25 @@ Later cases
      - medium
      - The returns test's 65 pushes and 65 pops now run for tag 12 and for the last tag (patch ``eco/release_1_2.patch``).
      - Mutant run of the ECO's configuration (run release_1_2); the mutated RTL fails returns seeds 2 and 12.
+   * - At 1 GHz, after a reset of clk_core alone, the ingest sometimes took a word at the fifth clk_rx edge after the
+       release, one before the 6 to 15 of the Interface specification (Resets). The read side's acknowledge fell two
+       clk_core cycles after its request, 2 ns at 1 GHz against 2.5 ns at 800 MHz. The release 1.2 bench seeds missed
+       it, and a sweep of the reset test found seeds 3, 6, 28, 34, 36 and 38.
+     - high
+     - The grade's RTL patch holds the acknowledge four cycles (Specification, Release 2.0). Releases 1.1 and 1.2 run
+       at 800 MHz, where every seed passes.
+     - Reset seed 3 is one of the grade's bench runs; ``make grade-bench-reset`` passes it and ``make
+       grade-bench-release-1-2`` shows release 1.2's RTL failing it at 1.0 ns (run release_2_0). Seeds 1 to 60 pass on
+       the grade's RTL.
+   * - At 1 GHz a lane 1 mutant (update_step with advance & e_valid held at 1) survived returns seed 12, which kills
+       it at 800 MHz, because its effect needs a hold to meet a window that changes the context.
+     - low
+     - The grade's bench runs returns seed 5 in place of seed 12.
+     - Mutant run of the grade's configuration: the mutant is caught (run release_2_0).
+   * - The tree stage sizes only buffers, and only those over 40 ps on the estimate, and routed clock nets came out up
+       to 5 ps slower than their estimate. On grade layouts a lane's parse gate reached 47.8 ps and a return-stack
+       macro's clock pin 46.1 ps against the 45 ps limit.
+     - medium
+     - A grade step raises every clock gate or buffer over 37 ps on the estimate, and feeds SRAM clock pins over 40 um
+       away through a repeater (Specification, Release 2.0).
+     - ``make clock-report`` on the grade: clock-path slew at most 41.4 ps at SS and 35.8 ps at FF (run release_2_0).

@@ -742,3 +742,110 @@ to V3. The old enable path kept 232.9 ps of setup slack at SS, more than estimat
 the five loads. The new path kept 200.8 ps, 7 ps under the estimate, because a return-stack macro stands between the
 two clusters and the route, held to M4 and below, goes round its north edge (about 74 um against the 47 um taken).
 Hold at FF rose on every changed path (runs, release 1.2).
+
+Release 2.0: the 1 GHz grade
+----------------------------
+
+The next chip version runs clk_core at 1 GHz, and release 2.0 is a grade of the block for it: a new layout in release
+1.2's outline, with the same ports, pin shapes and pin order, and release 1.2's function in its base layers. clk_rx
+(625 MHz) and scan_clk (100 MHz) keep their rates, and every target of the requirements stands with clk_core at 1.0 ns.
+Releases 1.1 and 1.2 keep their RTL, constraints and layouts, and make builds all three (``LAYOUT_SET=base``, ``eco1``
+and ``1ghz``).
+
+Sources
+~~~~~~~
+
+The grade's RTL is release 1.2's, the release 1.1 RTL with the release 1.2 patch, plus one change of its own in the
+elastic buffer. make applies both patches to a copy in ``build/1ghz/src``, with the locked bench and model patched as
+for release 1.2.
+
+The change holds the read side's acknowledge of the reset handshake four clk_core cycles after its request falls,
+instead of two. At 800 MHz two cycles were 2.5 ns, and the ingest took its first word 6 or 7 clk_rx cycles after a
+reset of clk_core alone. At 1 GHz they are 2 ns, and in some phases of the two clocks the ingest took a word at the fifth
+clk_rx edge, one before the 6 to 15 that the Interface specification (Resets) gives. The bench's reset test showed it
+with seed 3 (``BENCH FAIL reset kind 1 offset 1.55: port word 3470 taken at clk_rx edge 5 after the release``) and five
+more of seeds 1 to 40. With four cycles, seeds 1 to 60 pass. No path report at 1 GHz called for an RTL change, since
+the layout closed with the flow's own repair (runs, Closing the 1 GHz grade), so the lanes' parse, the packer and the
+path between them keep release 1.2's logic.
+
+Cycle rules
+~~~~~~~~~~~
+
+The cycle rules hold as written, since no register moved. Each is checked on the grade's RTL by the bench at 1.0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check at 1.0 ns
+   * - One-cycle last-IP update for back-to-back updates of one core
+     - Every bench run compares each target record with the model, among them the IP-dense stretch of workload seed 1
+       and the IP examples of decode seed 6, which hold a few hundred back-to-back updates of one core per lane. The
+       loop's timing at 1 GHz is in the release record (Last-IP loop).
+   * - A pop mark at that core's IP within 5 core cycles, SRAM read included
+     - Every run ends with ``pop latency: worst 3 cycles over N pops`` and fails above 5; the SRAM reads at the second
+       edge (240 ps with the 10% derate, inside the 1.0 ns cycle).
+   * - Exactly two cycles through the pass-through bus
+     - Every run compares cap_out with cap_in two clk_core edges earlier, at every edge from the second after reset.
+   * - 4 bytes per cycle per lane
+     - Workload seed 1 gives ``FIGURE port_gbps 5.000`` and ``FIGURE dropped_words 0``. Each lane parses 4.0 GB/s at
+       1 GHz, 8.0 GB/s for both, and a single core is limited to its lane's 4.0 GB/s. The port's 5 GB/s stays the
+       throughput, so the bench cannot offer the parse capacity itself.
+
+Constraints
+~~~~~~~~~~~
+
+The grade's constraints (``constraints/1ghz``) are arranged as release 1.2's, by clock and interface, in files of their
+own. clk_core has a period of 1,000 ps. Every bound written as one clk_core period becomes 1,000 ps: the core reset, the
+scan pins and the lockup latch outside shift, scan_en into the core OCC's window synchronizer, the OCC programming bits
+in shift and the elastic buffer's reset request. The Gray write pointer's bound drops to 800 ps, below the new period,
+so that its bits still land well inside one clk_core cycle. Bounds of one clk_rx period stay at 1,600 ps. The interface
+budgets keep their values in ps, so the room inside the block shrinks by 250 ps on every clk_core port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - External delay
+     - Left inside at 1 GHz (period less delay and 38 ps)
+   * - rec_ready
+     - input 620 ps
+     - 342 ps, to registers and to the output clock gates' enables (ICG setup about 44 ps at SS)
+   * - rec_valid, rec_data
+     - output 560 ps
+     - 402 ps
+   * - mark_*
+     - input 560 ps
+     - 402 ps
+   * - cap_in_*
+     - input 500 ps
+     - 462 ps
+   * - cap_out_*
+     - output 680 ps
+     - 282 ps
+   * - rx_* (clk_rx)
+     - input 640 ps
+     - 912 ps
+
+Layout
+~~~~~~
+
+The floorplan takes release 1.2's die and core (186.516 x 187.650 um, 1.08 um margin) instead of sizing them from the
+netlist, and every pin takes the layer and rectangle of release 1.2's final layout from a table written from it
+(``grade_1ghz/pins_release_1_2.csv``). Synthesis runs with the same script at 1.0 ns and gives 7,367 um2 of cells, 52.1%
+starting utilization with the macros, within the half point of the 52% target. Macros, grid, taps, spares and fill
+follow the release 1.1 plan, with a spare plan of the grade's own.
+
+The two stages of the capture-write bus are held to the ends of the corridor by two regions, stage 1 in the north 16 um
+beside the cap_in pins and stage 2 in the south 16 um beside the cap_out pins, so the north-south run falls between the
+stages, which have the whole cycle for it, and cap_out keeps most of its 282 ps. cap_in then reaches its registers in a
+few um and needs hold buffers at FF. The other port registers are left to the timing-driven placer, and the port-path
+slack of every group is in the release record.
+
+Timing is closed by the flow's own repair, which swaps cells to SLVT by slack and sizes them, at placement, after the
+clock tree and once more on the global routes, where the packer's completion path into the output data registers read
+up to 90 ps worse than at the tree. The clock tree is release 1.1's with three additions for the grade. Clock gates and
+buffers with a pin over 37 ps on the estimate are raised a size (ICGx5 to ICGx8DC for gates), since routed clock nets
+came out up to 5 ps slower than estimated against the 45 ps limit. SRAM clock feeds over 25 um from their pin are
+raised a size, and the one return-stack feed that legalization leaves 50 um from its pin gets a BUFx16f repeater 10 um
+from the pin.
