@@ -326,10 +326,11 @@ clean:
 
 # Small layout picture of the routed design: drawn large enough that the cells show, then reduced
 # With LAYOUT_SET=eco1 the ECO's used spares and new nets get a colour of their own.
-PICTURE_NAME := $(if $(filter eco1,$(LAYOUT_SET)),layout_release_1_2,layout_route)
+PICTURE_NAME := $(if $(filter eco1,$(LAYOUT_SET)),layout_release_1_2,$(if $(filter 1ghz,$(LAYOUT_SET)),layout_release_2_0,layout_route))
 picture: $(FINAL_DEF)
 	mkdir -p $(CHECKS_OUT)/picture
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(realpath $(CHECKS_OUT))/picture/$(PICTURE_NAME).png \
+		$(if $(filter 1ghz,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="u_pass_through.stage*") \
 		$(if $(SPARES_USED),LAYOUT_USED_SPARES=$(SPARES_USED) LAYOUT_DETAIL_AREA="5 85 95 125" \
 		LAYOUT_DETAIL_PICTURE=$(realpath $(CHECKS_OUT))/picture/$(PICTURE_NAME)_detail.png) \
 		$(DRAW) scripts/draw_layout.tcl \

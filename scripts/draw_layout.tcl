@@ -45,6 +45,13 @@ if {[info exists ::env(LAYOUT_USED_SPARES)]} {
     puts "picture: [llength $used] used spares highlighted"
 }
 
+# Registers of a grade's placement regions, such as the capture-write bus stages
+if {[info exists ::env(LAYOUT_HIGHLIGHT)]} {
+    foreach pattern $::env(LAYOUT_HIGHLIGHT) {
+        select -type Inst -name $pattern -highlight 2
+    }
+}
+
 save_image -area $area -width 700 $::env(LAYOUT_PICTURE)
 
 # A closer view of one region, in um: x_low y_low x_high y_high
