@@ -270,8 +270,9 @@ signoff:
 	done; \
 	exit $$status
 
-# What each set's sign-off reads, built first. The grade's frozen check
-# compares it with release 1.2's final layout, which a call of its own builds.
+# What each set's sign-off reads, built first. The grade's frozen check and its
+# abstract's comparison read release 1.2's final layout and abstract, which a
+# call of its own builds.
 ifeq ($(LAYOUT_SET),1ghz)
 SET_FILES := $(GRADE_SRC)/applied $(SYNTH_NETLIST) $(BASE_DEF) $(BASE_NETLIST) $(BASE_GDS)
 SET_CONFIG := $(GRADE_CONFIG)
@@ -287,7 +288,7 @@ SET_CHECKS := $(OWN_CHECKS)
 endif
 
 signoff-set: $(SET_FILES)
-	$(if $(filter 1ghz,$(LAYOUT_SET)),$(MAKE) --no-print-directory LAYOUT_SET=eco1 eco-layout)
+	$(if $(filter 1ghz,$(LAYOUT_SET)),$(MAKE) --no-print-directory LAYOUT_SET=eco1 eco-layout build/eco1/views/nisqually_ptd.lef)
 	$(MAKE) --no-print-directory signoff-layout SIGNOFF_LAYOUT_CONFIG=$(SET_CONFIG) SIGNOFF_LAYOUT_CHECKS="$(SET_CHECKS)"
 
 signoff-layout:

@@ -41,7 +41,7 @@ grade-pins-check:
 	echo "grade-pins-check: PASS, $(GRADE_PIN_TABLE) holds the pins of $(RELEASE_1_2_DEF)"
 
 # The own checks that only the grade has, beside those of every layout
-GRADE_OWN_CHECKS := grade-pins-check saturation-proof slot-mutant-proof grade-bench-reset grade-bench-release-1-2 leakage-by-vt leakage-by-vt-test grade-mutant-proof
+GRADE_OWN_CHECKS := grade-pins-check saturation-proof slot-mutant-proof grade-bench-reset grade-bench-release-1-2 leakage-by-vt leakage-by-vt-test grade-mutant-proof grade-lef-compare grade-lef-compare-test
 
 # The grade's reset fix on the bench at 1 GHz: reset seed 3 passes on the
 # grade's RTL and must fail on release 1.2's, whose ingest took a word at the
@@ -78,3 +78,24 @@ leakage-by-vt-test: $(FINAL_DEF)
 grade-mutant-proof: $(GRADE_SRC)/applied
 	$(MAKE) --no-print-directory mutant-proof MUTANT_PROOF_RTL=$(GRADE_SRC)/rtl/ptd_lane.v \
 		MUTANT_PROOF_DIR=$(GRADE)/mutant_proof
+
+# The grade's abstract against release 1.2's (make handoff LAYOUT_SET=eco1
+# writes that one): same size and every pin in the same place, and a copy with
+# one pin moved must fail.
+RELEASE_1_2_LEF := build/eco1/views/nisqually_ptd.lef
+GRADE_LEF := $(GRADE)/views/nisqually_ptd.lef
+.PHONY: grade-lef-compare grade-lef-compare-test
+grade-lef-compare: $(GRADE_LEF)
+	test -f $(RELEASE_1_2_LEF) || { echo "grade-lef-compare: FAIL, no $(RELEASE_1_2_LEF)"; exit 1; }
+	python3 scripts/compare_lef_pins.py $(RELEASE_1_2_LEF) $(GRADE_LEF) | tee $(GRADE)/views/lef_compare.txt
+
+grade-lef-compare-test: $(GRADE_LEF)
+	test -f $(RELEASE_1_2_LEF) || { echo "grade-lef-compare-test: FAIL, no $(RELEASE_1_2_LEF)"; exit 1; }
+	mkdir -p $(GRADE)/views_test
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); \
+		open(sys.argv[2],'w').write(re.sub(r'(PIN rec_valid\n(?:.*\n)*?\s*RECT\s+)186.432 132.576', r'\g<1>186.432 132.600', t, 1))" \
+		$(GRADE_LEF) $(GRADE)/views_test/moved_pin.lef
+	! python3 scripts/compare_lef_pins.py $(RELEASE_1_2_LEF) $(GRADE)/views_test/moved_pin.lef \
+		> $(GRADE)/views_test/lef_compare_test.log 2>&1
+	grep -q 'pin rec_valid is OUTPUT' $(GRADE)/views_test/lef_compare_test.log
+	echo "compare_lef_pins refused the abstract with rec_valid moved"
