@@ -15,6 +15,22 @@ nisqually_ptd,setup_slack_ns,0.098507
 nisqually_ptd,synth_cells,45617
 nisqually_ptd,timed_endpoints,85859
 nisqually_ptd,wire_length_um,569799
+nisqually_ptd_1ghz,bench_cycles,20480
+nisqually_ptd_1ghz,bench_dropped_words,0
+nisqually_ptd_1ghz,bench_port_gbps,5
+nisqually_ptd_1ghz,cell_area_um2,9235.22
+nisqually_ptd_1ghz,core_area_um2,34196.2
+nisqually_ptd_1ghz,die_area_um2,34999.7
+nisqually_ptd_1ghz,excepted_endpoints,348
+nisqually_ptd_1ghz,exceptions,34
+nisqually_ptd_1ghz,hold_slack_ns,0.004618
+nisqually_ptd_1ghz,max_delays_ns,3.4
+nisqually_ptd_1ghz,period_ns,1
+nisqually_ptd_1ghz,power_mw,104.552
+nisqually_ptd_1ghz,setup_slack_ns,0.029647
+nisqually_ptd_1ghz,synth_cells,45754
+nisqually_ptd_1ghz,timed_endpoints,85859
+nisqually_ptd_1ghz,wire_length_um,557215
 nisqually_ptd_eco1,bench_cycles,16384
 nisqually_ptd_eco1,bench_dropped_words,0
 nisqually_ptd_eco1,bench_port_gbps,5
