@@ -120,6 +120,23 @@ supply pins first) and the pin order is the same, but the netlist, the SPEF, the
 taken again. The spare-cell list marks the five spares that the fix uses. Only the masks from M1 to M4 and V1 to V3
 differ from release 1.1.
 
+Release 2.0 is a new layout at clk_core 1.0 ns (Specification, Release 2.0), written by ``make handoff LAYOUT_SET=1ghz``
+into ``build/1ghz/views`` with the same files and checks. The outline, the pins, their shapes and their order are
+release 1.2's: ``make grade-lef-compare`` holds the grade's abstract to release 1.2's (same size, and all 1,000 signal
+pins with the same direction, layer and rectangle), and the sign-off's frozen check holds the layout's ports, pins,
+pin order and outline to release 1.2's final DEF. For the chip top the grade changes these:
+
+* clk_core runs at 1.0 ns. The timing models, the mode SDCs and the OCC programming table are the grade's and must be
+  taken whole; the timing models have clk_core at 1,000 ps and clk_rx and scan_clk at their old rates.
+* The port budgets keep their values in ps, so the top's own share of each path is unchanged. The grade's port-path
+  slack per group is in the release record (runs, release 2.0).
+* Every cell, net and clock buffer is new, so the netlist, the SPEF and the GDS must be taken again. The grade's spare
+  plan places the same 910 spare cells at the same places as releases 1.1 and 1.2, and none of them is used.
+* The mean clock arrivals at the registers moved by a few ps (Clocks), and the top balances its neighbours to the
+  grade's figures.
+* A reset of clk_core alone keeps the ingest closed a little longer: words are taken again 6 to 15 clk_rx cycles after
+  the later release, as before, where at 1 GHz release 1.2's RTL could take one at the fifth.
+
 Timing models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
