@@ -137,6 +137,9 @@ pin order and outline to release 1.2's final DEF. For the chip top the grade cha
 * A reset of clk_core alone keeps the ingest closed a little longer: words are taken again 6 to 15 clk_rx cycles after
   the later release, as before, where at 1 GHz release 1.2's RTL could take one at the fifth.
 
+On run release_2_0 ``make compare-views LAYOUT_SET=1ghz`` found every arc of the grade's six models within its bound,
+the worst difference being +0.70 ps (capture-write bus, shift SS), and ``make handoff LAYOUT_SET=1ghz`` passed.
+
 Timing models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -324,6 +327,36 @@ Each clock pin drives its own tree through an OCC. The insertion delay from each
      - shift
      - 288.0
      - 178.2
+
+On the 1 GHz grade (run release_2_0, the sign-off's measure) the mean arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Mean arrival at SS (ps)
+     - Mean arrival at FF (ps)
+   * - clk_core
+     - func
+     - 265.0
+     - 172.1
+   * - clk_core
+     - capture
+     - 296.1
+     - 190.1
+   * - clk_rx
+     - func
+     - 296.8
+     - 170.3
+   * - clk_rx
+     - capture
+     - 298.2
+     - 168.8
+   * - scan_clk
+     - shift
+     - 274.6
+     - 174.6
 
 clk_rx and clk_core are asynchronous to each other and to scan_clk. scan_clk runs only in shift, at 10 ns or slower.
 

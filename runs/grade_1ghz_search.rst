@@ -13,21 +13,24 @@ cells against 7,329 um2 at 800 MHz, so the fixed outline starts at 52.0% utiliza
 missed its own estimate by 4 ps, on a crossing that the constraints bound separately. Every run below starts from that
 netlist.
 
-=========================== ========== ========== ========== ========== ========== ========== ==========
-Figure                      grade_     grade_     grade_     grade_     grade_     grade_     grade_
-                            first      bus        second     third      fourth     fifth      sixth
-=========================== ========== ========== ========== ========== ========== ========== ==========
-Placement setup (flow)      +56.0      +57.2      +39.4      +39.4      +53.1      +53.1      +53.1
-Clock tree setup (flow)     +1.9       +4.6       +2.5       +1.7       +6.2       +3.1       +5.9
-Global route setup (flow)   -8.3       -60.1      +6.9       +4.4       -17.7      -12.1      -18.0
-Routed setup (flow)         -4.1       not run    +5.2       +8.7       +8.4       +11.2      +6.6
-Hold at FF after the ECO    +5.0       not run    +5.1       +5.1       +5.0       +5.1       +5.2
-Sign-off setup, func SS     +29.2      not run    +40.4      not run    not run    not run    not run
-Sign-off hold, FF           +4.4       not run    +4.7       not run    not run    not run    not run
-Frozen pins and order       fail       not run    pass       not run    not run    not run    not run
-Clock-path slew, own (SS)   56.9       not run    47.8       43.9       46.1       45.9       45.3
-SLVT share                  8.2%       not run    5.4%       5.1%       6.8%       6.2%       7.5%
-=========================== ========== ========== ========== ========== ========== ========== ==========
+=========================== ======= ======= ======= ======= ======= ======= ======= ======= =======
+Figure                      first   bus     second  third   fourth  fifth   sixth   seventh eighth
+=========================== ======= ======= ======= ======= ======= ======= ======= ======= =======
+Placement setup (flow)      +56.0   +57.2   +39.4   +39.4   +53.1   +53.1   +53.1   +53.1   +53.1
+Clock tree setup (flow)     +1.9    +4.6    +2.5    +1.7    +6.2    +3.1    +5.9    +1.5    +1.5
+Global route setup (flow)   -8.3    -60.1   +6.9    +4.4    -17.7   -12.1   -18.0   -89.6   +17.0
+Routed setup (flow)         -4.1    no      +5.2    +8.7    +8.4    +11.2   +6.6    no      +20.3
+Hold at FF after the ECO    +5.0    no      +5.1    +5.1    +5.0    +5.1    +5.2    no      +4.9
+Sign-off setup, func SS     +29.2   no      +40.4   no      no      no      no      no      +29.6
+Sign-off hold, FF           +4.4    no      +4.7    no      no      no      no      no      +4.6
+Frozen pins and order       fail    no      pass    no      no      no      no      no      pass
+Clock-path slew, own (SS)   56.9    no      47.8    43.9    46.1    45.9    45.3    no      41.4
+SLVT share                  8.2%    no      5.4%    5.1%    6.8%    6.2%    7.5%    no      5.1%
+=========================== ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+Each run is named grade_ and the column's word (grade_first and so on); "no" means the run did not get that far or the
+check was not run on it. Run grade_eighth's global-route figure is after its repair on the global routes (-89.6 ps
+before it), and its sign-off figures are those of runs record_2_0 and release_2_0 on the same layout.
 
 grade_first
     No grade step but the fixed die. The sign-off gave +29.2 ps of setup at SS (``u_formatter.return_head[0]`` to
@@ -72,6 +75,19 @@ grade_sixth
     The repeater took that pin under the limit, and a buffer into the packer's slot gates came to 45.3 ps routed, 5 ps
     over its estimate. Decision: raise every clock driver, gate or buffer, with a pin over 37 ps on the estimate,
     rather than over 40 ps.
+
+grade_seventh
+    The step raised 26 clock drivers in two passes. The tree's timing moved by a few ps, and on the global routes the
+    packer's completion into ``u_formatter.out_data0[21]`` read -89.6 ps (28 cells, 927 ps of data path, two weak
+    load buffers of 74 and 98 ps on a long net), so the route stage stopped at its floor. The placement had it met,
+    and grade_bus had shown the same path at -60.1 ps. Decision: repair setup once more on the global routes' wires,
+    before their hold repair (lever 3 where the wires are first known).
+
+grade_eighth
+    The repair on the global routes took the worst path from -89.6 to +17.0 ps with 9,144 resized cells, 144 new
+    buffers and 50 removed, and detailed routing ended at +20.3 ps (flow). The own clock report passed every mode:
+    insertion at most 322.4 ps (capture clk_core), skew at most 40.8 ps, clock-path slew 41.4 ps at SS and 35.8 ps at
+    FF. The sign-off passed every check (run record_2_0). This is the release layout.
 
 Levers 2 to 4 of the plan
 -------------------------
