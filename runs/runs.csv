@@ -21,3 +21,15 @@ release_1_1 (release sign-off of 3fc37ad; same layout as record_1_1),sign-off,98
 eco_frozen_first (release 1.2 ECO; frozen table listed the rewired layers M1-M4 and V1-V3; 7 layer items failed),eco,not judged,not judged,not judged,0,0,19709
 record_1_2 (sign-off with --record of the release 1.2 ECO layout; SIGNOFF PASS; nets_rerouted 14),sign-off,98.5,0.0,4.8,0,0,19709
 release_1_2 (release sign-off of 4e04d16: release 1.1 and the ECO; both SIGNOFF PASS; nets_rerouted 14),sign-off,98.5,0.0,4.8,0,0,19709
+grade_first (1 GHz; fixed die; pins from the pin placer; routed),eco,-4.1,not recorded,5.0,0,0,not recorded
+grade_first (sign-off slack and frozen checks; frozen failed on pins),sign-off,29.2,0.0,4.4,0,not run,not recorded
+grade_bus (bus stages held to the corridor's ends; pins from the pin placer),global route,-60.1,not recorded,-9.2,0,not run,not recorded
+grade_second (pins from release 1.2's table and bus regions; routed),eco,5.2,0.0,5.1,0,0,not recorded
+grade_second (sign-off slack and frozen checks; clock slew 47.8 ps by the own report),sign-off,40.4,0.0,4.7,0,not run,not recorded
+grade_third (clock gates raised; own clock report passed; superseded by the RTL fix),eco,8.7,0.0,5.1,0,0,not recorded
+grade_fourth (reset fix in the RTL; a return-stack clock pin at 46.1 ps),eco,8.4,0.0,5.0,0,0,not recorded
+grade_fifth (SRAM feeds raised; 45.9 ps),eco,11.2,0.0,5.1,0,0,not recorded
+grade_sixth (feed repeater; a slot-gate buffer at 45.3 ps),eco,6.6,0.0,5.2,0,0,not recorded
+grade_seventh (clock drivers over 37 ps raised; stopped at global route),global route,-89.6,not recorded,-1.0,0,not run,not recorded
+grade_eighth (setup repaired on the global routes; the release layout),eco,20.3,0.0,4.9,0,0,19826
+record_2_0 (sign-off with --record of the grade's layout; SIGNOFF PASS),sign-off,29.6,0.0,4.6,0,0,19826
