@@ -849,3 +849,8 @@ buffers with a pin over 37 ps on the estimate are raised a size (ICGx5 to ICGx8D
 came out up to 5 ps slower than estimated against the 45 ps limit. SRAM clock feeds over 25 um from their pin are
 raised a size, and the one return-stack feed that legalization leaves 50 um from its pin gets a BUFx16f repeater 10 um
 from the pin.
+
+Run release_2_0 gave +29.6 ps of setup at SS in func and capture, in lane 1's parse, and +4.6 ps of hold at FF; 322.4 ps
+of insertion at most (capture clk_core), 40.8 ps of skew and 41.4 ps of clock-path slew by the own clock report; 5.1%
+SLVT cells; 1.40% of static IR drop with the macro powers scaled to 1 GHz; and 104.55 mW on the workload, against
+86.07 mW for release 1.2 at 800 MHz (runs, Release 2.0).
