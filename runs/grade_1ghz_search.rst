@@ -28,7 +28,7 @@ Clock-path slew, own (SS)   56.9    no      47.8    43.9    46.1    45.9    45.3
 SLVT share                  8.2%    no      5.4%    5.1%    6.8%    6.2%    7.5%    no      5.1%
 =========================== ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-Each run is named grade_ and the column's word (grade_first and so on); "no" means the run did not get that far or the
+Each run is named ``grade_`` and the column's word (grade_first and so on); "no" means the run did not get that far or the
 check was not run on it. Run grade_eighth's global-route figure is after its repair on the global routes (-89.6 ps
 before it), and its sign-off figures are those of runs record_2_0 and release_2_0 on the same layout.
 

@@ -33,3 +33,4 @@ grade_sixth (feed repeater; a slot-gate buffer at 45.3 ps),eco,6.6,0.0,5.2,0,0,n
 grade_seventh (clock drivers over 37 ps raised; stopped at global route),global route,-89.6,not recorded,-1.0,0,not run,not recorded
 grade_eighth (setup repaired on the global routes; the release layout),eco,20.3,0.0,4.9,0,0,19826
 record_2_0 (sign-off with --record of the grade's layout; SIGNOFF PASS),sign-off,29.6,0.0,4.6,0,0,19826
+release_2_0 (release sign-off of b930716, the 1 GHz grade; SIGNOFF PASS; same layout as record_2_0),sign-off,29.6,0.0,4.6,0,0,19826

@@ -4,16 +4,32 @@ Nisqually-PTD is the processor-trace decode slice of a trace-probe ASIC. It take
 625 MHz, keeps the trace of up to 32 host cores apart, decodes each core's packets into branch records with two 4-byte-per-cycle
 lanes, and sends 256-bit records east to the image-walk block, which answers with call and return marks served from per-core
 return stacks. A 256-bit capture-write bus passes north to south through it in exactly two cycles. The block is hardened flat
-in ASAP7 at 800 MHz on the slow corner (SS, 0.63 V, 100 C), with about 50,000 placed cells and 18 SRAM macros.
+in ASAP7 on the slow corner (SS, 0.63 V, 100 C), with about 50,000 placed cells and 18 SRAM macros, in two grades:
+800 MHz (releases 1.0 to 1.2) and 1 GHz (release 2.0), a drop-in part in the same outline.
 
-![Routed layout](runs/layout_release_1_2.png)
+![Routed layout of the 1 GHz grade](runs/layout_release_2_0.png)
 
-The picture is the routed design of release 1.2, with the fill and the taps left out, the spare-cell clusters in
-orange and the fix's nets in yellow (`runs/layout_release_1_2_detail.png` shows them closer): return-stack macros along the north and south edges, the elastic buffer on the west edge with the reassembly
-macros east of it, the output buffer on the east side, and the corridor of the capture-write bus down the middle, full of
-its repeaters.
+The picture is the routed design of release 2.0, with the fill and the taps left out, the spare-cell clusters in orange
+and the two stages of the capture-write bus in green at the ends of its corridor: return-stack macros along the north and
+south edges, the elastic buffer on the west edge with the reassembly macros east of it, the output buffer on the east
+side, and the corridor down the middle, full of the bus's repeaters. `runs/layout_release_1_2.png` shows release 1.2.
 
 ## Status
+
+**Release 2.0** is commit b930716, the 1 GHz grade, signed off on run release_2_0: on a clean checkout make built all three
+layouts, release 1.1's and 1.2's byte for byte as their release runs had them (MD5 f12feffe6ac77923d4e72e05673b3b18 and
+ebf63a2e149023f8d782f7de7f8f923f), and `make signoff SIGNOFF_SETS=1ghz SIGNOFF_ARGS=--release` gave SIGNOFF PASS for
+`signoff/nisqually_ptd_1ghz.toml` with every own check of the grade's layout passed (`runs/release_2_0.rst`). The next
+chip version runs clk_core at 1 GHz, and the grade follows it with release 1.2's function in its base layers, clk_rx and
+scan_clk at their rates, and the outline, ports, pin shapes, pin order and hand-off set of release 1.2, which the
+sign-off's frozen check and `make grade-lef-compare` hold. It is a new layout (`make ... LAYOUT_SET=1ghz`) from release
+1.2's RTL, with constraints of its own at 1.0 ns (`constraints/1ghz`), the die, core and pins of release 1.2, the bus stages
+held to the corridor's ends, and grade steps in the flow (`flow/grade_1ghz.tcl`) for clock slew and for setup on the
+global routes. Its one RTL change (`grade_1ghz/rtl.patch`) holds the elastic buffer's reset acknowledge two clk_core
+cycles longer, because at 1 GHz the ingest could take a word one clk_rx cycle earlier than the Interface specification
+allows after a clk_core reset. The search that closed it is in `runs/grade_1ghz_search.rst`, and the Specification
+(Release 2.0) derives the grade. Its record rows in `runs/signoff.csv` were written by run record_2_0 on the same layout.
+Commits after b930716 change only the README, `doc/`, `runs/` and `tools/README.rst`.
 
 **Release 1.2** is commit 4e04d16, signed off on run release_1_2: `make signoff SIGNOFF_ARGS=--release` on a clean
 checkout gave SIGNOFF PASS for both sign-off configurations, release 1.1's (`signoff/nisqually_ptd.toml`) and
@@ -37,30 +53,33 @@ f12feffe6ac77923d4e72e05673b3b18) and signed it off again with its own configura
 **Release 1.0** is commit 7e1289d, signed off on run release_1_0 (`runs/release_1_0.rst`), with the same RTL and outline,
 no spare cells and plain fill.
 
-The RTL is frozen at commit 01eee95, with the outline of 186.516 x 187.650 um that 52% utilization gives (35,000 um2).
-The figures below come from run release_1_2 on the ECO's layout (records in `runs/`). Every figure on a macro path rests on the typical-only
-SRAM views, with the 10% derate that the constraints give them, so it is an estimate.
+The RTL of releases 1.0 to 1.2 is frozen at commit 01eee95, with the outline of 186.516 x 187.650 um that 52%
+utilization gives (35,000 um2); the grade keeps it. The figures below come from run release_1_2 on the ECO's layout and
+from run release_2_0 on the grade's (records in `runs/`). Every figure on a macro path rests on the typical-only SRAM
+views, with the 10% derate that the constraints give them, so it is an estimate.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.2, 800 MHz (run release_1_2) | Release 2.0, 1 GHz (run release_2_0) |
 |---|---|---|---|
-| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | release_1_2 |
-| Setup at SS, func and capture | clk_core 1.25 ns, clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | release_1_2 |
-| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.0 ps | release_1_2 |
-| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | release_1_2 |
-| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | release_1_2 |
-| Skew | at most 80 ps per domain and mode | 49.6 ps at most by the own clock report (clk_core, scan_clk); 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | release_1_2 |
-| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | release_1_2 |
-| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | release_1_2 |
-| Starting utilization | 52% | 51.9% at the floorplan; routed 57.3% without the spares, 57.6% with them, 94.5% with the decaps | release_1_2 |
-| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | release_1_2 |
-| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | release_1_2 |
-| Signal layers | M1 to M7 | M1 to M7 | release_1_2 |
-| Router DRC | none | 0 markers; the ECO's router left 0 as well | release_1_2 |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV), fed over the M8 pins | release_1_2 |
-| Scan | 32 chains of at most 500 flops | 32 chains of 417 and 418 with the 70 spare flops, ordered on the clock tree, shifted through on the netlist | release_1_2 |
-| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | release_1_2 |
-| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | release_1_2 |
-| Metal-only fix (release 1.2) | no cell added, removed, resized or moved; at most 14 nets rerouted (Specification, Changes after tape-out) | 0, 0, 0, 0; 14 nets, on M1 to M4 and V1 to V3 only | release_1_2 |
+| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | 5.000 GB/s, 0 words dropped (bench at 1.0 ns) |
+| Setup at SS, func and capture | clk_core 1.25 ns (800 MHz) or 1.0 ns (1 GHz), clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | +29.6 ps, the worst of both clocks (lane 1's parse) |
+| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.0 ps | +697.8 ps |
+| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | +4.6 ps at FF, +17.0 ps at SS |
+| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | 322.4 ps at most (capture clk_core) |
+| Skew | at most 80 ps per domain and mode | 49.6 ps by the own clock report; 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | 40.8 ps by the own clock report; 56.3 ps by the sign-off's measure |
+| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | 41.4 ps at most at SS, 35.8 ps at FF |
+| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | 5.1% (2,723 of 53,676 cells), 62.6% of the cells' leakage |
+| Starting utilization | 52% | 51.9% at the floorplan; routed 57.6% with the spares, 94.5% with the decaps | 52.1% at the floorplan in the fixed outline; routed 58.0% with the spares |
+| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | the same, with release 1.2's pins and pin order |
+| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | 53,676 routed (910 spare cells, 1,645 hold buffers), plus the taps and the fill |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
+| Router DRC | none | 0 markers; the ECO's router left 0 as well | 0 markers |
+| Static IR drop | 3% per rail, macro powers at the grade's rate | 1.20% (8.4 mV), fed over the M8 pins | 1.40% (9.8 mV) |
+| Power, workload | reported | 86.07 mW | 104.55 mW (clock tree 4.80, sequential 9.27, combinational 6.26, macros 84.21, leakage 2.43) |
+| Scan | 32 chains of at most 500 flops | 32 chains of 417 and 418 with the 70 spare flops, ordered on the clock tree, shifted through on the netlist | the same |
+| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | met at clk_core 1.0 ns; narrowest clk_core pulse 0.501 ns with the layout's delays (450 ps allowed) |
+| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches |
+| Mutants | 90% in each class | 93.3% and 90% | 93.3% and 90%; two survivors proved equal, two listed in `tb/pending` |
+| Metal-only fix (release 1.2) | no cell added, removed, resized or moved; at most 14 nets rerouted (Specification, Changes after tape-out) | 0, 0, 0, 0; 14 nets, on M1 to M4 and V1 to V3 only | not applicable (a new layout) |
 
 The clock trunk has the plan's double spacing but not its double width, because ASAP7 allows no such width on M6 and M7
 (record clock_tree_first); only the root wire of clk_core is 0.16 um wide.
@@ -79,25 +98,35 @@ targets, insertion, skew and clock slew, the chain trace, the netlist simulation
 delays, the spare cells against their plan, the hand-off set for the chip top and the comparison of its timing models with the block, each also shown
 failing on a broken input). For release 1.2 it also runs the ECO stages on that layout with the spare check of the
 ECO's layout and its two failing cases, and the patched bench's new test on the patched RTL with its expected failure
-on the release 1.1 RTL. It closes with a line `N passed, N failed`. On a clean checkout of commit df6ba88 with an empty HOME it gave 6 passed, 0
-failed, in 39 minutes while the release sign-off and DRC draws shared the machine's 15 cores (release 1.1's took 30).
+on the release 1.1 RTL. For the 1 GHz grade it runs the sign-off of the grade's sources (lock, design, the bench at
+1.0 ns, coverage, mutants), the grade's flow through placement with its own checks and the early sign-off, the check of
+the grade's pin table against release 1.2's layout, and the grade's reset seed with its expected failure on the
+release 1.2 RTL. It closes with a line `N passed, N failed`. On a clean checkout of commit e70091f with an empty HOME it
+gave 8 passed, 0 failed, in 28 minutes while the grade's record run shared the machine's 15 cores.
 
 The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout. It runs the project's own checks
 of release 1.1's final layout and `signoff run signoff/nisqually_ptd.toml`, then the same own checks of the release 1.2
 layout with those of the ECO (its spare check's failing cases, the new test and its expected failure, the comparison of
 the two syntheses and its failing case, and the equivalence proof of the ECO's netlist against the patched RTL) and
-`signoff run signoff/nisqually_ptd_eco1.toml` (`make signoff SIGNOFF_ARGS=--release` for a release). The sign-off of the
-patched sources (bench, coverage, mutants of the release 1.2 configuration), its own checks other than those named
-above, and the DRC draws run in `make signoff` only, not in CI. From a clean checkout it took 56 minutes on run
-release_1_0, 68 minutes on run release_1_1 and 136 minutes for both configurations on run release_1_2, the last two
-on cores shared with other runs, so CI leaves it out.
+`signoff run signoff/nisqually_ptd_eco1.toml`, and last the own checks of the 1 GHz grade's layout with those of the
+grade (the pin table and the abstract against release 1.2's with the abstract's failing case, the saturation and
+slot-mutant proofs with their failing controls, the continue_end proof on the grade's lane, the reset seed and its
+expected failure on release 1.2's RTL, and the leakage by threshold voltage with its failing case) and `signoff run
+signoff/nisqually_ptd_1ghz.toml`. `SIGNOFF_SETS` picks the configurations (`base`, `eco1`, `1ghz`; all three by
+default), and `SIGNOFF_ARGS=--release` makes it a release. The sign-off of the patched sources (bench, coverage, mutants
+of the release 1.2 configuration), the own checks other than those named above, and the DRC draws run in `make signoff`
+only, not in CI. From a clean checkout it took 56 minutes on run release_1_0, 68 minutes on run release_1_1, 136
+minutes for both 800 MHz configurations on run release_1_2, and 61 minutes for the grade alone on run release_2_0 (6 for the three layouts,
+55 for its checks and sign-off), the
+last three on cores shared with other runs; all three configurations take about the sum, so CI leaves it out.
 
 ## Tools
 
 The project needs the sign-off command `signoff` (version 1.6d), which judges every level; only its SIGNOFF PASS signs the
 block off. Synthesis, placement and routing, simulation and equivalence run on the team's tools, which `tools/README.rst` lists
 with their versions and the steps they run. The rest uses open tools on the machine: OpenROAD (pictures), KLayout (the GDS
-merge), Verilator (the bench, as sign-off runs it), Yosys with SBY and Z3 (the mutant proof), Python 3 and ImageMagick. The ASAP7 platform is read from
+merge), Verilator (the bench, as sign-off runs it), Yosys with its SystemVerilog frontend, SBY and Z3 (the proofs),
+Python 3 and ImageMagick. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
@@ -106,10 +135,12 @@ merge), Verilator (the bench, as sign-off runs it), Yosys with SBY and Z3 (the m
 |---|---|
 | `rtl/` | The RTL, one module per file, and `rtl/sram_models/` with our behavioural models of the macros |
 | `model/`, `tb/` | The reference model and the self-checking testbench; `tb/gate/` holds the netlist benches (scan shift, OCC pulses, reset from X) and `tb/cell_models/` models of the kit cells that the RTL instantiates |
-| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `capture.sdc`) and the layout's own set |
-| `flow/` | Floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and ECO scripts |
+| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `capture.sdc`) and the layout's own set; `constraints/1ghz/` the same for the 1 GHz grade |
+| `flow/` | Floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/grade_1ghz.tcl` the grade's steps |
+| `eco/`, `grade_1ghz/` | Release 1.2's patch and design file; the grade's RTL patch, design file and pin table of release 1.2 |
+| `tests/` | Broken and shadow inputs of the own checks, and `tests/proofs/` the formal proofs' properties |
 | `tools/` | Everything that names the team's tools |
-| `signoff/` | Sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | Sign-off configurations, the specification's locked limits of each grade |
 | `doc/` | Specification, interface specification, integration notes, design review |
 | `runs/` | Run records, the table of runs and the sign-off figures |
 | `scripts/` | The project's own checks, the GDS merge and the CI driver |
@@ -129,42 +160,58 @@ report the hold buffers, scan_en's arrival and the known risks, `make mutant-pro
 equivalent, `make drc-seeds` runs the sign-off's DRC on ten further draws of windows and lists the windows that they
 cover, and `make picture` draws the layout. Release 1.2's ECO is built by `make eco-source` (the patched copy),
 `make eco-synth`, `make eco-layout` and `make eco-gds` into `build/eco1/`, and every check and view target above takes
-`LAYOUT_SET=eco1` to read the ECO's layout and write under `build/eco1/`. Each stage runs on 4 threads, so
-make repeats a layout exactly. The integration notes list the views that the chip top takes.
+`LAYOUT_SET=eco1` to read the ECO's layout and write under `build/eco1/`. The 1 GHz grade builds with `LAYOUT_SET=1ghz`
+on every flow, check and view target above, into `build/1ghz/` (`make grade-source` writes its patched copy); `make
+grade-pins-check`, `make grade-lef-compare`, `make saturation-proof`, `make slot-mutant-proof`, `make
+grade-mutant-proof`, `make grade-bench-reset`, `make grade-bench-release-1-2` and `make leakage-by-vt` are its own
+checks. Each stage runs on 4 threads, so make repeats a layout exactly. The integration notes list the views that the
+chip top takes.
 
 ## Open items
 
-Releases 1.1 and 1.2 close every item of the sign-off; what follows is left to the chip top or is a known limit of the
-kit, and holds for both releases unless it names one.
+Releases 1.1, 1.2 and 2.0 close every item of the sign-off; what follows is left to the chip top or is a known limit of
+the kit, and holds for every release unless it names one.
 
-- Release 1.2 does not simulate the saturation of discarded_words by ignored writes, since the bench would have to
-  preset the counter inside the design; the fix uses the counter's existing saturation. The bench runs at
-  CORES_PER_LANE = 16 only.
-- Release 1.2's mutant draw left one new survivor in lane 0's slot placement (``offset[14:12] + 3'd1``), shown equal to
-  the RTL by a proof whose scripts are not kept in the repository (`runs/release_1_2.rst`).
-
+- The saturation of discarded_words by ignored writes is not simulated, since the bench would have to preset the
+  counter inside the design. `make saturation-proof` proves it instead on the grade's dispatcher, whose counter is
+  release 1.2's: at all ones it stays there, and otherwise it counts by exactly one per trace discard or ignored write.
+  The bench runs at CORES_PER_LANE = 16 only.
+- Release 1.2's mutant draw left a survivor in lane 0's slot placement (``offset[14:12] + 3'd1``). `make
+  slot-mutant-proof` proves the mutated lane equal to the RTL's at every output with stalls, by induction, and its
+  control with a wrong mask fails; the lane is the same in releases 1.2 and 2.0. The proof writes the lane's clock
+  gates as enables, holds scan_enable low and drives the read port as the dispatcher does.
+- The grade's mutant draw left four survivors within the bars: the slot placement above, lane 0's continue_end[1]
+  (`make grade-mutant-proof`), drop_count bit 26, which needs 2^26 dropped pops, and write_defer, which changes only an
+  order that the specification leaves free. The last two are listed in `tb/pending`.
+- The grade's RTL patch was called for by a bench report at 1.0 ns (reset seed 3), not by a path report; no path report
+  called for retiming. The bench cannot offer more than the port's 5 GB/s, so the lanes' 8 GB/s of parse capacity at
+  1 GHz is not measured.
 - The timing models' clock-to-output arcs leave out the 5% OCV derate, which the hand-off SDCs carry and the top must
   apply, and the models keep no exception on an inner point (integration notes).
-- Hold at FF has 4.8 ps to spare at sign-off, on top of the 8 ps hold uncertainty. A top that times the block flat may
-  see a few picoseconds less.
+- Hold at FF has 4.8 ps to spare at sign-off on release 1.2 and 4.6 ps on release 2.0, on top of the 8 ps hold
+  uncertainty. A top that times the block flat may see a few picoseconds less.
 - The SRAMs have typical views only, and no layout in the kit, so macro paths are estimates and the macros are black boxes
   in DRC and LVS. The decaps have no Liberty view, so the power leaves out their leakage.
 - DRC does not cover the whole die. Each sign-off run draws 73 of its 361 windows. Ten further seeds on each of the
-  release 1.0, 1.1 and 1.2 layouts all passed, and covered 234, 233 and 233 windows with the sign-off's own draw. Most
-  windows that no draw reached lie under the SRAM macros; on release 1.2 four of them hold part of the fix's longest net,
-  where the router's check and the sign-off's routing check stand in (`runs/drc_seeds.rst`, `runs/release_1_2.rst`).
-- The sign-off gives 64.7 ps of clock skew where the own clock report gives 49.6 ps per domain and mode. The sign-off
-  counts the scan lock-up latch at its falling, active edge and the OCC's window flops on the clk_core root (design
-  review, Later cases). Both are under the 80 ps limit; the 60 ps aim is met by the own measure only.
-- Capture insertion of clk_core is 331.1 ps, 1.1 ps over the aim of 330 ps and 18.9 ps under the 350 ps limit; lane 0's
-  last-IP registers set it.
-- 1,454 hold buffers remain, most at the port registers (495) and the SRAM inputs (419), which keep extra hold uncertainty
-  in the flow, and 491 on scan links (record release_1_1).
+  release 1.0, 1.1 and 1.2 layouts all passed, and covered 234, 233 and 233 windows with the sign-off's own draw; the
+  further seeds were not run on the grade. Most windows that no draw reached lie under the SRAM macros; on release 1.2
+  four of them hold part of the fix's longest net, where the router's check and the sign-off's routing check stand in
+  (`runs/drc_seeds.rst`, `runs/release_1_2.rst`).
+- The sign-off gives 64.7 ps (release 1.2) and 56.3 ps (release 2.0) of clock skew where the own clock report gives
+  49.6 and 40.8 ps per domain and mode. The sign-off counts the scan lock-up latch at its falling, active edge and the
+  OCC's window flops on the clk_core root (design review, Later cases). All are under the 80 ps limit.
+- Capture insertion of clk_core is 331.1 ps on release 1.2, 1.1 ps over the aim of 330 ps; the grade's is 322.4 ps.
+- 1,454 hold buffers remain on release 1.2 and 1,645 on release 2.0, most at the port registers (495 and 905; on the
+  grade most of them on cap_in, whose first stage stands within 16 um of its pins), the SRAM inputs (419 and 394) and
+  scan links (491 and 302).
 - The return-stack rows sit west of the corridor rather than in the middle third, because the macro plan sets the core width.
 - The output rule for dense trace (Interface specification, Output handshake) binds the image-walk block, and at
   CORES_PER_LANE = 12 one return-stack macro per lane would be idle.
-- Three mutants survive within the bars: lane 0's continue_end[1] is equivalent (`make mutant-proof`), drop_count bit 26
-  needs 2^26 dropped pops, and write_defer changes only an order that the specification leaves free (record bench).
+- Releases 1.1 and 1.2 keep three survivors within the bars: lane 0's continue_end[1] is equivalent (`make
+  mutant-proof`), drop_count bit 26 needs 2^26 dropped pops, and write_defer changes only an order that the
+  specification leaves free (record bench).
 - Structural repeats that remain: the chain assembly in `flow/scan_stitch.tcl` and `flow/scan_reorder.tcl`, the
-  netlist benches' common instance and clock set-up in `tb/gate/`, and the reading of the LEFs in the ECO's routing and
-  final steps, which repeats that of `flow/setup.tcl` because release 1.1's flow scripts stay as they were.
+  netlist benches' common instance and clock set-up in `tb/gate/`, the reading of the LEFs in the ECO's routing and
+  final steps, which repeats that of `flow/setup.tcl` because release 1.1's flow scripts stay as they were, the
+  grade's clock-driver sizing loop, which repeats the tree stage's for the same reason, the grade's constraints, which
+  repeat release 1.2's with their 1 GHz bounds, and the proof targets, which follow `scripts/mutant_proof.mk`.
