@@ -101,8 +101,9 @@ ECO's layout and its two failing cases, and the patched bench's new test on the 
 on the release 1.1 RTL. For the 1 GHz grade it runs the sign-off of the grade's sources (lock, design, the bench at
 1.0 ns, coverage, mutants), the grade's flow through placement with its own checks and the early sign-off, the check of
 the grade's pin table against release 1.2's layout, and the grade's reset seed with its expected failure on the
-release 1.2 RTL. It closes with a line `N passed, N failed`. On a clean checkout of commit e70091f with an empty HOME it
-gave 8 passed, 0 failed, in 28 minutes while the grade's record run shared the machine's 15 cores.
+release 1.2 RTL. It closes with a line `N passed, N failed`. On a clean checkout of commit 5cd1a2d with an empty HOME it
+gave 8 passed, 0 failed, in 25 minutes on an otherwise quiet machine (28 minutes for commit e70091f beside the grade's
+record run).
 
 The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout. It runs the project's own checks
 of release 1.1's final layout and `signoff run signoff/nisqually_ptd.toml`, then the same own checks of the release 1.2
@@ -134,7 +135,7 @@ Python 3 and ImageMagick. The ASAP7 platform is read from
 | Path | Contents |
 |---|---|
 | `rtl/` | The RTL, one module per file, and `rtl/sram_models/` with our behavioural models of the macros |
-| `model/`, `tb/` | The reference model and the self-checking testbench; `tb/gate/` holds the netlist benches (scan shift, OCC pulses, reset from X) and `tb/cell_models/` models of the kit cells that the RTL instantiates |
+| `model/`, `tb/` | The reference model and the self-checking testbench; `tb/gate/` holds the netlist benches (scan shift, OCC pulses, reset from X), `tb/cell_models/` models of the kit cells that the RTL instantiates, and `tb/pending` the weaknesses that the locked bench leaves |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `capture.sdc`) and the layout's own set; `constraints/1ghz/` the same for the 1 GHz grade |
 | `flow/` | Floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/grade_1ghz.tcl` the grade's steps |
 | `eco/`, `grade_1ghz/` | Release 1.2's patch and design file; the grade's RTL patch, design file and pin table of release 1.2 |
