@@ -5,14 +5,19 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 # The layout that a call builds and checks: release 1.1's (base), the release
-# 1.2 ECO on it (eco1), or the 1 GHz grade of release 2.0 (1ghz), which has a
-# flow, constraints and sources of its own. The own checks, the views and the
-# sign-off read the set's final layout and write under its own folder.
+# 1.2 ECO on it (eco1), the 1 GHz grade of release 2.0 (1ghz), which has a
+# flow, constraints and sources of its own, or release 2.1 (1ghz_lp), the grade
+# with its macros' clocks gated. The own checks, the views and the sign-off
+# read the set's final layout and write under its own folder.
 LAYOUT_SET ?= base
 SOURCE_RTL := $(sort $(wildcard rtl/*.v))
 GRADE := build/1ghz
 GRADE_SRC := $(GRADE)/src
 GRADE_CONFIG := signoff/nisqually_ptd_1ghz.toml
+LOW_POWER := build/1ghz_lp
+LOW_POWER_SRC := $(LOW_POWER)/src
+LOW_POWER_CONFIG := signoff/nisqually_ptd_1ghz_lp.toml
+GRADE_FLOW_ENV := FLOORPLAN_DIE="186.516 187.650" FLOW_PIN_TABLE=grade_1ghz/pins_release_1_2.csv
 ifeq ($(LAYOUT_SET),1ghz)
 FLOW := $(GRADE)/flow
 LATE := $(GRADE)/flow_cts
@@ -22,7 +27,17 @@ RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(SOURCE_RTL))
 SOURCE_DEPS := $(GRADE_SRC)/applied
 CONSTRAINT_DIR := constraints/1ghz
 # The grade's own flow steps, and release 1.2's die and core
-FLOW_ENV := FLOW_GRADE=flow/grade_1ghz.tcl FLOORPLAN_DIE="186.516 187.650" FLOW_PIN_TABLE=grade_1ghz/pins_release_1_2.csv
+FLOW_ENV := FLOW_GRADE=flow/grade_1ghz.tcl $(GRADE_FLOW_ENV)
+else ifeq ($(LAYOUT_SET),1ghz_lp)
+FLOW := $(LOW_POWER)/flow
+LATE := $(LOW_POWER)/flow_cts
+SIGNOFF_CONFIG := $(LOW_POWER_CONFIG)
+LIMITS := signoff/nisqually_ptd_1ghz_lp.limits.toml
+RTL := $(patsubst rtl/%,$(LOW_POWER_SRC)/rtl/%,$(SOURCE_RTL))
+SOURCE_DEPS := $(LOW_POWER_SRC)/applied
+CONSTRAINT_DIR := constraints/1ghz_lp
+# Release 2.0's steps with the macro clock gates' own, and release 1.2's die and core
+FLOW_ENV := FLOW_GRADE=flow/grade_1ghz_lp.tcl $(GRADE_FLOW_ENV)
 else
 FLOW := build/flow
 LATE := build/flow_cts
@@ -34,9 +49,14 @@ CONSTRAINT_DIR := constraints
 FLOW_ENV :=
 endif
 FLOW_SDC := $(CONSTRAINT_DIR)/nisqually_ptd.sdc
+# Synthesis reads release 2.0's file for release 2.1, since it reads no file
+# through a link, and release 2.1's links to release 2.0's. The macro gates'
+# latency is for placement alone.
+SYNTH_SDC := $(if $(filter 1ghz_lp,$(LAYOUT_SET)),constraints/1ghz/nisqually_ptd.sdc,$(FLOW_SDC))
 MODE_SDC := $(CONSTRAINT_DIR)/func.sdc $(CONSTRAINT_DIR)/shift.sdc $(CONSTRAINT_DIR)/capture.sdc
 CONSTRAINTS := $(wildcard $(CONSTRAINT_DIR)/*.sdc)
-SETUP_SCRIPTS := flow/setup.tcl flow/libraries.tcl $(if $(FLOW_ENV),flow/grade_1ghz.tcl grade_1ghz/pins_release_1_2.csv)
+SETUP_SCRIPTS := flow/setup.tcl flow/libraries.tcl $(if $(FLOW_ENV),flow/grade_1ghz.tcl grade_1ghz/pins_release_1_2.csv) \
+	$(if $(filter 1ghz_lp,$(LAYOUT_SET)),flow/grade_1ghz_lp.tcl)
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcells.tcl \
 	flow/occ_place.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
@@ -89,8 +109,17 @@ CHECKS_OUT := $(GRADE)
 DESIGN_JSON := grade_1ghz/design.json
 # The OCC bench runs clk_core at the grade's period.
 NETSIM_PLUSARGS := +core_period_ns=1.0
+else ifeq ($(LAYOUT_SET),1ghz_lp)
+FINAL_DB := $(BASE_DB)
+FINAL_DEF := $(BASE_DEF)
+FINAL_SPEF := $(BASE_SPEF)
+FINAL_NETLIST := $(BASE_NETLIST)
+FINAL_GDS := $(BASE_GDS)
+CHECKS_OUT := $(LOW_POWER)
+DESIGN_JSON := grade_1ghz_lp/design.json
+NETSIM_PLUSARGS := +core_period_ns=1.0
 else
-$(error LAYOUT_SET is base, eco1 or 1ghz, not $(LAYOUT_SET))
+$(error LAYOUT_SET is base, eco1, 1ghz or 1ghz_lp, not $(LAYOUT_SET))
 endif
 include scripts/netlist_sims.mk
 
@@ -107,7 +136,7 @@ $(FLOW) $(REPORTS) $(LOGS) $(LATE_LOGS):
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(SOURCE_DEPS) $(CONSTRAINTS) tools/synth.tcl | $(FLOW) $(REPORTS) $(LOGS)
-	$(SYNTHESIZE) $@ $(REPORTS) $(FLOW)/synth_stages $(FLOW_SDC) $(RTL) > $(LOGS)/1_synth.log 2>&1 \
+	$(SYNTHESIZE) $@ $(REPORTS) $(FLOW)/synth_stages $(SYNTH_SDC) $(RTL) > $(LOGS)/1_synth.log 2>&1 \
 		|| { tail -20 $(LOGS)/1_synth.log; exit 1; }
 
 # Floorplan: die, macros, pins, taps, grid, scan flops
@@ -254,15 +283,18 @@ include scripts/eco.mk
 # Release 2.0's 1 GHz grade: its sources and the checks of its own
 include scripts/grade.mk
 
+# Release 2.1: the grade with its macros' clocks gated
+include scripts/low_power.mk
+
 # Every check on the final layout: the project's own checks, then the sign-off command
 OWN_CHECKS := check-final check-spares clock-report scan-enable-report scan-chains scan-sim occ-sim occ-sim-sdf reset-x-sim \
 	handoff compare-views hold-report release-figures
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
 # SIGNOFF_SETS picks the layouts, each with its own checks and its own
-# sign-off configuration: release 1.1's, the release 1.2 ECO on it and the
-# 1 GHz grade of release 2.0, in that order.
-SIGNOFF_SETS ?= base eco1 1ghz
+# sign-off configuration: release 1.1's, the release 1.2 ECO on it, the
+# 1 GHz grade of release 2.0 and release 2.1, in that order.
+SIGNOFF_SETS ?= base eco1 1ghz 1ghz_lp
 signoff:
 	status=0; \
 	for set in $(SIGNOFF_SETS); do \
@@ -270,13 +302,17 @@ signoff:
 	done; \
 	exit $$status
 
-# What each set's sign-off reads, built first. The grade's frozen check and its
-# abstract's comparison read release 1.2's final layout and abstract, which a
-# call of its own builds.
+# What each set's sign-off reads, built first. The frozen check of either
+# grade and its abstract's comparison read release 1.2's final layout and
+# abstract, which a call of its own builds.
 ifeq ($(LAYOUT_SET),1ghz)
 SET_FILES := $(GRADE_SRC)/applied $(SYNTH_NETLIST) $(BASE_DEF) $(BASE_NETLIST) $(BASE_GDS)
 SET_CONFIG := $(GRADE_CONFIG)
 SET_CHECKS := $(OWN_CHECKS) $(GRADE_OWN_CHECKS)
+else ifeq ($(LAYOUT_SET),1ghz_lp)
+SET_FILES := $(LOW_POWER_SRC)/applied $(SYNTH_NETLIST) $(BASE_DEF) $(BASE_NETLIST) $(BASE_GDS)
+SET_CONFIG := $(LOW_POWER_CONFIG)
+SET_CHECKS := $(OWN_CHECKS) $(LOW_POWER_OWN_CHECKS)
 else ifeq ($(LAYOUT_SET),eco1)
 SET_FILES := $(BASE_DEF) $(BASE_NETLIST) $(BASE_GDS) $(ECO_SRC)/applied $(ECO_SYNTH) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
 SET_CONFIG := $(ECO_CONFIG)
@@ -288,7 +324,7 @@ SET_CHECKS := $(OWN_CHECKS)
 endif
 
 signoff-set: $(SET_FILES)
-	$(if $(filter 1ghz,$(LAYOUT_SET)),$(MAKE) --no-print-directory LAYOUT_SET=eco1 eco-layout build/eco1/views/nisqually_ptd.lef)
+	$(if $(filter 1ghz 1ghz_lp,$(LAYOUT_SET)),$(MAKE) --no-print-directory LAYOUT_SET=eco1 eco-layout build/eco1/views/nisqually_ptd.lef)
 	$(MAKE) --no-print-directory signoff-layout SIGNOFF_LAYOUT_CONFIG=$(SET_CONFIG) SIGNOFF_LAYOUT_CHECKS="$(SET_CHECKS)"
 
 signoff-layout:
@@ -327,11 +363,13 @@ clean:
 
 # Small layout picture of the routed design: drawn large enough that the cells show, then reduced
 # With LAYOUT_SET=eco1 the ECO's used spares and new nets get a colour of their own.
-PICTURE_NAME := $(if $(filter eco1,$(LAYOUT_SET)),layout_release_1_2,$(if $(filter 1ghz,$(LAYOUT_SET)),layout_release_2_0,layout_route))
+PICTURE_NAME := $(if $(filter eco1,$(LAYOUT_SET)),layout_release_1_2,$(if $(filter 1ghz,$(LAYOUT_SET)),layout_release_2_0,$(if \
+	$(filter 1ghz_lp,$(LAYOUT_SET)),layout_release_2_1,layout_route)))
 picture: $(FINAL_DEF)
 	mkdir -p $(CHECKS_OUT)/picture
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(realpath $(CHECKS_OUT))/picture/$(PICTURE_NAME).png \
 		$(if $(filter 1ghz,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="u_pass_through.stage*") \
+		$(if $(filter 1ghz_lp,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="*.u_clock_gate.u_cell *.u_write_gate.u_cell *.u_read_gate.u_cell") \
 		$(if $(SPARES_USED),LAYOUT_USED_SPARES=$(SPARES_USED) LAYOUT_DETAIL_AREA="5 85 95 125" \
 		LAYOUT_DETAIL_PICTURE=$(realpath $(CHECKS_OUT))/picture/$(PICTURE_NAME)_detail.png) \
 		$(DRAW) scripts/draw_layout.tcl \

@@ -83,19 +83,19 @@ grade-mutant-proof: $(GRADE_SRC)/applied
 # writes that one): same size and every pin in the same place, and a copy with
 # one pin moved must fail.
 RELEASE_1_2_LEF := build/eco1/views/nisqually_ptd.lef
-GRADE_LEF := $(GRADE)/views/nisqually_ptd.lef
+GRADE_LEF := $(CHECKS_OUT)/views/nisqually_ptd.lef
 .PHONY: grade-lef-compare grade-lef-compare-test
 grade-lef-compare: $(GRADE_LEF)
 	test -f $(RELEASE_1_2_LEF) || { echo "grade-lef-compare: FAIL, no $(RELEASE_1_2_LEF)"; exit 1; }
-	python3 scripts/compare_lef_pins.py $(RELEASE_1_2_LEF) $(GRADE_LEF) | tee $(GRADE)/views/lef_compare.txt
+	python3 scripts/compare_lef_pins.py $(RELEASE_1_2_LEF) $(GRADE_LEF) | tee $(CHECKS_OUT)/views/lef_compare.txt
 
 grade-lef-compare-test: $(GRADE_LEF)
 	test -f $(RELEASE_1_2_LEF) || { echo "grade-lef-compare-test: FAIL, no $(RELEASE_1_2_LEF)"; exit 1; }
-	mkdir -p $(GRADE)/views_test
+	mkdir -p $(CHECKS_OUT)/views_test
 	python3 -c "import re,sys; t=open(sys.argv[1]).read(); \
 		open(sys.argv[2],'w').write(re.sub(r'(PIN rec_valid\n(?:.*\n)*?\s*RECT\s+)186.432 132.576', r'\g<1>186.432 132.600', t, 1))" \
-		$(GRADE_LEF) $(GRADE)/views_test/moved_pin.lef
-	! python3 scripts/compare_lef_pins.py $(RELEASE_1_2_LEF) $(GRADE)/views_test/moved_pin.lef \
-		> $(GRADE)/views_test/lef_compare_test.log 2>&1
-	grep -q 'pin rec_valid is OUTPUT' $(GRADE)/views_test/lef_compare_test.log
+		$(GRADE_LEF) $(CHECKS_OUT)/views_test/moved_pin.lef
+	! python3 scripts/compare_lef_pins.py $(RELEASE_1_2_LEF) $(CHECKS_OUT)/views_test/moved_pin.lef \
+		> $(CHECKS_OUT)/views_test/lef_compare_test.log 2>&1
+	grep -q 'pin rec_valid is OUTPUT' $(CHECKS_OUT)/views_test/lef_compare_test.log
 	echo "compare_lef_pins refused the abstract with rec_valid moved"
