@@ -4,17 +4,21 @@
 # The RTL files are those of design.json, or of the file that DESIGN_JSON names.
 # Options for a run with the delays of a layout: --sdf FILE, --delays min|max,
 # and --expected-checks REGEX for the instances whose timing-check violations
-# are listed without failing the run.
+# are listed without failing the run. --define NAME and --incdir DIR reach the
+# bench's preprocessor.
 set -euo pipefail
 
 sdf=
 delays=max
 expected='^$'
+preprocessor=()
 while [ $# -gt 0 ]; do
     case $1 in
         --sdf) sdf=$2; shift 2 ;;
         --delays) delays=$2; shift 2 ;;
         --expected-checks) expected=$2; shift 2 ;;
+        --define) preprocessor+=("+define+$2"); shift 2 ;;
+        --incdir) preprocessor+=("+incdir+$2"); shift 2 ;;
         *) break ;;
     esac
 done
@@ -52,8 +56,8 @@ echo "tb/gate/$bench.sv" >> "$sources"
 if [ -z "$sdf" ]; then
     # Zero delay: the cells' specify blocks are left out, and files without a
     # timescale get the bench's.
-    exec poppy sim -f "$sources" --top "$bench" -nospecify --timescale 1ns/1ps \
-        --threads 4 --build-threads 4 --seed 1 "$@"
+    exec poppy sim -f "$sources" "${preprocessor[@]}" --top "$bench" -nospecify \
+        --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1 "$@"
 fi
 
 # Delays of the layout on the cells' specify paths and wires. The kit's models
@@ -64,7 +68,7 @@ fi
 report=$build/timing_checks.txt
 rm -f "$report"
 status=0
-poppy sim -f "$sources" --top "$bench" --timescale-override 1ns/1ps \
+poppy sim -f "$sources" "${preprocessor[@]}" --top "$bench" --timescale-override 1ns/1ps \
     -sdf "$delays:$bench.dut=$sdf" -neg_tchk -tchk_report "$report" \
     --threads 4 --build-threads 4 --seed 1 "$@" || status=$?
 
