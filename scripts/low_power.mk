@@ -21,4 +21,5 @@ $(LOW_POWER_SRC)/applied: $(GRADE_SRC)/applied $(LOW_POWER_PATCH)
 	touch $@
 
 # The own checks that only release 2.1 has, beside those of every layout
-LOW_POWER_OWN_CHECKS := grade-pins-check leakage-by-vt leakage-by-vt-test grade-lef-compare grade-lef-compare-test
+LOW_POWER_OWN_CHECKS := grade-pins-check leakage-by-vt leakage-by-vt-test grade-lef-compare grade-lef-compare-test \
+	reset-x-gates-test

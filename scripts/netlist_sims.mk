@@ -12,7 +12,7 @@ NETSIM_SDF ?= $(CHECKS_OUT)/netsim_sdf
 # Plusargs added to every OCC run, such as +core_period_ns=1.0 for the 1 GHz grade
 NETSIM_PLUSARGS ?=
 
-.PHONY: scan-chains scan-sim occ-sim occ-sim-ss occ-sim-ff occ-sim-sdf reset-x-sim netlist-sims-test
+.PHONY: scan-chains scan-sim occ-sim occ-sim-ss occ-sim-ff occ-sim-sdf reset-x-sim netlist-sims-test reset-x-gates-test
 .NOTPARALLEL: netlist-sims-test occ-sim-sdf
 
 # Result lines of a log, then the verdict of the command that wrote it
@@ -74,12 +74,38 @@ occ-sim-ff: scan-chains | $(NETSIM_SDF)
 
 occ-sim-sdf: occ-sim-ss occ-sim-ff
 
+# Release 2.1 has a clock gate in front of each macro clock pin, so its reset
+# run also checks every gate's ENA and SE and every macro clock pin. The bench
+# reads their names from an include that RESET_X_GATES writes into the run's
+# folder, for the RTL or for the netlist.
+ifeq ($(LAYOUT_SET),1ghz_lp)
+RESET_X_GATES := scripts/reset_x_gates.py
+endif
+
+# Reset run of the RTL or a netlist, with the gate list where the release has one
+# $(call reset_x_run,NETLIST|rtl,FOLDER[,DESIGN_JSON])
+reset_x_run = $(if $(RESET_X_GATES),python3 $(RESET_X_GATES) list $(1) $(2)/macro_clock_gates.svh && ) \
+	$(if $(3),DESIGN_JSON=$(3) )$(SIMULATE) $(if $(RESET_X_GATES),--define MACRO_CLOCK_GATES --incdir $(2)) reset_x_tb $(1) $(2)
+
 # Control outputs known after reset, on the RTL and on the netlist
 reset-x-sim: | $(NETSIM)
-	@DESIGN_JSON=$(DESIGN_JSON) $(SIMULATE) reset_x_tb rtl $(NETSIM)/reset_x_rtl > $(NETSIM)/reset_x_rtl.log 2>&1; \
-	$(call netsim_verdict,reset-x-sim (RTL),$(NETSIM)/reset_x_rtl.log,^reset_x:)
-	@$(SIMULATE) reset_x_tb $(SIM_NETLIST) $(NETSIM)/reset_x_netlist > $(NETSIM)/reset_x_netlist.log 2>&1; \
-	$(call netsim_verdict,reset-x-sim (netlist),$(NETSIM)/reset_x_netlist.log,^reset_x:)
+	@{ $(call reset_x_run,rtl,$(NETSIM)/reset_x_rtl,$(DESIGN_JSON)); } > $(NETSIM)/reset_x_rtl.log 2>&1; \
+	$(call netsim_verdict,reset-x-sim (RTL),$(NETSIM)/reset_x_rtl.log,^reset_x(_gates)?:)
+	@{ $(call reset_x_run,$(SIM_NETLIST),$(NETSIM)/reset_x_netlist); } > $(NETSIM)/reset_x_netlist.log 2>&1; \
+	$(call netsim_verdict,reset-x-sim (netlist),$(NETSIM)/reset_x_netlist.log,^reset_x(_gates)?:)
+
+# The macro gate check fails on a copy of the release's RTL in which the gate of
+# u_formatter.u_out_ram0 is also enabled by a flop without reset, and on a copy
+# of the netlist in which ENA of the write gate of u_elastic.u_tag_ram is open.
+reset-x-gates-test: $(if $(RESET_X_GATES),reset-x-sim) | $(NETSIM_FAULTS)
+	@if [ -z "$(RESET_X_GATES)" ]; then echo "reset-x-gates-test: FAIL, LAYOUT_SET=$(LAYOUT_SET) has no macro clock gates"; exit 1; fi
+	@python3 $(RESET_X_GATES) broken-rtl $(DESIGN_JSON) $(NETSIM_FAULTS)/macro_gate_rtl
+	@$(call netsim_refused,reset-x-sim (RTL),$(NETSIM_FAULTS)/macro_gate_rtl.log,u_formatter\.u_out_ram0\.u_clock_gate\.u_cell\.ENA is unknown,\
+		{ $(call reset_x_run,rtl,$(NETSIM_FAULTS)/macro_gate_rtl,$(NETSIM_FAULTS)/macro_gate_rtl/design.json); })
+	@python3 $(RESET_X_GATES) broken-netlist $(SIM_NETLIST) $(NETSIM_FAULTS)/macro_gate.v
+	@$(call netsim_refused,reset-x-sim (netlist),$(NETSIM_FAULTS)/macro_gate.log,u_elastic\.u_tag_ram\.u_write_gate\.u_cell\.ENA is unknown,\
+		{ $(call reset_x_run,$(NETSIM_FAULTS)/macro_gate.v,$(NETSIM_FAULTS)/macro_gate); })
+	@echo "reset-x-gates-test: PASS"
 
 # Every check passes on the netlist and fails on a copy with one fault. The
 # broken copies are simulated with the good netlist's chain table. The timed

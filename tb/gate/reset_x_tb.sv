@@ -92,6 +92,44 @@ module reset_x_tb;
     always @(rec_valid or cap_out_ctrl) check_outputs("after a change");
     always @(negedge clk_core) check_outputs("at a clk_core falling edge");
 
+    // Macro clock gates
+    // Only a release with a clock gate in front of each macro clock pin defines MACRO_CLOCK_GATES. Its include,
+    // written for the RTL or for the netlist, names the gates and connects their ENA and SE and the macro clock pin
+    // that each drives. These must stay known from the release of reset on, or a macro sees an unknown clock.
+    int macro_unknown_events;
+
+`ifdef MACRO_CLOCK_GATES
+    `include "macro_clock_gates.svh"
+
+    bit macro_checking;
+
+    task automatic check_macro_pin(input string name, input logic value, input string when);
+        if ($isunknown(value)) begin
+            macro_unknown_events++;
+            if (macro_unknown_events <= 10) begin
+                $display("reset_x: %0.3f ns: %s is unknown (%b) %s", $realtime, name, value, when);
+            end
+        end
+    endtask
+
+    task automatic check_macro_gates(input string when);
+        if (!macro_checking) begin
+            return;
+        end
+        for (int gate = 0; gate < MACRO_GATES; gate++) begin
+            check_macro_pin({MACRO_GATE_NAME[gate], ".ENA"}, macro_gate_enable[gate], when);
+            check_macro_pin({MACRO_GATE_NAME[gate], ".SE"}, macro_gate_test_enable[gate], when);
+            check_macro_pin(MACRO_CLOCK_NAME[gate], macro_clock[gate], when);
+        end
+    endtask
+
+    always @(macro_gate_enable or macro_gate_test_enable or macro_clock) check_macro_gates("after a change");
+    always @(posedge clk_core) check_macro_gates("at a clk_core rising edge");
+    always @(negedge clk_core) check_macro_gates("at a clk_core falling edge");
+    always @(posedge clk_rx) check_macro_gates("at a clk_rx rising edge");
+    always @(negedge clk_rx) check_macro_gates("at a clk_rx falling edge");
+`endif
+
     initial begin
         realtime asserted;
         realtime released;
@@ -118,6 +156,10 @@ module reset_x_tb;
         rst_core_n = 1'b1;
         rst_rx_n = 1'b1;
         released = $realtime;
+`ifdef MACRO_CLOCK_GATES
+        macro_checking = 1'b1;
+        check_macro_gates("at the release of reset");
+`endif
 
         repeat (CHECK_CYCLES) @(negedge clk_core);
 
@@ -125,7 +167,11 @@ module reset_x_tb;
                  asserted, released, released - asserted, first_edge);
         $display("reset_x: rec_valid and cap_out_ctrl checked up to %0d clk_core cycles after release: %0d unknown, %0d nonzero in reset",
                  CHECK_CYCLES, unknown_events, nonzero_events);
-        if (unknown_events != 0 || nonzero_events != 0) begin
+`ifdef MACRO_CLOCK_GATES
+        $display("reset_x: ENA and SE of %0d macro clock gates and %0d macro clock pins checked up to %0d clk_core cycles after release: %0d unknown",
+                 MACRO_GATES, MACRO_GATES, CHECK_CYCLES, macro_unknown_events);
+`endif
+        if (unknown_events != 0 || nonzero_events != 0 || macro_unknown_events != 0) begin
             $display("reset_x: FAIL");
             $fatal(1, "reset_x failed");
         end
