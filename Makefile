@@ -110,11 +110,12 @@ DESIGN_JSON := grade_1ghz/design.json
 # The OCC bench runs clk_core at the grade's period.
 NETSIM_PLUSARGS := +core_period_ns=1.0
 else ifeq ($(LAYOUT_SET),1ghz_lp)
-FINAL_DB := $(BASE_DB)
-FINAL_DEF := $(BASE_DEF)
-FINAL_SPEF := $(BASE_SPEF)
-FINAL_NETLIST := $(BASE_NETLIST)
-FINAL_GDS := $(BASE_GDS)
+# Two more ECO stages mend the clock-path slew that the one before left.
+FINAL_DB := $(LATE)/6_3_eco.odb
+FINAL_DEF := $(LATE)/6_3_eco.def
+FINAL_SPEF := $(LATE)/6_3_eco.spef
+FINAL_NETLIST := $(LATE)/6_3_final.v
+FINAL_GDS := $(LATE)/6_3_final.gds
 CHECKS_OUT := $(LOW_POWER)
 DESIGN_JSON := grade_1ghz_lp/design.json
 NETSIM_PLUSARGS := +core_period_ns=1.0
@@ -310,7 +311,7 @@ SET_FILES := $(GRADE_SRC)/applied $(SYNTH_NETLIST) $(BASE_DEF) $(BASE_NETLIST) $
 SET_CONFIG := $(GRADE_CONFIG)
 SET_CHECKS := $(OWN_CHECKS) $(GRADE_OWN_CHECKS)
 else ifeq ($(LAYOUT_SET),1ghz_lp)
-SET_FILES := $(LOW_POWER_SRC)/applied $(SYNTH_NETLIST) $(BASE_DEF) $(BASE_NETLIST) $(BASE_GDS)
+SET_FILES := $(LOW_POWER_SRC)/applied $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 SET_CONFIG := $(LOW_POWER_CONFIG)
 SET_CHECKS := $(OWN_CHECKS) $(LOW_POWER_OWN_CHECKS)
 else ifeq ($(LAYOUT_SET),eco1)
@@ -385,3 +386,5 @@ include scripts/hold_report.mk
 include scripts/release_figures.mk
 include scripts/mutant_proof.mk
 include scripts/proofs.mk
+include scripts/power_report.mk
+include scripts/wrapper_proofs.mk

@@ -68,6 +68,8 @@ set_wire_rc -clock -layers {M6 M5}
 set_routing_layers -signal M2-M7 -clock M6-M7
 estimate_parasitics -placement
 
+flow_hook macro_gates_before_tree
+
 # SRAM clock pins off the tree
 # The tree builder balances macros on a tree of their own, and with them on it
 # every register came 40 ps later. Their clock pins are taken off here and
@@ -220,6 +222,7 @@ foreach entry $macro_clocks {
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $distance $gap]
 }
 global_connect
+flow_hook macro_gates_after_feeds
 
 # Samples of each tree's registers, the OCC window flops aside
 set window_flops {}
@@ -324,6 +327,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {!$sized} break
 }
 flow_hook clock_slew
+flow_hook after_clock_slew
 set_max_transition 45 -clock_path [all_clocks]
 detailed_placement
 elapsed "macro and window balancing"

@@ -6,6 +6,16 @@ read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 set report_dir $::env(FLOW_OUT)/reports
+
+# Stage name: a second ECO stage (FLOW_ECO_STAGE=6_2_eco) writes its own files.
+set stage 6_1_eco
+set netlist 6_final.v
+set prefix 6_1
+if {[info exists ::env(FLOW_ECO_STAGE)]} {
+    set stage $::env(FLOW_ECO_STAGE)
+    set prefix [string range $stage 0 2]
+    set netlist ${prefix}_final.v
+}
 file mkdir $report_dir
 set started [clock seconds]
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -48,11 +58,13 @@ set hold_margin 5
 set hold_ends [llength [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $hold_margin]]
 puts "eco: $hold_ends hold ends within $hold_margin ps at ff"
-if {$hold_ends == 0} {
-    save_stage 6_1_eco
-    write_verilog $::env(FLOW_OUT)/6_final.v
+set ::eco_clock_fixes 0
+flow_hook eco_clock_check
+if {$hold_ends == 0 && $::eco_clock_fixes == 0} {
+    save_stage $stage
+    write_verilog $::env(FLOW_OUT)/$netlist
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $::env(FLOW_OUT)/6_1_eco.spef
+    write_spef $::env(FLOW_OUT)/$stage.spef
     elapsed "eco stage, nothing to do,"
     exit
 }
@@ -74,6 +86,7 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+flow_hook eco_clock_slew
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin $hold_margin -hold_beyond 5 -hold_missed_only
 
@@ -146,20 +159,20 @@ elapsed "hold repair"
 
 # The fill goes back before the router runs, as in the routing stage.
 fill_rows
-detailed_route -output_drc $report_dir/6_1_eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 elapsed "detailed route"
 
-drt::check_drc -output_file $report_dir/6_1_drc.rpt
-puts "eco: [violations $report_dir/6_1_drc.rpt] violations in the filled layout"
+drt::check_drc -output_file $report_dir/${prefix}_drc.rpt
+puts "eco: [violations $report_dir/${prefix}_drc.rpt] violations in the filled layout"
 
 # The layout is saved before extraction, which drops the router's patches.
-save_stage 6_1_eco
-write_verilog $::env(FLOW_OUT)/6_final.v
+save_stage $stage
+write_verilog $::env(FLOW_OUT)/$netlist
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FLOW_OUT)/6_1_eco.spef
-read_spef $::env(FLOW_OUT)/6_1_eco.spef
+write_spef $::env(FLOW_OUT)/$stage.spef
+read_spef $::env(FLOW_OUT)/$stage.spef
 report_slack "eco"
-report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/6_1_hold.txt
+report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/${prefix}_hold.txt
 report_design_area
 elapsed "eco stage"

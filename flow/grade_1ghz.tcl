@@ -85,11 +85,16 @@ proc grade_pins {} {
 # 45.3 ps once routed. Every clock driver, gate or buffer, with a pin over
 # 37 ps on the estimate is raised a size at a time.
 proc grade_clock_slew {} {
+    grade_clock_drivers 37
+    grade_clock_feeds
+}
+
+proc grade_clock_drivers {limit} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set gate_sizes {ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
     set buffer_sizes {2 3 4 6f 8 10 12f 16f 24}
-    set_max_transition 37 -clock_path [all_clocks]
+    set_max_transition $limit -clock_path [all_clocks]
     for {set pass 1} {$pass <= 4} {incr pass} {
         estimate_parasitics -placement
         with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
@@ -104,7 +109,11 @@ proc grade_clock_slew {} {
         dict for {name inst} $drivers {
             set master [[$inst getMaster] getName]
             if {[regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(.*)$} $master -> size vt]} {
-                set next [lindex $gate_sizes [expr {[lsearch -exact $gate_sizes $size] + 1}]]
+                set sizes $gate_sizes
+                if {[info exists ::macro_gates] && [dict exists $::macro_gates $name]} {
+                    set sizes $::macro_gate_sizes
+                }
+                set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
                 set next_master ${next}_ASAP7_75t_$vt
             } elseif {[regexp {^BUFx([0-9]+f?)_ASAP7_75t_(.*)$} $master -> size vt]} {
                 set next [lindex $buffer_sizes [expr {[lsearch -exact $buffer_sizes $size] + 1}]]
@@ -117,10 +126,15 @@ proc grade_clock_slew {} {
             puts "grade: $name raised to $next_master"
             incr sized
         }
-        puts "grade: clock slew pass $pass, [dict size $drivers] drivers over 37 ps, $sized raised"
+        puts "grade: clock slew pass $pass, [dict size $drivers] drivers over $limit ps, $sized raised"
         if {!$sized} break
     }
     set_max_transition 40 -clock_path [all_clocks]
+}
+
+proc grade_clock_feeds {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
 
     # The SRAM clock pins lie on the macros' edges, and the routed wire from
     # each pin's own feed buffer goes round the macro: a return-stack feed

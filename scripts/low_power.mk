@@ -20,6 +20,31 @@ $(LOW_POWER_SRC)/applied: $(GRADE_SRC)/applied $(LOW_POWER_PATCH)
 	patch -p1 -d $(LOW_POWER_SRC) < $(LOW_POWER_PATCH)
 	touch $@
 
-# The own checks that only release 2.1 has, beside those of every layout
+# Second and third ECO stages, and the GDS of the release's final layout
+.PHONY: low-power-layout
+low-power-layout: $(FINAL_DB) $(FINAL_GDS)
+
+ifeq ($(LAYOUT_SET),1ghz_lp)
+# $(call low_power_eco,STAGE,FROM)
+define low_power_eco
+$(LATE)/$(1).odb $(LATE)/$(1).def $(LATE)/$(1).spef $(LATE)/$(subst _eco,,$(1))_final.v &: $(LATE)/$(2).odb \
+		$(LATE)/$(2).spef $(CTS_SDC) flow/eco.tcl $(SETUP_SCRIPTS) | $(LATE_LOGS)
+	$(FLOW_ENV) FLOW_OUT=$(LATE) FLOW_DB=$(LATE)/$(2).odb FLOW_SDC=$(CTS_SDC) FLOW_SPEF=$(LATE)/$(2).spef \
+		FLOW_ECO_STAGE=$(1) $(LAYOUT) flow/eco.tcl > $(LATE_LOGS)/$(1).log 2>&1 \
+		|| { grep '^eco:' $(LATE_LOGS)/$(1).log; tail -5 $(LATE_LOGS)/$(1).log; exit 1; }
+	grep -E '^(eco|grade):' $(LATE_LOGS)/$(1).log
+endef
+$(eval $(call low_power_eco,6_2_eco,6_1_eco))
+$(eval $(call low_power_eco,6_3_eco,6_2_eco))
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.sh | $(LATE_LOGS)
+	scripts/stream_gds.sh $(FINAL_DEF) $@ > $(LATE_LOGS)/6_3_gds.log 2>&1 \
+		|| { tail -20 $(LATE_LOGS)/6_3_gds.log; exit 1; }
+endif
+
+# The own checks that only release 2.1 has, beside those of every layout. The
+# release's patch leaves the lanes and the dispatcher's logic as release 2.0
+# has them, so release 2.0's proofs on those stand for its two lane survivors
+# and for the saturation of discarded_words.
 LOW_POWER_OWN_CHECKS := grade-pins-check leakage-by-vt leakage-by-vt-test grade-lef-compare grade-lef-compare-test \
-	reset-x-gates-test
+	reset-x-gates-test power-report power-report-test wrapper-proofs saturation-proof slot-mutant-proof grade-mutant-proof

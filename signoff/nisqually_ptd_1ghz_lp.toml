@@ -23,8 +23,8 @@ sdc = ["constraints/1ghz_lp/capture.sdc"]
 # 2.0's with the release's own RTL patch.
 [files]
 synth = "$release/flow/1_synth.v"
-def = "$release/flow_cts/6_1_eco.def"
-gds = "$release/flow_cts/6_final.gds"
+def = "$release/flow_cts/6_3_eco.def"
+gds = "$release/flow_cts/6_3_final.gds"
 
 # The release's build folder; a trial layout is judged with -D release=FOLDER.
 [vars]
