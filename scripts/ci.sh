@@ -33,6 +33,12 @@ signoff run signoff/nisqually_ptd_1ghz.toml --only lock,design,bench,coverage,mu
     --out build/1ghz/signoff_function -j 4 > build/ci/signoff_function_1ghz.log 2>&1 &
 grade_function_job=$!
 
+# The same for release 2.1, on its patched sources
+make low-power-source LAYOUT_SET=1ghz_lp > build/ci/low_power_source.log 2>&1
+signoff run signoff/nisqually_ptd_1ghz_lp.toml --only lock,design,bench,coverage,mutants \
+    --out build/1ghz_lp/signoff_function -j 4 > build/ci/signoff_function_1ghz_lp.log 2>&1 &
+low_power_function_job=$!
+
 # The flow through placement with its own checks, then constraints and taps of the placed design
 flow_started=$SECONDS
 make ci-flow > build/ci/flow.log 2>&1
@@ -55,6 +61,11 @@ eco_bench_started=$SECONDS
 { make eco-bench eco-bench-release-1-1 && make LAYOUT_SET=1ghz grade-bench-reset grade-bench-release-1-2; } \
     > build/ci/eco_bench.log 2>&1 &
 eco_bench_job=$!
+
+# Release 2.1's gated macro wrappers against release 2.0's, with their failing controls
+wrapper_started=$SECONDS
+make LAYOUT_SET=1ghz_lp wrapper-proofs > build/ci/wrapper_proofs.log 2>&1 &
+wrapper_job=$!
 
 # Clock trees, routing, GDS and the project's own checks of the routed layout:
 # floorplan, scan and cell targets, spare cells, insertion and skew, the chain trace and the
@@ -86,6 +97,12 @@ report signoff_function $? $((SECONDS - started))
 
 wait "$grade_function_job"
 report signoff_function_1ghz $? $((SECONDS - started))
+
+wait "$wrapper_job"
+report wrapper_proofs $? $((SECONDS - wrapper_started))
+
+wait "$low_power_function_job"
+report signoff_function_1ghz_lp $? $((SECONDS - started))
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -162,6 +162,78 @@ foreach corner {ss ff} {
     }
 }
 
+# Macro clock pins and their gates
+# Where a clock gate of its own drives a macro's feed (release 2.1), each
+# macro clock pin is listed with its gate: insertion at the slow corner,
+# midway, and the worse slew of both corners at the gate's output and the pin.
+proc midway_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene ss -digits 3 $pin]
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc figure {value} {
+    expr {$value eq "" ? "none" : [format %.1f $value]}
+}
+
+proc worst_slew {pin} {
+    set worst ""
+    foreach corner {ss ff} {
+        with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
+        set number {-?[0-9]+\.[0-9]+}
+        if {[regexp "\\^ $number:($number) v $number:($number)" $text -> rise fall]} {
+            set worst [expr {$worst eq "" ? max($rise, $fall) : max($worst, $rise, $fall)}]
+        }
+    }
+    return $worst
+}
+
+set macro_rows {}
+set ungated 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set gate ""
+        set net [$iterm getNet]
+        for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+            }
+            if {$driver eq ""} break
+            set master [[$driver getMaster] getName]
+            if {[string match ICG* $master]} {
+                set gate $driver
+                break
+            }
+            if {![string match BUF* $master]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        lappend macro_rows [list [$inst getName]/[[$iterm getMTerm] getName] $gate]
+    }
+}
+if {[llength [lsearch -all -not -index 1 -exact $macro_rows ""]]} {
+    puts [format "%-8s %-40s %8s %8s  %-48s %-18s %8s %8s" $mode "macro clock pin" insert slew gate cell gate_clk gate_slew]
+    foreach row [lsort -index 0 $macro_rows] {
+        lassign $row pin_name gate
+        set pin [get_pins $pin_name]
+        if {$gate eq ""} {
+            puts [format "%-8s %-40s %8s %8s  %s" $mode $pin_name [figure [midway_arrival $pin]] \
+                [figure [worst_slew $pin]] "no gate"]
+            incr ungated
+            continue
+        }
+        set gate_name [$gate getName]
+        set gate_clock [midway_arrival [get_pins $gate_name/CLK]]
+        puts [format "%-8s %-40s %8s %8s  %-48s %-18s %8s %8s" $mode $pin_name [figure [midway_arrival $pin]] \
+            [figure [worst_slew $pin]] $gate_name [[$gate getMaster] getName] [figure $gate_clock] \
+            [figure [worst_slew [get_pins $gate_name/GCLK]]]]
+    }
+}
+
 # Every pin must have been read at both corners
 puts [format "%-8s slew  pins read %d of %d: %d on the clock network in this mode, %d on the layout's clock nets, %d unread" \
     $mode [expr {[dict size $clock_pins] - [dict size $unread]}] [dict size $clock_pins] $network_count \
@@ -176,6 +248,9 @@ if {$failures} {
 }
 if {$slew_failures} {
     lappend messages "clock-path slew over $max_slew ps in mode $mode at $slew_failures corners"
+}
+if {$ungated} {
+    lappend messages "$ungated macro clock pins of mode $mode without a gate of their own"
 }
 if {[dict size $unread]} {
     lappend messages "[dict size $unread] clock-tree pins of mode $mode without a slew reading"

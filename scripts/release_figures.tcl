@@ -293,6 +293,83 @@ if {$corner eq "ss"} {
     }
 }
 
+# Macro clock gates
+# Where each macro clock pin has a gate of its own (release 2.1), every gate's
+# enable is timed for setup at the slow corner, with the gate's lead over its
+# macro pin, and the macros' inputs for hold at the fast corner, by group.
+set macro_gates [get_cells -quiet {*.u_clock_gate.u_cell *.u_write_gate.u_cell *.u_read_gate.u_cell}]
+if {[llength $macro_gates]} {
+    set groups {
+        "return stacks"          u_return_stack*.u_clock_gate.u_cell
+        "reassembly banks"       u_dispatch.u_bank_*.u_clock_gate.u_cell
+        "output buffer"          u_formatter.u_out_ram*.u_clock_gate.u_cell
+        "elastic buffer, write"  u_elastic.*.u_write_gate.u_cell
+        "elastic buffer, read"   u_elastic.*.u_read_gate.u_cell
+    }
+    if {$corner eq "ss" && $mode ne "shift"} {
+        put ""
+        put "Macro gate enables, setup at ss, and each gate's clock lead over its macro pin (rising edge, midway, ps)"
+        put [format "  %-48s %-22s %9s %8s %8s  %s" gate group slack_ps gate_clk macro_clk "worst path from"]
+        set counted 0
+        foreach {group pattern} $groups {
+            foreach gate [get_cells -quiet $pattern] {
+                set name [get_full_name $gate]
+                set paths [find_timing_paths -path_delay max -to [get_pins $name/ENA] -group_path_count 1 \
+                    -endpoint_path_count 1]
+                set result [worst_path $paths]
+                set gate_clock [rising_arrival [get_pins $name/CLK]]
+                set macro_pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/GCLK]] \
+                    -filter "direction == input"]
+                set macro_clock {}
+                # The gate drives a feed buffer and, for a far macro, a repeater: the macro pin is found
+                # down that chain.
+                for {set level 0} {$level < 4 && [llength $macro_pin] == 1} {incr level} {
+                    set cell [get_cells -of_objects $macro_pin]
+                    if {[string match fake* [get_property $cell ref_name]]} {
+                        set macro_clock [rising_arrival $macro_pin]
+                        break
+                    }
+                    set macro_pin [get_pins -quiet -of_objects [get_nets -of_objects \
+                        [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]
+                }
+                if {![llength $result] || ![llength $gate_clock] || ![llength $macro_clock]} {
+                    miss "macro gates: $name has no enable path, clock arrival or macro pin"
+                    continue
+                }
+                lassign $result count slack start end role
+                set gate_mid [expr {([lindex $gate_clock 1] + [lindex $gate_clock 2]) / 2}]
+                set macro_mid [expr {([lindex $macro_clock 1] + [lindex $macro_clock 2]) / 2}]
+                put [format "  %-48s %-22s %9.1f %8.1f %8.1f  %s" $name $group $slack $gate_mid $macro_mid $start]
+                incr counted
+            }
+        }
+        if {$counted != 20} {
+            miss "macro gates: $counted gates timed, not 20"
+        }
+    } elseif {$corner eq "ff"} {
+        put ""
+        put "Macro inputs, hold at $corner (one path per endpoint)"
+        put [format "  %-22s %6s %9s  %s" group paths slack_ps "worst path"]
+        foreach {group pattern} {
+            "return stacks"     u_return_stack*.u_macro
+            "reassembly banks"  u_dispatch.u_bank_*.u_macro
+            "output buffer"     u_formatter.u_out_ram*.u_macro
+            "elastic buffer"    u_elastic.*.u_macro
+        } {
+            set inputs [get_pins -quiet -of_objects [get_cells -quiet $pattern] \
+                -filter "direction == input && is_clock == 0"]
+            set paths [find_timing_paths -path_delay min -to $inputs -group_path_count 1000000 -endpoint_path_count 1]
+            set result [worst_path $paths]
+            if {![llength $result]} {
+                miss "macro inputs: no hold path into the $group"
+                continue
+            }
+            lassign $result count slack start end role
+            put [format "  %-22s %6d %9.1f  %s -> %s" $group $count $slack $start $end]
+        }
+    }
+}
+
 close $report
 if {[llength $missing]} {
     error "release_figures: [llength $missing] figures not found in mode $mode: [join $missing {; }]"
