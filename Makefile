@@ -370,7 +370,8 @@ picture: $(FINAL_DEF)
 	mkdir -p $(CHECKS_OUT)/picture
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(realpath $(CHECKS_OUT))/picture/$(PICTURE_NAME).png \
 		$(if $(filter 1ghz,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="u_pass_through.stage*") \
-		$(if $(filter 1ghz_lp,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="*.u_clock_gate.u_cell *.u_write_gate.u_cell *.u_read_gate.u_cell") \
+		$(if $(filter 1ghz_lp,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="*.u_clock_gate.u_cell *.u_write_gate.u_cell *.u_read_gate.u_cell" \
+		LAYOUT_HIGHLIGHT_NETS="clkbuf_macro_*") \
 		$(if $(SPARES_USED),LAYOUT_USED_SPARES=$(SPARES_USED) LAYOUT_DETAIL_AREA="5 85 95 125" \
 		LAYOUT_DETAIL_PICTURE=$(realpath $(CHECKS_OUT))/picture/$(PICTURE_NAME)_detail.png) \
 		$(DRAW) scripts/draw_layout.tcl \

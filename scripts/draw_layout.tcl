@@ -52,6 +52,13 @@ if {[info exists ::env(LAYOUT_HIGHLIGHT)]} {
     }
 }
 
+# Nets to show with them, such as the macro clock gates' feed wires
+if {[info exists ::env(LAYOUT_HIGHLIGHT_NETS)]} {
+    foreach pattern $::env(LAYOUT_HIGHLIGHT_NETS) {
+        select -type Net -name $pattern -highlight 2
+    }
+}
+
 save_image -area $area -width 700 $::env(LAYOUT_PICTURE)
 
 # A closer view of one region, in um: x_low y_low x_high y_high
