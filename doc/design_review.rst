@@ -140,6 +140,39 @@ release records. Slack below is at SS for setup and at FF for hold, from run rel
      - The sign-off's crossing and exception checks on the grade pass, and each exception's comment gives its 1 GHz
        figure.
 
+Findings on release 2.1
+-----------------------
+
+The plan's section on power recovery at 1 GHz was reviewed against the budgets and at mode changes, from the release 2.0
+record, the RTL, the clock-tree scripts and the kit's Liberty. Figures below are from run release_2_1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Each macro's clock gate beside the macro pin in place of a buffer. No ICG drives that pin over its feed (ICGx1
+       about 325 ps of slew into 28 fF at SS); keeping the feed after the gate adds about 33 ps, makes the macro pins
+       the latest sinks and takes about 20 ps of hold at the SRAM inputs at FF. The enables' setup was understated, and
+       placement, with ideal clocks, sees none of the gate's lead.
+     - high
+     - The gate one level up the tree from the feed tap, driving the kept feed buffer and repeater, sized ICGx2 to
+       ICGx5 by the flow; each enable given to placement with a -130 ps latency on the gate's clock pin.
+     - Own clock report on the routed layout: insertion 342.4 ps at most, skew 58.8 ps, clock-path slew 44.1 ps at SS
+       and 39.1 ps at FF, every macro pin named with its gate (ICGx2 to ICGx5). Gate enables at SS +70.6 ps at the
+       least; hold at the macros' inputs at FF +17.1 ps at the least. The sign-off's slack in every mode passes. Two
+       output-buffer macro pins are the latest capture sinks (342.4 and 337.2 ps), 7.6 ps under the limit, which the
+       finding meant to avoid; listed in the README.
+   * - The elastic buffer's saving was put at about 4 mW, but the workload fills every port cycle, so the register
+       files' write clocks stay enabled and only the read side (62.5% of cycles) saves, about 2 mW.
+     - low
+     - Estimate corrected; the every-macro figure left to the measured output-buffer duty.
+     - ``make power-report``: the register files drop from 11.53 to 9.46 mW (read clocks at 62.0% of their edges,
+       write clocks at 99.3%); the output buffer's duty is 8.4%, and the workload takes 64.24 mW against 104.55.
+
 Later cases
 -----------
 

@@ -140,6 +140,23 @@ pin order and outline to release 1.2's final DEF. For the chip top the grade cha
 On run release_2_0 ``make compare-views LAYOUT_SET=1ghz`` found every arc of the grade's six models within its bound,
 the worst difference being +0.70 ps (capture-write bus, shift SS), and ``make handoff LAYOUT_SET=1ghz`` passed.
 
+Release 2.1 is release 2.0's grade with a clock gate in front of each SRAM clock pin (Specification, Release 2.1),
+written by ``make handoff LAYOUT_SET=1ghz_lp`` into ``build/1ghz_lp/views`` with the same files and checks. Its
+outline, pins, their shapes and their order are release 1.2's, as for release 2.0, held by ``make grade-lef-compare
+LAYOUT_SET=1ghz_lp`` and the sign-off's frozen check. For the chip top it changes these:
+
+* The workload power falls from 104.55 to 64.24 mW at 1 GHz, and the static IR drop with the macro powers scaled to
+  1 GHz from 1.40% (9.8 mV) to 1.14% (8.0 mV).
+* Pins, clocks, port budgets, modes and function are release 2.0's. The timing models, mode SDCs, OCC programming
+  table, netlist, SPEF and GDS are a new layout's and must be taken whole.
+* The mean clock arrivals at the registers moved by a few ps (release record), and the top balances its neighbours to
+  the new figures.
+* In shift mode scan_en opens every macro gate, so a tester sees the macros clocked as before.
+
+On run release_2_1 ``make compare-views LAYOUT_SET=1ghz_lp`` found every arc of the release's six models within its
+bound, the worst difference being +0.90 ps (capture-write bus, shift SS), ``make handoff LAYOUT_SET=1ghz_lp`` passed,
+and ``make grade-lef-compare LAYOUT_SET=1ghz_lp`` found the abstract's size and all 1,000 signal pins as release 1.2's.
+
 Timing models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -357,6 +374,36 @@ On the 1 GHz grade (run release_2_0, the sign-off's measure) the mean arrivals a
      - shift
      - 274.6
      - 174.6
+
+On release 2.1 (run release_2_1, the sign-off's measure) the mean arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Mean arrival at SS (ps)
+     - Mean arrival at FF (ps)
+   * - clk_core
+     - func
+     - 273.7
+     - 179.1
+   * - clk_core
+     - capture
+     - 308.2
+     - 198.8
+   * - clk_rx
+     - func
+     - 253.0
+     - 143.7
+   * - clk_rx
+     - capture
+     - 253.6
+     - 141.9
+   * - scan_clk
+     - shift
+     - 300.2
+     - 187.2
 
 clk_rx and clk_core are asynchronous to each other and to scan_clk. scan_clk runs only in shift, at 10 ns or slower.
 

@@ -854,3 +854,150 @@ Run release_2_0 gave +29.6 ps of setup at SS in func and capture, in lane 1's pa
 of insertion at most (capture clk_core), 40.8 ps of skew and 41.4 ps of clock-path slew by the own clock report; 5.1%
 SLVT cells; 1.40% of static IR drop with the macro powers scaled to 1 GHz; and 104.55 mW on the workload, against
 86.07 mW for release 1.2 at 800 MHz (runs, Release 2.0).
+
+Release 2.1: power recovery at 1 GHz
+------------------------------------
+
+The 1 GHz grade draws 104.55 mW on the workload (run release_2_0), and the probe's enclosure has no fan. Release 2.1
+brings it to at most 80 mW on the same workload at 1.0 ns as a drop-in part for release 2.0: the same outline, ports,
+pin shapes and pin order, release 2.0's function and every target of the requirements at 1 GHz. Releases 1.1, 1.2 and
+2.0 keep their sources and layouts, and make builds all four (``LAYOUT_SET=1ghz_lp`` for this one).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-report`` splits the sign-off's power by instance into macro groups and cell groups, and reads each macro
+clock pin's access duty from the workload's activity. On release 2.0's layout (the sign-off folder of run
+record_2_0) it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock-pin energy (internal), mW
+     - Leakage and fixed macro power, mW
+     - Enable high on the workload
+   * - Return stacks, 8 x 256x64
+     - 21.53
+     - 16.03
+     - 1.8 to 2.2%
+   * - Reassembly banks, 4 x 128x64
+     - 10.79
+     - 5.52
+     - 30.9 to 31.1%
+   * - Output buffer, 4 x 256x64
+     - 10.76
+     - 8.02
+     - 8.4%
+   * - Elastic buffer register files, 2 x 128x64
+     - 8.76 (read 5.38, write 3.38)
+     - 2.76
+     - read 62.0%, write 99.3%
+   * - Cells: clock tree, sequential, combinational
+     - 4.80, 9.27, 6.26
+     -
+     -
+
+Every macro clock pin sees every edge of its clock (edge share 1.000), so each 256x64 or 128x64 macro draws 2.69 mW of
+clock-pin energy whether its enable is high or not, and each register file 4.38 mW. The sign-off adds a fixed 30.0 mW
+for the macros' own power, which no change here can touch.
+
+A macro that sees an edge only when its port is enabled would draw its clock-pin energy times its duty. From the table
+the estimate before the change is 21.1 mW saved on the return stacks, 7.4 on the banks, 9.9 on the output buffer and
+2.0 on the register files' read side (their write clocks stay enabled, since the workload fills every port cycle),
+40.4 mW in all, which takes the workload to about 64.2 mW with the gates' own few microwatts.
+
+The change
+~~~~~~~~~~
+
+Release 2.1's RTL is release 2.0's with a patch of its own (``grade_1ghz_lp/rtl.patch``), which make applies to a copy
+in ``build/1ghz_lp/src``. Each SRAM wrapper gets a ``ptd_clock_gate`` (the kit's ICG) in front of each macro clock
+pin, 20 in all, enabled by that port's own access enable: ce_in for the 16 single-port macros, wen_in for a register
+file's write clock and ren_in for its read clock. The gate's test enable is scan_en, as for the block's other gates, so
+shift clocks every macro as before. The macro keeps its enable, so a gated edge and an enabled edge do the same thing,
+and a macro whose enable is low changes neither its contents nor its read data. No register moves, so the cycle rules
+hold as release 2.0 checks them, on the new RTL with the same bench runs: pop latency worst 3 of 5 cycles, the
+pass-through compared at every edge, and the workload at 5.000 GB/s with no dropped word.
+
+``make wrapper-proofs`` shows each gated wrapper equal to the ungated one at every cycle, contents and read data, with
+the block's macro models, and shows a copy gated by the wrong enable failing.
+
+Clock tree
+~~~~~~~~~~
+
+No gate can drive a macro clock pin over its feed wire, so the gate stands one level up the tree. The tree stage hangs
+each macro pin on the register tree with its own feed buffer as before, and then puts the macro's gate on the input of
+the driver of the leaf buffer that the feed taps, driving the feed buffer (and a return-stack macro's repeater). The
+branch keeps its stage count: gate, feed buffer and pin instead of the leaf's driver, feed buffer and pin. The gate
+stands beside that driver and is sized for its wire to the feed buffer, ICGx2 up to ICGx5, one size for each 10 um.
+
+Placement times with ideal clocks, so the layout's constraints give each gate's clock pin a latency of -130 ps until
+the tree is built, the lead that the gate, the feed buffer and its wire give it over the macro pin.
+
+The formatter's gated branches spread their leaf buffers over up to 67 um, and on the first routed layout nine of
+their inputs reached 45 to 56 ps of clock-path slew, where the tree stage's estimate had them at 26 to 43 ps. Their
+drivers were already BUFx16f and BUFx24, so the routed wire on M5 to M7, with its via stacks, was at fault. Release
+2.1 mends them on the extracted wires in three ECO stages after the routed layout's hold ECO, each reading the
+wires that the one before left: a clock buffer under BUFx16f with a pin over 43 ps is raised a size, a larger one
+gets a twin beside it, fed from the same net, which takes over the farther half of its loads, a buffer left with one
+far load moves halfway to it, and a register clock gate is raised a size. Each stage also pads the hold ends that it
+leaves under 5 ps at FF, as release 2.0's ECO does. Raising drivers, or placing a twin out towards its loads,
+lengthened the net above and moved the excess there, and a builder limit on tree wires of 45 um met the slew but took
+capture insertion to 351.6 ps (runs, Closing release 2.1).
+
+Results
+~~~~~~~
+
+Measured on run release_2_1 and the own checks of its layout (DEF MD5 2fbb7cf33dc7068150ffe008b5b3d01c, the layout of
+run record_2_1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0, mW
+     - Estimate, mW
+     - Release 2.1, mW
+     - Edge share of the macro clock pins
+   * - Return stacks
+     - 37.57
+     - 16.5
+     - 16.49
+     - 1.8 to 2.2%
+   * - Reassembly banks
+     - 16.34
+     - 8.9
+     - 8.91
+     - 30.9 to 31.1%
+   * - Output buffer
+     - 18.78
+     - 8.9
+     - 8.93
+     - 8.4%
+   * - Elastic buffer register files
+     - 11.53
+     - 9.5
+     - 9.46
+     - read 62.0%, write 99.3%
+   * - Clock tree, sequential, combinational cells
+     - 20.34
+     - 20.4
+     - 20.45 (4.73, 9.32, 6.41)
+     -
+   * - Total on the workload
+     - 104.55
+     - 64.2
+     - 64.24
+     -
+
+Every macro clock pin now sees its clock's edges only in its access share, the same share as its enable. The cells
+draw 0.11 mW more, from the 20 gates and the twins, and the macros' fixed 30.0 mW and leakage stand. Register gating
+(the plan's fourth lever) was not needed.
+
+The gate enables meet setup at SS with +70.6 ps at the least (return stack 1, macro 2, from the mark port's tag
+register), each gate's clock leading its macro pin by 53 to 75 ps in func, against the 130 ps that placement assumed.
+Hold at the macros' inputs at FF is +17.1 ps at the least (a reassembly bank's write data), against the about 10 ps of
+release 2.0 (design review, finding 17), since each branch keeps its stage count. Insertion is 342.4 ps at most (capture
+clk_core) and skew 58.8 ps, and every clock pin is under 45 ps of slew at both corners (44.1 ps at SS). Two of the
+output buffer's macro pins are the latest capture sinks, 7.6 ps under the limit. The release record (runs, Release 2.1)
+has every figure against release 2.0.

@@ -34,3 +34,17 @@ grade_seventh (clock drivers over 37 ps raised; stopped at global route),global 
 grade_eighth (setup repaired on the global routes; the release layout),eco,20.3,0.0,4.9,0,0,19826
 record_2_0 (sign-off with --record of the grade's layout; SIGNOFF PASS),sign-off,29.6,0.0,4.6,0,0,19826
 release_2_0 (release sign-off of b930716, the 1 GHz grade; SIGNOFF PASS; same layout as record_2_0),sign-off,29.6,0.0,4.6,0,0,19826
+lp_first (release 2.1: macro gates one level up from the feed taps; clock slew 55.5 ps),eco,9.2,0.0,5.1,0,0,not recorded
+lp_gr_twins (clock drivers raised and twinned on the global routes; root broken),eco,4.8,0.0,5.1,0,0,not recorded
+lp_eco_raise (ECO raises clock buffers over 42 ps; slew 51.2 ps),eco,1.7,0.0,4.0,0,0,not recorded
+lp_eco_twin_half (ECO twins halfway to the far loads; slew 52.0 ps; sign-off slack and electrical passed; 64.29 mW),eco,1.1,0.0,1.5,0,0,not recorded
+lp_cts_twins (twins for long gated trunks at the tree stage; slew 100.7 ps),eco,0.6,0.0,5.3,0,0,not recorded
+lp_wide (long gated trunks on the 0.16 um rule; slew 104.6 ps),eco,-2.8,0.0,5.2,0,0,not recorded
+lp_two_eco (two ECO stages with twins halfway; slew 60.1 ps),eco,0.5,0.0,5.0,0,0,not recorded
+lp_distance_45 (tree wires kept to 45 um; slew 44.5 ps; insertion 351.6 ps),eco,17.6,0.0,5.1,0,0,not recorded
+lp_distance_35 (tree wires kept to 35 um; insertion 379.6 ps),eco,19.3,0.0,5.1,0,0,not recorded
+lp_distance_50 (tree wires kept to 50 um; slew 51.6 ps),eco,17.7,0.0,5.1,0,0,not recorded
+lp_distance_60 (tree wires kept to 60 um; slew 65.2 ps),eco,7.3,0.0,5.1,0,0,not recorded
+lp_distance_45_no_x4 (45 um without BUFx4; slew 57.6 ps),eco,4.9,0.0,5.0,0,0,not recorded
+lp_distance_40_no_x4 (40 um without BUFx4; insertion 371.5 ps),eco,11.7,0.0,4.9,0,0,not recorded
+lp_twin_beside (twins beside their drivers in three ECO stages; slew 44.1 ps; the release layout),eco,0.3,0.0,5.0,0,0,19904
