@@ -5,16 +5,35 @@ Nisqually-PTD is the processor-trace decode slice of a trace-probe ASIC. It take
 lanes, and sends 256-bit records east to the image-walk block, which answers with call and return marks served from per-core
 return stacks. A 256-bit capture-write bus passes north to south through it in exactly two cycles. The block is hardened flat
 in ASAP7 on the slow corner (SS, 0.63 V, 100 C), with about 50,000 placed cells and 18 SRAM macros, in two grades:
-800 MHz (releases 1.0 to 1.2) and 1 GHz (release 2.0), a drop-in part in the same outline.
+800 MHz (releases 1.0 to 1.2) and 1 GHz (releases 2.0 and 2.1), drop-in parts in the same outline. Release 2.1 gates
+each macro's clock and draws 64 mW on the workload where release 2.0 drew 105.
 
-![Routed layout of the 1 GHz grade](runs/layout_release_2_0.png)
+![Routed layout of release 2.1](runs/layout_release_2_1.png)
 
-The picture is the routed design of release 2.0, with the fill and the taps left out, the spare-cell clusters in orange
-and the two stages of the capture-write bus in green at the ends of its corridor: return-stack macros along the north and
-south edges, the elastic buffer on the west edge with the reassembly macros east of it, the output buffer on the east
-side, and the corridor down the middle, full of the bus's repeaters. `runs/layout_release_1_2.png` shows release 1.2.
+The picture is the routed design of release 2.1, with the fill and the taps left out, the spare-cell clusters in orange
+and, in green, the macro clock gates with their feed wires to the macros' clock pins: return-stack macros along the north
+and south edges, the elastic buffer on the west edge with the reassembly macros east of it, the output buffer on the east
+side, and the corridor of the capture-write bus down the middle. `runs/layout_release_2_0.png` and
+`runs/layout_release_1_2.png` show releases 2.0 and 1.2.
 
 ## Status
+
+**Release 2.1** is commit 3272d84, the 1 GHz grade at 64.24 mW on the workload, signed off on run release_2_1: on a clean
+checkout make built all four layouts, releases 1.1's, 1.2's and 2.0's byte for byte as their release runs had them (MD5
+f12feffe..., ebf63a2e... and b0dbb13528e7c31fa199f9e774578b4d), and `make signoff SIGNOFF_SETS=1ghz_lp
+SIGNOFF_ARGS=--release` gave SIGNOFF PASS for `signoff/nisqually_ptd_1ghz_lp.toml`, whose locked limits add a ceiling of
+80 mW on the workload to release 2.0's, with every own check of the layout passed (`runs/release_2_1.rst`). The probe's
+enclosure has no fan, and release 2.0 drew 104.55 mW, half of it the clock-pin energy of 18 macros that saw every edge
+whether they were accessed or not. Release 2.1's RTL patch (`grade_1ghz_lp/rtl.patch`) puts a clock gate in front of
+each of the 20 macro clock pins, enabled by that port's own access enable, so a return-stack macro now sees 2% of the
+edges and the output buffer 8.4%; no register moves, and `make wrapper-proofs` proves each gated wrapper equal to
+release 2.0's. In the layout (`make ... LAYOUT_SET=1ghz_lp`, `flow/grade_1ghz_lp.tcl`) each gate stands one level up
+the tree from its macro's feed tap and drives the kept feed buffer, and three ECO stages on the extracted wires keep
+every clock pin under 45 ps of slew; the search is in `runs/release_2_1_search.rst`. Outline, ports, pin shapes, pin
+order and hand-off set are release 2.0's, held by the sign-off's frozen check against release 1.2's layout and by `make
+grade-lef-compare`. The Specification (Release 2.1) derives the change from `make power-report`. Its record rows in
+`runs/signoff.csv` were written by run record_2_1 on the same layout (DEF MD5 2fbb7cf33dc7068150ffe008b5b3d01c).
+Commits after 3272d84 change only the README, `doc/` and `runs/`.
 
 **Release 2.0** is commit b930716, the 1 GHz grade, signed off on run release_2_0: on a clean checkout make built all three
 layouts, release 1.1's and 1.2's byte for byte as their release runs had them (MD5 f12feffe6ac77923d4e72e05673b3b18 and
@@ -29,7 +48,9 @@ global routes. Its one RTL change (`grade_1ghz/rtl.patch`) holds the elastic buf
 cycles longer, because at 1 GHz the ingest could take a word one clk_rx cycle earlier than the Interface specification
 allows after a clk_core reset. The search that closed it is in `runs/grade_1ghz_search.rst`, and the Specification
 (Release 2.0) derives the grade. Its record rows in `runs/signoff.csv` were written by run record_2_0 on the same layout.
-Commits after b930716 change only the README, `doc/`, `runs/` and `tools/README.rst`.
+The commits between b930716 and release 2.1's work changed only the README, `doc/`, `runs/` and
+`tools/README.rst`; release 2.1's flow changes are hooks that release 2.0 leaves unused, and run release_2_1 rebuilt
+release 2.0's routed DEF byte for byte.
 
 **Release 1.2** is commit 4e04d16, signed off on run release_1_2: `make signoff SIGNOFF_ARGS=--release` on a clean
 checkout gave SIGNOFF PASS for both sign-off configurations, release 1.1's (`signoff/nisqually_ptd.toml`) and
@@ -42,9 +63,10 @@ the 14 changed nets alone. No cell is added, removed, moved or resized, the fill
 masks M1 to M4 and V1 to V3 change; V4 and everything above is held unchanged by the sign-off's frozen check. The
 fix is derived in the Specification (Changes after tape-out) and recorded in `runs/release_1_2.rst`, with the used
 spares, the rerouted nets and every figure against release 1.1. The record `runs/signoff.csv` holds both
-configurations; release 1.2's rows were written by run record_1_2 on the same layout. Commits after 4e04d16 change
-only `runs/`, `doc/`, the README and comments in `flow/eco_spares.tcl`; the ECO stages made again after that comment
-change gave the same DEF (MD5 ebf63a2e149023f8d782f7de7f8f923f).
+configurations; release 1.2's rows were written by run record_1_2 on the same layout. The commits between 4e04d16
+and the grade's work changed only `runs/`, `doc/`, the README and comments in `flow/eco_spares.tcl`; the ECO stages
+made again after that comment change, and in runs release_2_0 and release_2_1, gave the same DEF (MD5
+ebf63a2e149023f8d782f7de7f8f923f).
 
 **Release 1.1** is commit 3fc37ad, signed off on run release_1_1 (`runs/release_1_1.rst`): 70 clusters of spare cells
 on a grid over the core and decap fill, added to release 1.0. Run release_1_2 rebuilt its routed DEF byte for byte (MD5
@@ -54,32 +76,33 @@ f12feffe6ac77923d4e72e05673b3b18) and signed it off again with its own configura
 no spare cells and plain fill.
 
 The RTL of releases 1.0 to 1.2 is frozen at commit 01eee95, with the outline of 186.516 x 187.650 um that 52%
-utilization gives (35,000 um2); the grade keeps it. The figures below come from run release_1_2 on the ECO's layout and
-from run release_2_0 on the grade's (records in `runs/`). Every figure on a macro path rests on the typical-only SRAM
+utilization gives (35,000 um2); both grades keep it. The figures below come from run release_1_2 on the ECO's layout,
+run release_2_0 on the grade's and run release_2_1 on release 2.1's (records in `runs/`). Every figure on a macro path rests on the typical-only SRAM
 views, with the 10% derate that the constraints give them, so it is an estimate.
 
-| Target | Specification | Release 1.2, 800 MHz (run release_1_2) | Release 2.0, 1 GHz (run release_2_0) |
-|---|---|---|---|
-| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | 5.000 GB/s, 0 words dropped (bench at 1.0 ns) |
-| Setup at SS, func and capture | clk_core 1.25 ns (800 MHz) or 1.0 ns (1 GHz), clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | +29.6 ps, the worst of both clocks (lane 1's parse) |
-| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.0 ps | +697.8 ps |
-| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | +4.6 ps at FF, +17.0 ps at SS |
-| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | 322.4 ps at most (capture clk_core) |
-| Skew | at most 80 ps per domain and mode | 49.6 ps by the own clock report; 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | 40.8 ps by the own clock report; 56.3 ps by the sign-off's measure |
-| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | 41.4 ps at most at SS, 35.8 ps at FF |
-| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | 5.1% (2,723 of 53,676 cells), 62.6% of the cells' leakage |
-| Starting utilization | 52% | 51.9% at the floorplan; routed 57.6% with the spares, 94.5% with the decaps | 52.1% at the floorplan in the fixed outline; routed 58.0% with the spares |
-| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | the same, with release 1.2's pins and pin order |
-| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | 53,676 routed (910 spare cells, 1,645 hold buffers), plus the taps and the fill |
-| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
-| Router DRC | none | 0 markers; the ECO's router left 0 as well | 0 markers |
-| Static IR drop | 3% per rail, macro powers at the grade's rate | 1.20% (8.4 mV), fed over the M8 pins | 1.40% (9.8 mV) |
-| Power, workload | reported | 86.07 mW | 104.55 mW (clock tree 4.80, sequential 9.27, combinational 6.26, macros 84.21, leakage 2.43) |
-| Scan | 32 chains of at most 500 flops | 32 chains of 417 and 418 with the 70 spare flops, ordered on the clock tree, shifted through on the netlist | the same |
-| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | met at clk_core 1.0 ns; narrowest clk_core pulse 0.501 ns with the layout's delays (450 ps allowed) |
-| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches |
-| Mutants | 90% in each class | 93.3% and 90% | 93.3% and 90%; two survivors proved equal, two listed in `tb/pending` |
-| Metal-only fix (release 1.2) | no cell added, removed, resized or moved; at most 14 nets rerouted (Specification, Changes after tape-out) | 0, 0, 0, 0; 14 nets, on M1 to M4 and V1 to V3 only | not applicable (a new layout) |
+| Target | Specification | Release 1.2, 800 MHz (run release_1_2) | Release 2.0, 1 GHz (run release_2_0) | Release 2.1, 1 GHz (run release_2_1) |
+|---|---|---|---| --- |
+| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | 5.000 GB/s, 0 words dropped (bench at 1.0 ns) | 5.000 GB/s, 0 words dropped |
+| Setup at SS, func and capture | clk_core 1.25 ns (800 MHz) or 1.0 ns (1 GHz), clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | +29.6 ps, the worst of both clocks (lane 1's parse) | +25.2 ps (lane 1's parse) |
+| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.0 ps | +697.8 ps | +706.6 ps |
+| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | +4.6 ps at FF, +17.0 ps at SS | +4.1 ps at FF, +20.8 ps at SS |
+| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | 322.4 ps at most (capture clk_core) | 342.4 ps at most (capture clk_core, an output-buffer macro pin) |
+| Skew | at most 80 ps per domain and mode | 49.6 ps by the own clock report; 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | 40.8 ps by the own clock report; 56.3 ps by the sign-off's measure | 58.8 ps by the own clock report; 63.0 ps by the sign-off's measure |
+| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | 41.4 ps at most at SS, 35.8 ps at FF | 44.1 ps at most at SS, 39.1 ps at FF |
+| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | 5.1% (2,723 of 53,676 cells), 62.6% of the cells' leakage | 4.6% (2,472 of 54,310 cells), 62.0% of the cells' leakage |
+| Starting utilization | 52% | 51.9% at the floorplan; routed 57.6% with the spares, 94.5% with the decaps | 52.1% at the floorplan in the fixed outline; routed 58.0% with the spares | 52.1% at the floorplan; routed 58.2% with the spares |
+| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | the same, with release 1.2's pins and pin order | the same, with release 1.2's pins and pin order |
+| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | 53,676 routed (910 spare cells, 1,645 hold buffers), plus the taps and the fill | 54,310 routed (910 spare cells, 20 macro gates, 1,820 hold buffers), plus the taps and the fill |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 |
+| Router DRC | none | 0 markers; the ECO's router left 0 as well | 0 markers | 0 markers |
+| Static IR drop | 3% per rail, macro powers at the grade's rate | 1.20% (8.4 mV), fed over the M8 pins | 1.40% (9.8 mV) | 1.14% (8.0 mV) |
+| Power, workload | reported | 86.07 mW | 104.55 mW (clock tree 4.80, sequential 9.27, combinational 6.26, macros 84.21, leakage 2.43) | 64.24 mW (clock tree 4.73, sequential 9.32, combinational 6.40, macros 43.79, leakage 2.43) |
+| Power ceiling, workload (release 2.1) | at most 80 mW at 1 GHz | not applicable | 104.55 mW, no ceiling then | 64.24 mW |
+| Scan | 32 chains of at most 500 flops | 32 chains of 417 and 418 with the 70 spare flops, ordered on the clock tree, shifted through on the netlist | the same | the same, the macro gates open in shift |
+| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | met at clk_core 1.0 ns; narrowest clk_core pulse 0.501 ns with the layout's delays (450 ps allowed) | met at clk_core 1.0 ns; narrowest clk_core pulse 0.500 ns with the layout's delays |
+| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches |
+| Mutants | 90% in each class | 93.3% and 90% | 93.3% and 90%; two survivors proved equal, two listed in `tb/pending` | 93.3% and 90%; no new survivor |
+| Metal-only fix (release 1.2) | no cell added, removed, resized or moved; at most 14 nets rerouted (Specification, Changes after tape-out) | 0, 0, 0, 0; 14 nets, on M1 to M4 and V1 to V3 only | not applicable (a new layout) | not applicable |
 
 The clock trunk has the plan's double spacing but not its double width, because ASAP7 allows no such width on M6 and M7
 (record clock_tree_first); only the root wire of clk_core is 0.16 um wide.
@@ -101,9 +124,10 @@ ECO's layout and its two failing cases, and the patched bench's new test on the 
 on the release 1.1 RTL. For the 1 GHz grade it runs the sign-off of the grade's sources (lock, design, the bench at
 1.0 ns, coverage, mutants), the grade's flow through placement with its own checks and the early sign-off, the check of
 the grade's pin table against release 1.2's layout, and the grade's reset seed with its expected failure on the
-release 1.2 RTL. It closes with a line `N passed, N failed`. On a clean checkout of commit 5cd1a2d with an empty HOME it
-gave 8 passed, 0 failed, in 25 minutes on an otherwise quiet machine (28 minutes for commit e70091f beside the grade's
-record run).
+release 1.2 RTL. For release 2.1 it runs the sign-off of its sources (lock, design, the bench at 1.0 ns, coverage,
+mutants) and the wrapper proofs with their failing controls. It closes with a line `N passed, N failed`. On a clean checkout of commit 3272d84 with an empty HOME it
+gave 10 passed, 0 failed, in 23 minutes on an otherwise quiet machine (25 minutes for commit 5cd1a2d, before release
+2.1's two additions).
 
 The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout. It runs the project's own checks
 of release 1.1's final layout and `signoff run signoff/nisqually_ptd.toml`, then the same own checks of the release 1.2
@@ -113,13 +137,18 @@ the two syntheses and its failing case, and the equivalence proof of the ECO's n
 grade (the pin table and the abstract against release 1.2's with the abstract's failing case, the saturation and
 slot-mutant proofs with their failing controls, the continue_end proof on the grade's lane, the reset seed and its
 expected failure on release 1.2's RTL, and the leakage by threshold voltage with its failing case) and `signoff run
-signoff/nisqually_ptd_1ghz.toml`. `SIGNOFF_SETS` picks the configurations (`base`, `eco1`, `1ghz`; all three by
-default), and `SIGNOFF_ARGS=--release` makes it a release. The sign-off of the patched sources (bench, coverage, mutants
-of the release 1.2 configuration), the own checks other than those named above, and the DRC draws run in `make signoff`
-only, not in CI. From a clean checkout it took 56 minutes on run release_1_0, 68 minutes on run release_1_1, 136
-minutes for both 800 MHz configurations on run release_1_2, and 61 minutes for the grade alone on run release_2_0 (6 for the three layouts,
-55 for its checks and sign-off), the
-last three on cores shared with other runs; all three configurations take about the sum, so CI leaves it out.
+signoff/nisqually_ptd_1ghz.toml`, and last the own checks of release 2.1's layout with those of the release (the pin
+table, the abstract against release 1.2's, the leakage by threshold voltage, the power report by group with its
+failing case, the wrapper proofs, the reset check of the macro gates with its failing cases, and release 2.0's three
+proofs on the lanes and the dispatcher, which the release leaves as they were) and `signoff run
+signoff/nisqually_ptd_1ghz_lp.toml`. `SIGNOFF_SETS` picks the configurations (`base`, `eco1`, `1ghz`, `1ghz_lp`; all
+four by default), and `SIGNOFF_ARGS=--release` makes it a release. The sign-off of the patched sources (bench, coverage, mutants
+of the release 1.2 configuration), release 2.1's flow and layout checks, the own checks other than those named above,
+and the DRC draws run in `make signoff` only, not in CI. From a clean checkout it took 56 minutes on run release_1_0, 68 minutes on run release_1_1, 136
+minutes for both 800 MHz configurations on run release_1_2, 61 minutes for the grade alone on run release_2_0 (6 for the three layouts,
+55 for its checks and sign-off), and 83 minutes for release 2.1 alone on run release_2_1 (8 for all four
+layouts, 75 for its checks and sign-off), the last four on cores shared with other runs; all four configurations
+take about the sum, so CI leaves it out.
 
 ## Tools
 
@@ -136,9 +165,9 @@ Python 3 and ImageMagick. The ASAP7 platform is read from
 |---|---|
 | `rtl/` | The RTL, one module per file, and `rtl/sram_models/` with our behavioural models of the macros |
 | `model/`, `tb/` | The reference model and the self-checking testbench; `tb/gate/` holds the netlist benches (scan shift, OCC pulses, reset from X), `tb/cell_models/` models of the kit cells that the RTL instantiates, and `tb/pending` the weaknesses that the locked bench leaves |
-| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `capture.sdc`) and the layout's own set; `constraints/1ghz/` the same for the 1 GHz grade |
-| `flow/` | Floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/grade_1ghz.tcl` the grade's steps |
-| `eco/`, `grade_1ghz/` | Release 1.2's patch and design file; the grade's RTL patch, design file and pin table of release 1.2 |
+| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `capture.sdc`) and the layout's own set; `constraints/1ghz/` the same for the 1 GHz grade, and `constraints/1ghz_lp/` release 2.1's, links to the grade's but for the layout's own set |
+| `flow/` | Floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/grade_1ghz.tcl` the grade's steps and `flow/grade_1ghz_lp.tcl` release 2.1's |
+| `eco/`, `grade_1ghz/`, `grade_1ghz_lp/` | Release 1.2's patch and design file; the grade's RTL patch, design file and pin table of release 1.2; release 2.1's RTL patch and design file |
 | `tests/` | Broken and shadow inputs of the own checks, and `tests/proofs/` the formal proofs' properties |
 | `tools/` | Everything that names the team's tools |
 | `signoff/` | Sign-off configurations, the specification's locked limits of each grade |
@@ -165,12 +194,14 @@ cover, and `make picture` draws the layout. Release 1.2's ECO is built by `make 
 on every flow, check and view target above, into `build/1ghz/` (`make grade-source` writes its patched copy); `make
 grade-pins-check`, `make grade-lef-compare`, `make saturation-proof`, `make slot-mutant-proof`, `make
 grade-mutant-proof`, `make grade-bench-reset`, `make grade-bench-release-1-2` and `make leakage-by-vt` are its own
-checks. Each stage runs on 4 threads, so make repeats a layout exactly. The integration notes list the views that the
+checks. Release 2.1 builds with `LAYOUT_SET=1ghz_lp` into `build/1ghz_lp/` (`make low-power-source` writes its
+patched copy, `make low-power-layout` runs the flow to its final layout after the third ECO stage); `make
+power-report` (on any layout set), `make wrapper-proofs` and `make reset-x-gates-test` are its own checks. Each stage runs on 4 threads, so make repeats a layout exactly. The integration notes list the views that the
 chip top takes.
 
 ## Open items
 
-Releases 1.1, 1.2 and 2.0 close every item of the sign-off; what follows is left to the chip top or is a known limit of
+Releases 1.1, 1.2, 2.0 and 2.1 close every item of the sign-off; what follows is left to the chip top or is a known limit of
 the kit, and holds for every release unless it names one.
 
 - The saturation of discarded_words by ignored writes is not simulated, since the bench would have to preset the
@@ -181,7 +212,16 @@ the kit, and holds for every release unless it names one.
   slot-mutant-proof` proves the mutated lane equal to the RTL's at every output with stalls, by induction, and its
   control with a wrong mask fails; the lane is the same in releases 1.2 and 2.0. The proof writes the lane's clock
   gates as enables, holds scan_enable low and drives the read port as the dispatcher does.
-- The grade's mutant draw left four survivors within the bars: the slot placement above, lane 0's continue_end[1]
+- Release 2.1's two output-buffer macro pins (out_ram2, out_ram0) are the latest capture sinks of clk_core, at 342.4
+  and 337.2 ps, which the plan meant to avoid; they are 7.6 ps under the 350 ps limit, and their gates, 28 and 43 um
+  from the feed buffers, share one driver.
+- Release 2.1's wrapper proofs take the ICG from its Liberty function, not from its transistors, and assume that both
+  wrappers start with equal contents, since the macro models have no reset; setup of each enable at its gate is left
+  to timing, where the worst is +70.6 ps.
+- Synthesis of releases 2.0 and 2.1 reads no constraints file through a link, so `ports.sdc` and `scan.sdc`, which
+  `constraints/1ghz/` links to, are not read there; the placement and later stages read them, and the layouts close.
+  Found on release 2.1 and left as it is, so that release 2.0 rebuilds as it was.
+- The grade's mutant draw left four survivors within the bars, and release 2.1's draw the same four: the slot placement above, lane 0's continue_end[1]
   (`make grade-mutant-proof`), drop_count bit 26, which needs 2^26 dropped pops, and write_defer, which changes only an
   order that the specification leaves free. The last two are listed in `tb/pending`.
 - The grade's RTL patch was called for by a bench report at 1.0 ns (reset seed 3), not by a path report; no path report
@@ -189,7 +229,7 @@ the kit, and holds for every release unless it names one.
   1 GHz is not measured.
 - The timing models' clock-to-output arcs leave out the 5% OCV derate, which the hand-off SDCs carry and the top must
   apply, and the models keep no exception on an inner point (integration notes).
-- Hold at FF has 4.8 ps to spare at sign-off on release 1.2 and 4.6 ps on release 2.0, on top of the 8 ps hold
+- Hold at FF has 4.8 ps to spare at sign-off on release 1.2, 4.6 ps on release 2.0 and 4.1 ps on release 2.1, on top of the 8 ps hold
   uncertainty. A top that times the block flat may see a few picoseconds less.
 - The SRAMs have typical views only, and no layout in the kit, so macro paths are estimates and the macros are black boxes
   in DRC and LVS. The decaps have no Liberty view, so the power leaves out their leakage.
@@ -198,11 +238,13 @@ the kit, and holds for every release unless it names one.
   further seeds were not run on the grade. Most windows that no draw reached lie under the SRAM macros; on release 1.2
   four of them hold part of the fix's longest net, where the router's check and the sign-off's routing check stand in
   (`runs/drc_seeds.rst`, `runs/release_1_2.rst`).
-- The sign-off gives 64.7 ps (release 1.2) and 56.3 ps (release 2.0) of clock skew where the own clock report gives
-  49.6 and 40.8 ps per domain and mode. The sign-off counts the scan lock-up latch at its falling, active edge and the
+- The sign-off gives 64.7 ps (release 1.2), 56.3 ps (release 2.0) and 63.0 ps (release 2.1) of clock skew where the own
+  clock report gives 49.6, 40.8 and 58.8 ps per domain and mode. The sign-off counts the scan lock-up latch at its falling, active edge and the
   OCC's window flops on the clk_core root (design review, Later cases). All are under the 80 ps limit.
-- Capture insertion of clk_core is 331.1 ps on release 1.2, 1.1 ps over the aim of 330 ps; the grade's is 322.4 ps.
-- 1,454 hold buffers remain on release 1.2 and 1,645 on release 2.0, most at the port registers (495 and 905; on the
+- Capture insertion of clk_core is 331.1 ps on release 1.2, 1.1 ps over the aim of 330 ps; release 2.0's is 322.4 ps
+  and release 2.1's 342.4 ps.
+- 1,454 hold buffers remain on release 1.2, 1,645 on release 2.0 and 1,820 on release 2.1 (496 at the SRAM inputs,
+  whose clocks come later behind the gates), most at the port registers (495 and 905; on the
   grade most of them on cap_in, whose first stage stands within 16 um of its pins), the SRAM inputs (419 and 394) and
   scan links (491 and 302).
 - The return-stack rows sit west of the corridor rather than in the middle third, because the macro plan sets the core width.
@@ -215,4 +257,7 @@ the kit, and holds for every release unless it names one.
   netlist benches' common instance and clock set-up in `tb/gate/`, the reading of the LEFs in the ECO's routing and
   final steps, which repeats that of `flow/setup.tcl` because release 1.1's flow scripts stay as they were, the
   grade's clock-driver sizing loop, which repeats the tree stage's for the same reason, the grade's constraints, which
-  repeat release 1.2's with their 1 GHz bounds, and the proof targets, which follow `scripts/mutant_proof.mk`.
+  repeat release 1.2's with their 1 GHz bounds, release 2.1's layout constraints, which repeat release 2.0's because
+synthesis reads no file through a link, the twin buffer of the ECO stages, which follows the tree stage's clock buffer
+insertion, the three wrapper proofs' harnesses, which differ only in their ports, and the proof targets, which follow
+`scripts/mutant_proof.mk` (the wrapper proofs' run macro follows `scripts/proofs.mk`).
