@@ -124,3 +124,14 @@ Release 1.2 layout
 1.1. The windows along the north edge of the return-stack macro between clusters x3_y13 and x9_y13 (columns 5 to 7 of
 row 11 and column 6 of row 10), where the fix's net eco_address_unclaimed runs, were not drawn (``runs/release_1_2.rst``,
 DRC).
+
+Release 2.1 layout
+------------------
+
+``make drc-seeds LAYOUT_SET=1ghz_lp`` ran on the release's GDS (``build/1ghz_lp/flow_cts/6_3_final.gds``), after run
+release_2_1 and the CI dry run, on an otherwise quiet machine, in three streams of seeds side by side, each seed as
+``signoff run signoff/nisqually_ptd_1ghz_lp.toml --only drc --seed N -j 4``, at 20 to 22 minutes a seed. Seeds 1 to 6
+finished, and each passed its DRC check. Seeds 7 to 10 did not run: the first three had started when they were stopped
+to land the release, and the tenth had not started. With the draw of the sign-off's own run (run record_2_1) the six
+cover 208 of the 361 windows, the new windows per seed falling from 43 to 10; of the 153 not drawn, 82 are at least half
+under the SRAM macros.

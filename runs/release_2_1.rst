@@ -412,7 +412,8 @@ but for the bench's run time. From its log::
 Not run or open
 ---------------
 
-* DRC over the die: the sign-off's own DRC draw passed; the further draws (``make drc-seeds``) are recorded in ``runs/drc_seeds.rst``.
+* DRC over the die: the sign-off's own draw and six further draws (``make drc-seeds``, seeds 1 to 6) passed and cover
+  208 of 361 windows; seeds 7 to 10 were not run, for time (``runs/drc_seeds.rst``).
 * Two output-buffer macro pins are the latest capture sinks (342.4 ps), which the plan meant to avoid; 7.6 ps under
   the limit.
 * The wrapper proofs model the ICG from its Liberty function and assume both copies start with equal contents; setup of

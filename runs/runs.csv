@@ -48,3 +48,5 @@ lp_distance_60 (tree wires kept to 60 um; slew 65.2 ps),eco,7.3,0.0,5.1,0,0,not 
 lp_distance_45_no_x4 (45 um without BUFx4; slew 57.6 ps),eco,4.9,0.0,5.0,0,0,not recorded
 lp_distance_40_no_x4 (40 um without BUFx4; insertion 371.5 ps),eco,11.7,0.0,4.9,0,0,not recorded
 lp_twin_beside (twins beside their drivers in three ECO stages; slew 44.1 ps; the release layout),eco,0.3,0.0,5.0,0,0,19904
+record_2_1 (sign-off with --record of release 2.1's layout; SIGNOFF PASS),sign-off,25.2,0.0,4.1,0,0,19904
+release_2_1 (release sign-off of 3272d84, release 2.1; SIGNOFF PASS; same layout as record_2_1),sign-off,25.2,0.0,4.1,0,0,19904

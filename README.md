@@ -235,7 +235,8 @@ the kit, and holds for every release unless it names one.
   in DRC and LVS. The decaps have no Liberty view, so the power leaves out their leakage.
 - DRC does not cover the whole die. Each sign-off run draws 73 of its 361 windows. Ten further seeds on each of the
   release 1.0, 1.1 and 1.2 layouts all passed, and covered 234, 233 and 233 windows with the sign-off's own draw; the
-  further seeds were not run on the grade. Most windows that no draw reached lie under the SRAM macros; on release 1.2
+  further seeds were not run on release 2.0, and on release 2.1 seeds 1 to 6 passed and cover 208 windows with its own
+  draw, while seeds 7 to 10 were stopped or not started, for time. Most windows that no draw reached lie under the SRAM macros; on release 1.2
   four of them hold part of the fix's longest net, where the router's check and the sign-off's routing check stand in
   (`runs/drc_seeds.rst`, `runs/release_1_2.rst`).
 - The sign-off gives 64.7 ps (release 1.2), 56.3 ps (release 2.0) and 63.0 ps (release 2.1) of clock skew where the own
