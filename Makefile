@@ -17,6 +17,9 @@ GRADE_CONFIG := signoff/nisqually_ptd_1ghz.toml
 LOW_POWER := build/1ghz_lp
 LOW_POWER_SRC := $(LOW_POWER)/src
 LOW_POWER_CONFIG := signoff/nisqually_ptd_1ghz_lp.toml
+DERIVATIVE := build/40core
+DERIVATIVE_SRC := $(DERIVATIVE)/src
+DERIVATIVE_CONFIG := signoff/nisqually_ptd_40core.toml
 GRADE_FLOW_ENV := FLOORPLAN_DIE="186.516 187.650" FLOW_PIN_TABLE=grade_1ghz/pins_release_1_2.csv
 ifeq ($(LAYOUT_SET),1ghz)
 FLOW := $(GRADE)/flow
@@ -38,6 +41,16 @@ SOURCE_DEPS := $(LOW_POWER_SRC)/applied
 CONSTRAINT_DIR := constraints/1ghz_lp
 # Release 2.0's steps with the macro clock gates' own, and release 1.2's die and core
 FLOW_ENV := FLOW_GRADE=flow/grade_1ghz_lp.tcl $(GRADE_FLOW_ENV)
+else ifeq ($(LAYOUT_SET),40core)
+FLOW := $(DERIVATIVE)/flow
+LATE := $(DERIVATIVE)/flow_cts
+SIGNOFF_CONFIG := $(DERIVATIVE_CONFIG)
+LIMITS := signoff/nisqually_ptd_40core.limits.toml
+RTL := $(patsubst rtl/%,$(DERIVATIVE_SRC)/rtl/%,$(SOURCE_RTL))
+SOURCE_DEPS := $(DERIVATIVE_SRC)/applied
+CONSTRAINT_DIR := constraints/40core
+# Release 2.1's steps with the derivative's own, on an outline of its own
+FLOW_ENV := FLOW_GRADE=flow/derivative_40core.tcl FLOW_PIN_TABLE=grade_1ghz/pins_release_1_2.csv
 else
 FLOW := build/flow
 LATE := build/flow_cts
@@ -53,10 +66,14 @@ FLOW_SDC := $(CONSTRAINT_DIR)/nisqually_ptd.sdc
 # through a link, and release 2.1's links to release 2.0's. The macro gates'
 # latency is for placement alone.
 SYNTH_SDC := $(if $(filter 1ghz_lp,$(LAYOUT_SET)),constraints/1ghz/nisqually_ptd.sdc,$(FLOW_SDC))
+# The derivative's synthesis reads its constraints through their links: the
+# constraint folder is the design folder, below which an SDC may read.
+SYNTH_ENV := $(if $(filter 40core,$(LAYOUT_SET)),DESIGN_DIR=$(CURDIR)/constraints)
 MODE_SDC := $(CONSTRAINT_DIR)/func.sdc $(CONSTRAINT_DIR)/shift.sdc $(CONSTRAINT_DIR)/capture.sdc
 CONSTRAINTS := $(wildcard $(CONSTRAINT_DIR)/*.sdc)
 SETUP_SCRIPTS := flow/setup.tcl flow/libraries.tcl $(if $(FLOW_ENV),flow/grade_1ghz.tcl grade_1ghz/pins_release_1_2.csv) \
-	$(if $(filter 1ghz_lp,$(LAYOUT_SET)),flow/grade_1ghz_lp.tcl)
+	$(if $(filter 1ghz_lp 40core,$(LAYOUT_SET)),flow/grade_1ghz_lp.tcl) \
+	$(if $(filter 40core,$(LAYOUT_SET)),flow/derivative_40core.tcl)
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcells.tcl \
 	flow/occ_place.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
@@ -119,8 +136,17 @@ FINAL_GDS := $(LATE)/6_3_final.gds
 CHECKS_OUT := $(LOW_POWER)
 DESIGN_JSON := grade_1ghz_lp/design.json
 NETSIM_PLUSARGS := +core_period_ns=1.0
+else ifeq ($(LAYOUT_SET),40core)
+FINAL_DB := $(LATE)/6_3_eco.odb
+FINAL_DEF := $(LATE)/6_3_eco.def
+FINAL_SPEF := $(LATE)/6_3_eco.spef
+FINAL_NETLIST := $(LATE)/6_3_final.v
+FINAL_GDS := $(LATE)/6_3_final.gds
+CHECKS_OUT := $(DERIVATIVE)
+DESIGN_JSON := derivative_40core/design.json
+NETSIM_PLUSARGS := +core_period_ns=1.0
 else
-$(error LAYOUT_SET is base, eco1, 1ghz or 1ghz_lp, not $(LAYOUT_SET))
+$(error LAYOUT_SET is base, eco1, 1ghz, 1ghz_lp or 40core, not $(LAYOUT_SET))
 endif
 include scripts/netlist_sims.mk
 
@@ -137,7 +163,7 @@ $(FLOW) $(REPORTS) $(LOGS) $(LATE_LOGS):
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(SOURCE_DEPS) $(CONSTRAINTS) tools/synth.tcl | $(FLOW) $(REPORTS) $(LOGS)
-	$(SYNTHESIZE) $@ $(REPORTS) $(FLOW)/synth_stages $(SYNTH_SDC) $(RTL) > $(LOGS)/1_synth.log 2>&1 \
+	$(SYNTH_ENV) $(SYNTHESIZE) $@ $(REPORTS) $(FLOW)/synth_stages $(SYNTH_SDC) $(RTL) > $(LOGS)/1_synth.log 2>&1 \
 		|| { tail -20 $(LOGS)/1_synth.log; exit 1; }
 
 # Floorplan: die, macros, pins, taps, grid, scan flops
@@ -287,6 +313,9 @@ include scripts/grade.mk
 # Release 2.1: the grade with its macros' clocks gated
 include scripts/low_power.mk
 
+# Release 3.0: the 40-core derivative
+include scripts/derivative.mk
+
 # Every check on the final layout: the project's own checks, then the sign-off command
 OWN_CHECKS := check-final check-spares clock-report scan-enable-report scan-chains scan-sim occ-sim occ-sim-sdf reset-x-sim \
 	handoff compare-views hold-report release-figures
@@ -294,8 +323,9 @@ OWN_CHECKS := check-final check-spares clock-report scan-enable-report scan-chai
 SIGNOFF_ARGS ?=
 # SIGNOFF_SETS picks the layouts, each with its own checks and its own
 # sign-off configuration: release 1.1's, the release 1.2 ECO on it, the
-# 1 GHz grade of release 2.0 and release 2.1, in that order.
-SIGNOFF_SETS ?= base eco1 1ghz 1ghz_lp
+# 1 GHz grade of release 2.0, release 2.1 and the 40-core derivative of
+# release 3.0, in that order.
+SIGNOFF_SETS ?= base eco1 1ghz 1ghz_lp 40core
 signoff:
 	status=0; \
 	for set in $(SIGNOFF_SETS); do \
@@ -314,6 +344,10 @@ else ifeq ($(LAYOUT_SET),1ghz_lp)
 SET_FILES := $(LOW_POWER_SRC)/applied $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 SET_CONFIG := $(LOW_POWER_CONFIG)
 SET_CHECKS := $(OWN_CHECKS) $(LOW_POWER_OWN_CHECKS)
+else ifeq ($(LAYOUT_SET),40core)
+SET_FILES := $(DERIVATIVE_SRC)/applied $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
+SET_CONFIG := $(DERIVATIVE_CONFIG)
+SET_CHECKS := $(OWN_CHECKS) $(DERIVATIVE_OWN_CHECKS)
 else ifeq ($(LAYOUT_SET),eco1)
 SET_FILES := $(BASE_DEF) $(BASE_NETLIST) $(BASE_GDS) $(ECO_SRC)/applied $(ECO_SYNTH) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
 SET_CONFIG := $(ECO_CONFIG)
@@ -326,6 +360,7 @@ endif
 
 signoff-set: $(SET_FILES)
 	$(if $(filter 1ghz 1ghz_lp,$(LAYOUT_SET)),$(MAKE) --no-print-directory LAYOUT_SET=eco1 eco-layout build/eco1/views/nisqually_ptd.lef)
+	$(if $(filter 40core,$(LAYOUT_SET)),$(MAKE) --no-print-directory LAYOUT_SET=1ghz_lp low-power-layout)
 	$(MAKE) --no-print-directory signoff-layout SIGNOFF_LAYOUT_CONFIG=$(SET_CONFIG) SIGNOFF_LAYOUT_CHECKS="$(SET_CHECKS)"
 
 signoff-layout:
@@ -336,7 +371,7 @@ signoff-layout:
 # and the windows that the draws and the sign-off's own run cover
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 DRC_JOBS ?= 8
-DIE_UM := 186.516 187.650
+DIE_UM = $(if $(filter 40core,$(LAYOUT_SET)),$(DERIVATIVE_DIE_UM),186.516 187.650)
 DRC_CONFIG := $(if $(filter eco1,$(LAYOUT_SET)),$(ECO_CONFIG),$(SIGNOFF_CONFIG))
 DRC_RUN := build/signoff/$(basename $(notdir $(DRC_CONFIG)))
 drc-seeds: $(FINAL_DEF) $(FINAL_GDS)
@@ -365,11 +400,12 @@ clean:
 # Small layout picture of the routed design: drawn large enough that the cells show, then reduced
 # With LAYOUT_SET=eco1 the ECO's used spares and new nets get a colour of their own.
 PICTURE_NAME := $(if $(filter eco1,$(LAYOUT_SET)),layout_release_1_2,$(if $(filter 1ghz,$(LAYOUT_SET)),layout_release_2_0,$(if \
-	$(filter 1ghz_lp,$(LAYOUT_SET)),layout_release_2_1,layout_route)))
+	$(filter 1ghz_lp,$(LAYOUT_SET)),layout_release_2_1,$(if $(filter 40core,$(LAYOUT_SET)),layout_release_3_0,layout_route))))
 picture: $(FINAL_DEF)
 	mkdir -p $(CHECKS_OUT)/picture
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(realpath $(CHECKS_OUT))/picture/$(PICTURE_NAME).png \
 		$(if $(filter 1ghz,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="u_pass_through.stage*") \
+		$(if $(filter 40core,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="u_return_stack*u_macro" LAYOUT_HIGHLIGHT_BLOCKAGE=1) \
 		$(if $(filter 1ghz_lp,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="*.u_clock_gate.u_cell *.u_write_gate.u_cell *.u_read_gate.u_cell" \
 		LAYOUT_HIGHLIGHT_NETS="clkbuf_macro_*") \
 		$(if $(SPARES_USED),LAYOUT_USED_SPARES=$(SPARES_USED) LAYOUT_DETAIL_AREA="5 85 95 125" \

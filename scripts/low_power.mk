@@ -24,7 +24,8 @@ $(LOW_POWER_SRC)/applied: $(GRADE_SRC)/applied $(LOW_POWER_PATCH)
 .PHONY: low-power-layout
 low-power-layout: $(FINAL_DB) $(FINAL_GDS)
 
-ifeq ($(LAYOUT_SET),1ghz_lp)
+# The derivative of release 3.0 closes with the same stages.
+ifneq ($(filter 1ghz_lp 40core,$(LAYOUT_SET)),)
 # $(call low_power_eco,STAGE,FROM)
 define low_power_eco
 $(LATE)/$(1).odb $(LATE)/$(1).def $(LATE)/$(1).spef $(LATE)/$(subst _eco,,$(1))_final.v &: $(LATE)/$(2).odb \

@@ -1,0 +1,1 @@
+../1ghz/crossings.sdc

@@ -1,0 +1,1 @@
+../1ghz_lp/nisqually_ptd.sdc
