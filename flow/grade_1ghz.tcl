@@ -48,6 +48,12 @@ proc grade_before_global_placement {} {
 # rectangle that release 1.2's final layout gives it, from the table written
 # from that layout, instead of the pin placer's choice for this netlist.
 proc grade_pins {} {
+    table_pins {}
+}
+
+# Pins from the table, each moved by its edge's shift in um (shifts: a dict of
+# edge to {dx dy}; an edge that it lacks stays)
+proc table_pins {shifts} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set dbu [$block getDbUnitsPerMicron]
@@ -60,10 +66,11 @@ proc grade_pins {} {
         if {$bterm eq "NULL"} {
             error "grade: the pin table names $port, which the netlist lacks"
         }
+        lassign [expr {[dict exists $shifts $side] ? [dict get $shifts $side] : {0 0}}] dx dy
         foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
-            expr {round($value * $dbu)} }]
+        odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] shift [list $dx $dy $dx $dy] {
+            expr {round(($value + $shift) * $dbu)} }]
         $bpin setPlacementStatus FIRM
         incr count
     }

@@ -111,6 +111,21 @@ foreach lane {0 1} y [list $north_y $core_y0] facing [list {MY R0} {R180 MX}] di
     put_macro fakeram_256x64 u_return_stack$lane/u_stack_ram3/u_macro $stack_x3 $y $pins_west $direction
 }
 
+# Fifth return stack of each lane, at 20 cores per lane
+# Five macros and their channels west of the corridor would need a core about
+# 217 um wide, so the fifth of each row stands east of the corridor, one pin
+# channel from it, north and south of the output buffer, pins west.
+set fifth_x [expr {$out_west_x + $pin_channel}]
+foreach lane {0 1} y [list $north_y $core_y0] orientation {R0 MX} direction {down up} {
+    set pattern u_return_stack$lane/stack_ram4/u_stack_ram4/u_macro
+    if {![llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] [string map {/ ?} $pattern]]]} continue
+    if {$fifth_x + $ram_width > $core_x1 - $port_strip + 0.001} {
+        error "macros: no room east of the corridor for the fifth return stack of lane $lane"
+    }
+    put_macro fakeram_256x64 $pattern $fifth_x $y $orientation $direction
+    puts [format "macros: fifth return stack of lane %d at x %.2f um" $lane $fifth_x]
+}
+
 # Corridor blockage
 # At most 40% of the corridor takes cells in global placement, so the bus
 # repeaters that come with timing repair and the clock tree still find room.

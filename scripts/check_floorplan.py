@@ -40,6 +40,12 @@ MACRO_ORIENTATION = {
     "u_return_stack1.u_stack_ram3.u_macro": "FS",
 }
 
+# The fifth return stack of each lane, at 20 cores per lane, east of the corridor
+FIFTH_STACKS = {
+    "u_return_stack0.stack_ram4.u_stack_ram4.u_macro": "N",
+    "u_return_stack1.stack_ram4.u_stack_ram4.u_macro": "FS",
+}
+
 PIN_SIDES = [
     (r"rx_|scan_in|scan_en$|test_mode$|scan_clk$|clk_rx$|rst_rx_n$", "west"),
     (r"rec_|mark_|scan_out|clk_core$|rst_core_n$", "east"),
@@ -97,6 +103,10 @@ class Def:
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
             location = (int(place.group(1)) / self.dbu, int(place.group(2)) / self.dbu) if place else None
             self.pins[plain(found.group(1))] = (layer.group(1) if layer else None, location)
+        self.blockages = []
+        for x0, y0, x1, y1 in re.findall(r"- PLACEMENT [^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                         self.section(text, "BLOCKAGES")):
+            self.blockages.append(tuple(int(value) / self.dbu for value in (x0, y0, x1, y1)))
         self.nets = {}
         self.wire_layers = set()
         for entry in self.section(text, "\nNETS").split(";\n"):
@@ -186,7 +196,10 @@ def macro_boxes(placed, sizes, faults):
 def check_macros(placed, boxes, faults, figures):
     core = placed.core()
     figures["macros"] = len(boxes)
-    for name, wanted in MACRO_ORIENTATION.items():
+    plan = dict(MACRO_ORIENTATION)
+    if any(name in boxes for name in FIFTH_STACKS):
+        plan.update(FIFTH_STACKS)
+    for name, wanted in plan.items():
         if name not in boxes:
             faults.append(f"macro {name} is missing")
             continue
@@ -196,7 +209,7 @@ def check_macros(placed, boxes, faults, figures):
         if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3:
             faults.append(f"macro {name} lies outside the core")
     for name in boxes:
-        if name not in MACRO_ORIENTATION:
+        if name not in plan:
             faults.append(f"macro {name} is not in the floorplan's plan")
     names = sorted(boxes)
     for index, first in enumerate(names):
@@ -221,13 +234,28 @@ def check_macros(placed, boxes, faults, figures):
             faults.append(f"macro {name} is not on the south edge")
         if "u_formatter" in name and not box[1] - 1 <= centre <= box[3] + 1 and abs(box[1] - centre) > 0.1 and abs(box[3] - centre) > 0.1:
             faults.append(f"macro {name} is not beside the centre line")
-    if stacks and buffers:
-        corridor = (max(box[2] for box in stacks), min(box[0] for box in buffers))
-        figures["corridor"] = f"x {corridor[0]:.2f} to {corridor[1]:.2f} um"
-        if corridor[1] - corridor[0] < 18.0:
-            faults.append(f"the corridor between the return stacks and the output buffer is {corridor[1] - corridor[0]:.2f} um wide, under 18 um")
-        return corridor
-    return None
+    # The corridor of the capture-write bus is its placement blockage, which
+    # must run from the south edge of the core to the north one and hold no
+    # macro. Every stack but the fifth of a lane lies west of it, and the
+    # output buffer east.
+    spans = [blockage for blockage in placed.blockages
+             if blockage[1] <= core[1] + 0.05 and blockage[3] >= core[3] - 0.05]
+    if len(spans) != 1:
+        faults.append(f"{len(spans)} placement blockages run across the core from south to north, expected one corridor")
+        return None
+    corridor = (spans[0][0], spans[0][2])
+    figures["corridor"] = f"x {corridor[0]:.2f} to {corridor[1]:.2f} um"
+    if corridor[1] - corridor[0] < 18.0:
+        faults.append(f"the corridor is {corridor[1] - corridor[0]:.2f} um wide, under 18 um")
+    for name in sorted(boxes):
+        box = boxes[name][0]
+        if box[0] < corridor[1] - 1e-3 and box[2] > corridor[0] + 1e-3:
+            faults.append(f"macro {name} stands in the corridor at x {corridor[0]:.2f} to {corridor[1]:.2f} um")
+        elif "u_return_stack" in name and name not in FIFTH_STACKS and box[2] > corridor[0] + 1e-3:
+            faults.append(f"macro {name} is not west of the corridor")
+        elif "u_formatter" in name and box[0] < corridor[1] - 1e-3:
+            faults.append(f"macro {name} is not east of the corridor")
+    return corridor
 
 
 def check_keepouts(placed, sizes, boxes, faults, figures):

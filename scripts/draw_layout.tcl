@@ -59,6 +59,17 @@ if {[info exists ::env(LAYOUT_HIGHLIGHT_NETS)]} {
     }
 }
 
+# Edges of the capture-write bus corridor, from its placement blockage
+if {[info exists ::env(LAYOUT_HIGHLIGHT_BLOCKAGE)]} {
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        foreach x [list [$box xMin] [$box xMax]] {
+            set x [expr {$x / double($dbu)}]
+            gui::add_ruler $x [expr {[$box yMin] / double($dbu)}] $x [expr {[$box yMax] / double($dbu)}]
+        }
+    }
+}
+
 save_image -area $area -width 700 $::env(LAYOUT_PICTURE)
 
 # A closer view of one region, in um: x_low y_low x_high y_high
