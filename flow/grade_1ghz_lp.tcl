@@ -122,9 +122,13 @@ proc grade_twin_buffer {buffer name loads location} {
     set twin [odb::dbInst_create $block [$buffer getMaster] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
+    # A macro gate's clock pin moves too, though the gate is held at its size.
     foreach load $loads {
+        set held [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
         $load disconnect
         $load connect $net
+        [$load getInst] setDoNotTouch $held
     }
     [$twin findITerm A] connect [[$buffer findITerm A] getNet]
     [$twin findITerm Y] connect $net

@@ -89,6 +89,8 @@ foreach clock [lsort [dict keys $latencies]] {
     }
     puts [format "%-8s %-9s %6d %8.1f %8.1f %8.1f %8.1f  %s" $mode $clock [llength $times] $low $mean $high $skew $verdict]
     puts "    earliest [lindex $sorted 0 1], latest [lindex $sorted end 1]"
+    puts "    latest five: [join [lmap entry [lreverse [lrange $sorted end-4 end]] {
+        format "%s %.1f" [lindex $entry 1] [lindex $entry 0] }] {, }]"
 }
 
 # Slack by corner

@@ -74,12 +74,14 @@ occ-sim-ff: scan-chains | $(NETSIM_SDF)
 
 occ-sim-sdf: occ-sim-ss occ-sim-ff
 
-# Release 2.1 has a clock gate in front of each macro clock pin, so its reset
+# Releases 2.1 and 3.0 have a clock gate in front of each macro clock pin, so their reset
 # run also checks every gate's ENA and SE and every macro clock pin. The bench
 # reads their names from an include that RESET_X_GATES writes into the run's
 # folder, for the RTL or for the netlist.
 ifeq ($(LAYOUT_SET),1ghz_lp)
 RESET_X_GATES := scripts/reset_x_gates.py
+else ifeq ($(LAYOUT_SET),40core)
+RESET_X_GATES := scripts/reset_x_gates.py --stack-rams 5
 endif
 
 # Reset run of the RTL or a netlist, with the gate list where the release has one

@@ -9,7 +9,7 @@ import shutil
 import sys
 
 # Wrapper, its gate, the macro clock pin that the gate drives and the macro's cell
-GATES = (
+GATES = list(
     [(f"u_return_stack{stack}.u_stack_ram{ram}", "u_clock_gate", "clk", "fakeram_256x64")
      for stack in (0, 1) for ram in range(4)]
     + [(f"u_dispatch.u_bank_l{lane}_b{bank}", "u_clock_gate", "clk", "fakeram7_128x64")
@@ -192,7 +192,12 @@ def main():
     command = commands.add_parser("broken-netlist", help="a netlist copy with one gate enable open")
     command.add_argument("netlist")
     command.add_argument("output")
+    parser.add_argument("--stack-rams", type=int, choices=(4, 5), default=4,
+                        help="return-stack macros per lane: 5 at 20 cores per lane, whose fifth sits in a generate block")
     arguments = parser.parse_args()
+    if arguments.stack_rams == 5:
+        GATES.extend((f"u_return_stack{stack}.stack_ram4.u_stack_ram4", "u_clock_gate", "clk", "fakeram_256x64")
+                     for stack in (0, 1))
 
     if arguments.command == "list":
         write_list(arguments.source, arguments.output)
