@@ -56,30 +56,31 @@ proc grade_pins {} {
     table_pins $shifts
 }
 
-# Macro gates of the far return stacks
-# Release 2.1 sizes each macro gate by its wire to the feed buffer. In the
-# derivative the stacks at the west end of each row lie over 55 um beyond
-# their feed buffers, and on the first routed layout lane 0's second stack
-# (ICGx4, 29.6 um to its feed, 57.7 um from feed to pin) was the latest
-# clk_core sink, 4.1 ps after the latest register. A gate whose macro pin
-# lies over 50 um from its feed buffer takes the largest size, ICGx5, so that
-# its branch starts earliest.
-rename grade_macro_gates_after_feeds release_2_1_macro_gates_after_feeds
-proc grade_macro_gates_after_feeds {} {
-    release_2_1_macro_gates_after_feeds
-    set db [ord::get_db]
-    set largest [lindex $::macro_gate_sizes end]
+# Macro gates of repeated feeds
+# The tree's slew pass gives a feed buffer still over 40 um from its macro
+# pin a repeater, which adds a stage and about 12 ps to that branch. In the
+# derivative that made lane 0's second return stack (feed 45 um from its
+# pin) the latest clk_core sink on the first routed layout, 4.1 ps after the
+# latest register, and an ICGx5 in place of its ICGx4 gate gained nothing.
+# The gate of a repeated feed moves one level further up the tree, onto the
+# input of the buffer whose input it took, so the branch keeps its stage
+# count as release 2.1's rule means it to. It stays where it stands.
+rename grade_after_clock_slew release_2_1_after_clock_slew
+proc grade_after_clock_slew {} {
     dict for {name entry} $::macro_gates {
         lassign $entry gate gated_net macro_pin
-        set feed [[net_driver [$macro_pin getNet]] getInst]
-        lassign [$feed getLocation] feed_x feed_y
-        lassign [$macro_pin getAvgXY] found pin_x pin_y
-        set distance [ord::dbu_to_microns [expr {abs($pin_x - $feed_x) + abs($pin_y - $feed_y)}]]
-        set master [[$gate getMaster] getName]
-        if {$distance > 50.0 && ![string match ${largest}_* $master]} {
-            $gate swapMaster [$db findMaster ${largest}_ASAP7_75t_L]
-            puts [format "derivative: %s raised from %s to %s, its macro pin %.1f um from feed %s" \
-                $name $master $largest $distance [$feed getName]]
+        set driver [net_driver [$macro_pin getNet]]
+        if {$driver eq "" || ![string match clkbuf_macro_*_repeater [[$driver getInst] getName]]} continue
+        set clock_pin [$gate findITerm CLK]
+        set upper [net_driver [$clock_pin getNet]]
+        if {$upper eq "" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+            puts "derivative: $name stays, its clock net has no buffer driver"
+            continue
         }
+        set upper_input [[$upper getInst] findITerm A]
+        $clock_pin disconnect
+        $clock_pin connect [$upper_input getNet]
+        puts "derivative: $name moved up to the input of [[$upper getInst] getName], its feed has a repeater"
     }
+    release_2_1_after_clock_slew
 }
