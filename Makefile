@@ -47,7 +47,7 @@ LATE := $(DERIVATIVE)/flow_cts
 SIGNOFF_CONFIG := $(DERIVATIVE_CONFIG)
 LIMITS := signoff/nisqually_ptd_40core.limits.toml
 RTL := $(patsubst rtl/%,$(DERIVATIVE_SRC)/rtl/%,$(SOURCE_RTL))
-SOURCE_DEPS := $(DERIVATIVE_SRC)/applied
+SOURCE_DEPS := $(DERIVATIVE_SRC)/rtl_applied
 CONSTRAINT_DIR := constraints/40core
 # Release 2.1's steps with the derivative's own, on an outline of its own
 FLOW_ENV := FLOW_GRADE=flow/derivative_40core.tcl FLOW_PIN_TABLE=grade_1ghz/pins_release_1_2.csv
@@ -425,3 +425,4 @@ include scripts/mutant_proof.mk
 include scripts/proofs.mk
 include scripts/power_report.mk
 include scripts/wrapper_proofs.mk
+include scripts/derivative_bench.mk

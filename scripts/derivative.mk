@@ -2,7 +2,7 @@
 # Its RTL is release 2.1's (build/1ghz_lp/src) plus the derivative's own
 # patch, whose first hunk sets the top's CORES_PER_LANE default to 20. Its
 # bench and model are the locked ones with the release 1.2 patch plus the
-# derivative's bench patch, which takes the core count from the RTL's. make
+# derivative's bench patch, which checks its core count against the RTL's. make
 # applies both to a copy in build/40core/src. Every flow and check target
 # builds the derivative with LAYOUT_SET=40core, from constraints/40core and
 # flow/derivative_40core.tcl.
@@ -13,16 +13,24 @@ DERIVATIVE_BENCH_PATCH := derivative_40core/bench.patch
 .PHONY: derivative-source
 derivative-source: $(DERIVATIVE_SRC)/applied
 
-$(DERIVATIVE_SRC)/applied: $(LOW_POWER_SRC)/applied $(DERIVATIVE_RTL_PATCH) $(wildcard $(DERIVATIVE_BENCH_PATCH))
+# The RTL and the bench are copied apart, so that a change of the bench patch
+# leaves the synthesized netlist and the layout standing: synthesis reads the
+# RTL's stamp, and everything that runs the bench reads the whole copy's.
+$(DERIVATIVE_SRC)/rtl_applied: $(LOW_POWER_SRC)/applied $(DERIVATIVE_RTL_PATCH)
 	if grep '^+++ ' $(DERIVATIVE_RTL_PATCH) | grep -v '^+++ b/rtl/'; then \
 		echo "$(DERIVATIVE_RTL_PATCH) touches files outside rtl/"; exit 1; fi
-	if [ -f $(DERIVATIVE_BENCH_PATCH) ] && grep '^+++ ' $(DERIVATIVE_BENCH_PATCH) | grep -Ev '^\+\+\+ b/(tb|model)/'; then \
-		echo "$(DERIVATIVE_BENCH_PATCH) touches files outside tb/ and model/"; exit 1; fi
-	rm -rf $(DERIVATIVE_SRC)
+	rm -rf $(DERIVATIVE_SRC)/rtl
 	mkdir -p $(DERIVATIVE_SRC)
-	cp -r $(LOW_POWER_SRC)/rtl $(LOW_POWER_SRC)/model $(LOW_POWER_SRC)/tb $(DERIVATIVE_SRC)/
+	cp -r $(LOW_POWER_SRC)/rtl $(DERIVATIVE_SRC)/
 	patch -p1 -d $(DERIVATIVE_SRC) < $(DERIVATIVE_RTL_PATCH)
-	if [ -f $(DERIVATIVE_BENCH_PATCH) ]; then patch -p1 -d $(DERIVATIVE_SRC) < $(DERIVATIVE_BENCH_PATCH); fi
+	touch $@
+
+$(DERIVATIVE_SRC)/applied: $(DERIVATIVE_SRC)/rtl_applied $(DERIVATIVE_BENCH_PATCH)
+	if grep '^+++ ' $(DERIVATIVE_BENCH_PATCH) | grep -Ev '^\+\+\+ b/(tb|model)/'; then \
+		echo "$(DERIVATIVE_BENCH_PATCH) touches files outside tb/ and model/"; exit 1; fi
+	rm -rf $(DERIVATIVE_SRC)/model $(DERIVATIVE_SRC)/tb
+	cp -r $(LOW_POWER_SRC)/model $(LOW_POWER_SRC)/tb $(DERIVATIVE_SRC)/
+	patch -p1 -d $(DERIVATIVE_SRC) < $(DERIVATIVE_BENCH_PATCH)
 	touch $@
 
 # Pin order against release 2.1's final layout, which make builds with
