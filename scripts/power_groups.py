@@ -110,7 +110,12 @@ def main():
     parser.add_argument("--limits", required=True, help="limits file with [power.macro_mw] and the clocks")
     parser.add_argument("--clock-mhz", help="clock rates in MHz over the limits file's, e.g. core=1000,rx=625")
     parser.add_argument("--out", help="CSV table to write")
+    parser.add_argument("--stack-rams", type=int, choices=(4, 5), default=4,
+                        help="return-stack macros per lane: 5 at 20 cores per lane, whose fifth sits in a generate block")
     args = parser.parse_args()
+    if args.stack_rams == 5:
+        dict(MACRO_GROUPS)["return stacks"].extend(
+            f"u_return_stack{stack}.stack_ram4.u_stack_ram4" for stack in (0, 1))
 
     # Inputs
     if not os.path.isdir(args.run):

@@ -6,7 +6,7 @@ POWER_RUN ?=
 POWER_SOURCE = $(or $(POWER_RUN),$(POWER_OUT))
 POWER_REPORT = $(CHECKS_OUT)/power_report
 POWER_TEST = $(CHECKS_OUT)/power_report_test
-power_groups = python3 scripts/power_groups.py
+power_groups = python3 scripts/power_groups.py $(if $(filter 40core,$(LAYOUT_SET)),--stack-rams 5)
 
 .PHONY: power-report power-report-test
 

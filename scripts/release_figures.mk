@@ -5,6 +5,9 @@
 # the port paths are timed in func, the OCC roots in every mode.
 FIGURES := $(CHECKS_OUT)/release_figures
 FIGURES_FUNC_SDC := $(CONSTRAINT_DIR)/func.sdc
+# Macro clock gates of a release that has them: 20 in release 2.1, 22 in the
+# derivative with its two more return stacks
+FIGURES_MACRO_GATES := $(if $(filter 40core,$(LAYOUT_SET)),22,20)
 
 .PHONY: release-figures release-figures-test
 
@@ -17,7 +20,7 @@ release-figures:
 	for sdc in $(MODE_SDC); do \
 		mode=$$(basename $$sdc .sdc); \
 		FIGURES_DB=$(FINAL_DB) FIGURES_SPEF=$(FINAL_SPEF) FIGURES_MODE_SDC=$$sdc \
-		FIGURES_OUT=$(FIGURES)/figures_$$mode.txt \
+		FIGURES_OUT=$(FIGURES)/figures_$$mode.txt FIGURES_MACRO_GATES=$(FIGURES_MACRO_GATES) \
 			$(LAYOUT) scripts/release_figures.tcl > $(FIGURES)/figures_$$mode.log 2>&1 \
 			|| { tail -5 $(FIGURES)/figures_$$mode.log; exit 1; }; \
 		cat $(FIGURES)/figures_$$mode.txt >> $(FIGURES)/figures.txt; \

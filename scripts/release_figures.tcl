@@ -343,8 +343,9 @@ if {[llength $macro_gates]} {
                 incr counted
             }
         }
-        if {$counted != 20} {
-            miss "macro gates: $counted gates timed, not 20"
+        set expected [expr {[info exists ::env(FIGURES_MACRO_GATES)] ? $::env(FIGURES_MACRO_GATES) : 20}]
+        if {$counted != $expected} {
+            miss "macro gates: $counted gates timed, not $expected"
         }
     } elseif {$corner eq "ff"} {
         put ""
