@@ -39,6 +39,12 @@ signoff run signoff/nisqually_ptd_1ghz_lp.toml --only lock,design,bench,coverage
     --out build/1ghz_lp/signoff_function -j 4 > build/ci/signoff_function_1ghz_lp.log 2>&1 &
 low_power_function_job=$!
 
+# The same for release 3.0, the 40-core derivative, with its bench at 40 cores
+make derivative-source LAYOUT_SET=40core > build/ci/derivative_source.log 2>&1
+signoff run signoff/nisqually_ptd_40core.toml --only lock,design,bench,coverage,mutants \
+    --out build/40core/signoff_function -j 4 > build/ci/signoff_function_40core.log 2>&1 &
+derivative_function_job=$!
+
 # The flow through placement with its own checks, then constraints and taps of the placed design
 flow_started=$SECONDS
 make ci-flow > build/ci/flow.log 2>&1
@@ -103,6 +109,9 @@ report wrapper_proofs $? $((SECONDS - wrapper_started))
 
 wait "$low_power_function_job"
 report signoff_function_1ghz_lp $? $((SECONDS - started))
+
+wait "$derivative_function_job"
+report signoff_function_40core $? $((SECONDS - started))
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -76,7 +76,9 @@ DERIVATIVE_DIE_UM = $(shell sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) )
 
 # The own checks that only release 3.0 has, beside those of every layout. Its
 # RTL patch changes only the top's core count, so release 2.1's wrapper proofs
-# stand for its wrappers. Release 2.0's lane proofs are on the lanes at 16
-# cores per lane and are not among them.
+# stand for its wrappers, and release 2.0's proofs on the lane and dispatcher
+# files, which it keeps unchanged, are run for its two lane survivors and the
+# saturation of discarded_words. Those proofs take the lane at its default of
+# 16 cores per lane.
 DERIVATIVE_OWN_CHECKS := derivative-pins-check derivative-pins-check-test check-corridor-test leakage-by-vt leakage-by-vt-test \
-	reset-x-gates-test power-report power-report-test wrapper-proofs
+	reset-x-gates-test power-report power-report-test wrapper-proofs saturation-proof slot-mutant-proof grade-mutant-proof
