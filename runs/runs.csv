@@ -50,3 +50,9 @@ lp_distance_40_no_x4 (40 um without BUFx4; insertion 371.5 ps),eco,11.7,0.0,4.9,
 lp_twin_beside (twins beside their drivers in three ECO stages; slew 44.1 ps; the release layout),eco,0.3,0.0,5.0,0,0,19904
 record_2_1 (sign-off with --record of release 2.1's layout; SIGNOFF PASS),sign-off,25.2,0.0,4.1,0,0,19904
 release_2_1 (release sign-off of 3272d84, release 2.1; SIGNOFF PASS; same layout as record_2_1),sign-off,25.2,0.0,4.1,0,0,19904
+placement_40core (release 3.0 floorplan: core 186.03 x 204.66 um at 52.0%; fifth return stacks east of the corridor),placement,47.6,0.0,1.9,0.0995,not run,21544
+40core_first (first routed layout; lane 0's second return-stack pin the latest clk_core sink at 290.9 ps func and 322.6 ps capture),eco,8.6,0.0,5.2,0,0,21922
+40core_gate_x5 (ICGx5 on the repeated feed's macro gate; the pin still latest at 292.2 ps),eco,21.7,0.0,5.1,0,0,21916
+40core_gate_up (the repeated feed's gate one level up the tree; latest sinks registers; capture insertion 319.0 ps; the release layout),eco,10.8,0.0,5.0,0,0,21925
+record_3_0 (sign-off with --record of release 3.0's layout; SIGNOFF PASS),sign-off,39.6,0.0,3.0,0,0,21925
+release_3_0 (release sign-off of a60e9fb, release 3.0; SIGNOFF PASS; compare-views fails one arc; same layout as record_3_0),sign-off,39.6,0.0,3.0,0,0,21925
