@@ -173,6 +173,57 @@ record, the RTL, the clock-tree scripts and the kit's Liberty. Figures below are
      - ``make power-report``: the register files drop from 11.53 to 9.46 mW (read clocks at 62.0% of their edges,
        write clocks at 99.3%); the output buffer's duty is 8.4%, and the workload takes 64.24 mW against 104.55.
 
+Findings on release 3.0
+-----------------------
+
+The plan's section on the 40-core derivative was reviewed against the budgets, at the tag and queue limits and in
+ordinary operation, from the RTL at 20 cores per lane, the locked bench and model, release 2.1's flow scripts and its
+record. Figures below are from run release_3_0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - The locked model enables a tag from core_enable_low alone, while the RTL enables tag 32 + i by bit i of
+       core_enable_high. With only the core count raised, the RTL decodes tags 32 to 39 and the model discards them,
+       so every run fails at its first traffic. The bench's core masks are 32 bits, and it writes tags 32 to 62 as out
+       of range.
+     - high
+     - The derivative's bench and model patch reads core_enable_high for tags 32 to 62, widens every core mask to 64
+       bits and writes out-of-range tags as the core count plus an offset; no check removed.
+     - ``make derivative-bench``: release 2.1's 12 runs at 40 cores and the tag run (tags 32 to 39 enabled, disabled
+       and decoded, tags 40 and 62 discarded and counted, tag 63 configuration) pass. ``make
+       derivative-bench-release-2-1``: the patched bench passes the same runs on release 2.1's RTL at 32 cores.
+   * - Five return-stack macros and their channels west of the corridor need a core about 217 um wide, which misses
+       52% or the aspect. East of the corridor, release 2.1's pin step and floorplan check, which take the corridor as
+       the span from the easternmost stack to the westernmost output-buffer macro, see a negative span.
+     - high
+     - The fifth stack of each lane stands east of the corridor, clear of the output buffer; the pin step and the
+       floorplan check find the corridor from its placement blockage.
+     - ``make check-floorplan`` on the derivative: 52.0% at the floorplan, aspect 1.100, corridor x 99.96 to 121.67 um
+       with no macro in it; ``make check-corridor-test`` shows a macro moved into the corridor refused. ``make
+       derivative-pins-check``: 1,000 pins in release 2.1's order, edges and layers, with a swapped pair refused.
+   * - Nothing set CORES_PER_LANE to 20: no synthesis script, make target or design file overrides it, so every
+       build would have been the 16-core design.
+     - medium
+     - The derivative's RTL patch sets the top's default to 20 in its one hunk, and the bench checks its count against
+       the RTL's at the port; the 24- and 32-core runs use copies outside the configuration.
+     - Synthesis of the derivative: 14,545 registers and five stack macros per lane; the sign-off's equiv and rtl
+       checks pass on the final netlist; ``make derivative-bench-count-test`` shows the 40-core bench refusing an RTL
+       left at 16 per lane.
+   * - The fallback for dropped words (256x64 reassembly banks) would still give 12 words per core, and its trigger
+       would fire on the bench's deep-queue run, which asks 13 entries of a 12-word queue, a drop that the depth rule
+       predicts.
+     - medium
+     - Only a drop on the workload or under a load that the Interface specification allows calls for the change; the
+       held-lane stimulus is sized from the depth for C (11 entries at 12 words, 13 at 16).
+     - The workload and queue runs at 40 cores give port_gbps 5.000 and dropped_words 0, as do the runs at 24 and 32
+       cores, so the change was not made.
+
 Later cases
 -----------
 

@@ -157,6 +157,29 @@ On run release_2_1 ``make compare-views LAYOUT_SET=1ghz_lp`` found every arc of 
 bound, the worst difference being +0.90 ps (capture-write bus, shift SS), ``make handoff LAYOUT_SET=1ghz_lp`` passed,
 and ``make grade-lef-compare LAYOUT_SET=1ghz_lp`` found the abstract's size and all 1,000 signal pins as release 1.2's.
 
+Release 3.0 is the 40-core derivative (Specification, Release 3.0), for a chip top that serves up to 160 host cores
+with four slices. It is not a drop-in part: ``make handoff LAYOUT_SET=40core`` writes its own set into
+``build/40core/views`` with the same files and checks, and the top takes every view of it anew. For the chip top it
+changes these:
+
+* The block is 188.19 x 206.82 um (38,922 um2), with a core of 186.03 x 204.66 um inset by 1.08 um as before. Signals
+  still use M1 to M7, and the supplies are M8 straps at the same pitch.
+* The ports, their edges, layers and order along each edge are release 2.1's (``make derivative-pins-check``), so a
+  slice is wired in the same order. The coordinates move with the outline: west and east pins 9.600 um north, east
+  pins 1.674 um east, north pins 19.170 um north, and the bus pins on both edges 0.768 um east, where the corridor now
+  lies. ``pins.csv`` gives every pin's place.
+* Each slice decodes tags 0 to 39 on its own trace port, and tags 40 to 62 are discarded and counted (Interface
+  specification, Sizes at 20 cores per lane). The top maps its 160 cores onto the four slices' ports.
+* The workload power is 68.61 mW against release 2.1's 64.24 mW, and the static IR drop with the macro powers scaled
+  to 1 GHz is 1.11% (7.8 mV). Four slices draw about 274 mW on the workload.
+* Clocks, port budgets, modes, the OCC programming and the function are release 2.1's. The mean clock arrivals moved
+  (Clocks), and the top balances its neighbours to the derivative's figures.
+
+On run release_3_0 ``make handoff LAYOUT_SET=40core`` passed, and ``make compare-views LAYOUT_SET=40core`` found every
+arc within its bound but one: the SS models give cap_in_data[66] a setup requirement 1.19 to 1.20 ps above the
+block's, 0.02 to 0.03 ps beyond the bound of 1.17 ps. The model is the pessimistic side there. The pin's wire to its
+hold buffer gives the block a 46.8 ps input slew, between the table's index points of 40 and 80 ps.
+
 Timing models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -404,6 +427,36 @@ On release 2.1 (run release_2_1, the sign-off's measure) the mean arrivals are:
      - shift
      - 300.2
      - 187.2
+
+On release 3.0 (run record_3_0, the sign-off's measure) the mean arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Mean arrival at SS (ps)
+     - Mean arrival at FF (ps)
+   * - clk_core
+     - func
+     - 262.5
+     - 169.8
+   * - clk_core
+     - capture
+     - 294.6
+     - 188.3
+   * - clk_rx
+     - func
+     - 240.5
+     - 134.8
+   * - clk_rx
+     - capture
+     - 265.8
+     - 148.9
+   * - scan_clk
+     - shift
+     - 283.3
+     - 179.9
 
 clk_rx and clk_core are asynchronous to each other and to scan_clk. scan_clk runs only in shift, at 10 ns or slower.
 

@@ -5,7 +5,8 @@ Nisqually-PTD takes the words of one trace port on the west side, decodes the tr
 and sends the records east to the image-walk block. The image-walk block sends call and return marks back, and a pop mark is
 answered with a return record. A 256-bit capture-write bus passes from the north edge to the south edge with two cycles of
 latency. This document gives everything that can be seen at the ports, fully enough to build a checking testbench from it.
-``CORES_PER_LANE`` is 16 unless stated (``C`` below), so tags 0 to 31 are in range.
+``CORES_PER_LANE`` is 16 unless stated (``C`` below), so tags 0 to 31 are in range. Release 3.0, the 40-core
+derivative, has C = 20, and the figures that change with C are given for it under Sizes at 20 cores per lane.
 
 Ports
 -----
@@ -548,3 +549,43 @@ loaded by shifting: they stand at the head of chain 0 (clk_rx OCC) and chain 1 (
 is 0. Each shift edge moves bit 0 into bit 1 and scan_in[0] (or scan_in[1]) into bit 0, and the rest of the chain follows bit 1,
 so a count is loaded by shifting its bit 1 first. The count is 0, 1 or 2, and code 3 gives 2. The integration notes give the OCC
 programming table with each bit's chain position.
+
+
+Sizes at 20 cores per lane
+--------------------------
+
+Release 3.0 is built with ``CORES_PER_LANE`` = 20. Everything above holds with C = 20, and these are the figures that
+follow from it. The ports, their widths and the port rate of 5 GB/s do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - C = 16 (releases 1.0 to 2.1)
+     - C = 20 (release 3.0)
+   * - Trace tags in range (core ``t >> 1`` of lane ``t & 1``)
+     - 0 to 31
+     - 0 to 39
+   * - Tags discarded and counted in ``discarded_words``
+     - 32 to 62
+     - 40 to 62
+   * - core_enable_low, bit i
+     - tag i, 0 to 31
+     - tag i, 0 to 31
+   * - core_enable_high, bit i
+     - tag 32 + i, out of range
+     - tag 32 + i, in range for bits 0 to 7 (tags 32 to 39)
+   * - Queue words per core (``256 / C`` rounded down to an even number, at most 16)
+     - 16
+     - 12
+   * - Marks taken (mark_tag)
+     - 0 to 31
+     - 0 to 39
+   * - decode_control writes taken (core tag)
+     - 0 to 31
+     - 0 to 39
+
+Enable bits and decode_control writes for tags 2C to 62 are written and ignored as before. With 12 words per core a
+burst that sends a core more than 12 words while its lane is held (rec_ready low) is dropped from the thirteenth word,
+and a configuration write that meets a full queue is held as described under Configuration.
+

@@ -1001,3 +1001,188 @@ release 2.0 (design review, finding 17), since each branch keeps its stage count
 clk_core) and skew 58.8 ps, and every clock pin is under 45 ps of slew at both corners (44.1 ps at SS). Two of the
 output buffer's macro pins are the latest capture sinks, 7.6 ps under the limit. The release record (runs, Release 2.1)
 has every figure against release 2.0.
+
+Release 3.0: the 40-core derivative
+-----------------------------------
+
+A probe for hosts of up to 160 cores takes four slices of 40 cores, and release 3.0 is that slice: release 2.1 at
+``CORES_PER_LANE`` = 20, the top of the range that the requirements accept, with the port's 5 GB/s, 1 GHz, the gated
+macro clocks and every target of the requirements unchanged. It is a derivative, not a drop-in part. It keeps the top
+module, the ports, their edges and their order, and has its own outline, pin coordinates and hand-off set. make builds
+it with ``LAYOUT_SET=40core``, and releases 1.1 to 2.1 keep their sources and layouts.
+
+What C = 20 changes
+~~~~~~~~~~~~~~~~~~~
+
+The RTL already took the parameter, so the derivative's RTL is release 2.1's with a patch of one hunk
+(``derivative_40core/rtl.patch``) that sets the top's default to 20. The sign-off's bench overrides no parameter, so
+the default is what synthesis and the bench both see. No path or bench report called for another hunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 2.1 (C = 16)
+     - Release 3.0 (C = 20)
+   * - Tags in range, discarded, configuration
+     - 0 to 31, 32 to 62, 63
+     - 0 to 39, 40 to 62, 63
+   * - Return stacks
+     - 8 x 256x64, four per lane
+     - 10 x 256x64, five per lane (four cores each), 64 entries per core
+   * - Reassembly buffer
+     - 4 x 128x64, 16 words per core
+     - the same macros, 12 words per core
+   * - Elastic buffer, output buffer
+     - 2 register files, 4 x 256x64
+     - unchanged
+   * - Macros, gated macro clock pins
+     - 18, 20
+     - 20, 22
+   * - Synthesized cells, registers (1 GHz script)
+     - 45,678, 13,307
+     - 49,193, 14,545
+   * - Cells in the routed layout (logic, without fill and taps)
+     - 54,310
+     - 57,059
+   * - Scan
+     - 32 chains of 417 or 418
+     - 32 chains of 456 or 457
+
+The lanes pad their per-core arrays to 32 entries and read zero past the last core, so each per-core read grows from
+16:1 to 32:1. The fifth stack macro of a lane serves cores 16 to 19 and sits in a generate block of its own
+(``u_return_stack0.stack_ram4.u_stack_ram4``). The return stack has at most five macros, so counts above 20 per lane
+leave the upper cores without a stack. Nothing guards against that at elaboration, and a copy at 24 cores per lane
+fails the returns test.
+
+Sizes
+~~~~~
+
+The plan put the derivative at 46,775 cells and 14,024 registers with the 800 MHz synthesis script. With the 1 GHz
+script that the derivative uses, synthesis gives 49,193 cells and 14,545 registers, 3,515 cells and 1,238 registers
+more than release 2.1 from the same script, against the 2,523 and 1,238 that the plan expected. The standard-cell area
+is 7,949.5 um2, as planned, so the outline and the routed count stand: 57,059 logic cells in the routed layout, against
+the plan's about 57,000 and the specification's ceiling of 114,000.
+
+Bench and model
+~~~~~~~~~~~~~~~
+
+The locked bench and model were written for 32 cores, so the derivative has a patch of its own on them
+(``derivative_40core/bench.patch``), on top of the release 1.2 patch. The bench keeps one core count, 20 per lane by
+default and ``+cores_per_lane`` for other sizes, and checks it against the RTL's at the port after the first reset: one
+non-sync word on each of tags 0 to 62 must give 2C dropped and 63 - 2C discarded words, and a second reset clears the
+counters. The model reads core_enable_high for tags 32 to 62, every core mask is 64 bits, out-of-range tags are written
+as the core count plus an offset, and held-lane stimulus is sized from the queue depth (12 words at C = 20). A new
+phase checks the tag limits: tags 32 to 39 enabled, disabled and decoded, tags 40 and 62 discarded and counted, and
+tag 63 configuration, with back-to-back IP updates and a push and pop in consecutive cycles on each of the top cores.
+It runs in the ignored run and alone as ``+test=tags``. No check was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``make`` target)
+     - RTL
+     - Result
+   * - ``derivative-bench``
+     - release 3.0, 40 cores
+     - release 2.1's 12 runs and the tag run pass; port_gbps 5.000, dropped_words 0
+   * - ``derivative-bench-release-2-1``
+     - release 2.1, 32 cores
+     - the same runs pass; 5.000, 0
+   * - ``derivative-bench-sizes``
+     - copies at 24 and 32 cores
+     - the same runs pass; 5.000, 0
+   * - ``derivative-bench-count-test``
+     - release 3.0 left at 16 per lane
+     - fails at the count check, as it must
+
+Nothing dropped a word, so the reassembly change that the plan holds in reserve was not needed.
+
+Floorplan
+~~~~~~~~~
+
+Five return-stack macros and their pin channels west of the corridor would need a core about 217 um wide. The fifth
+stack of each lane therefore stands east of the corridor, one pin channel from it, above (lane 0) and below (lane 1)
+the output buffer, with its pins west. Everything else keeps release 2.1's plan: the elastic buffer at the middle of
+the west edge, the reassembly macros east of it either side of the centre line, the output buffer on the east side and
+the bus stages at the corridor's ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 188.19 x 206.82 um (38,922 um2)
+   * - Core, aspect
+     - 186.03 x 204.66 um, 1.100
+   * - Utilization at the floorplan
+     - 52.0% (cells 7,949.5 um2, macros 11,837.8 um2)
+   * - Corridor (placement blockage, 40% density)
+     - x 99.96 to 121.67 um, south to north
+   * - Fifth return stacks
+     - x 137.67 um, lane 0 on the north edge, lane 1 on the south edge
+
+The pins keep release 2.1's layers, shapes, edges and order. East and west pins move with the centre line by 9.600 um,
+whole M4 tracks, north and east pins move out with the die, and the bus pins move by 0.768 um onto the corridor, which
+the pin step and the floorplan check find from its placement blockage. ``make derivative-pins-check`` compares the
+pin order with release 2.1's final layout.
+
+The spare cells, decap fill and power grid follow release 2.1's rules on the new outline. The spare grid has 72 points
+there, six of which fall inside macros, so placement lays 66 clusters of 13 cells (858 cells, against release 2.1's 70
+clusters), writes them to the spare plan, and ``make check-spares`` holds the final layout to it. ``make equivalence
+LAYOUT_SET=40core`` proves the placed netlist equal to the derivative's RTL, with the 20 macros compared at their pins.
+
+Clock tree
+~~~~~~~~~~
+
+The tree follows release 2.1: the clk_core OCC at the die centre, the macro gates one level up from each feed tap, and
+the three ECO stages on the extracted wires. One rule is new. The tree's slew pass gives a feed buffer still over 40 um
+from its macro pin a repeater, which adds a stage, and on the first routed layout that made lane 0's second return
+stack the latest clk_core sink (290.9 ps in func, 4.1 ps after the latest register). A larger gate (ICGx5) gained
+nothing, so the gate of a repeated feed now moves one more level up the tree, which keeps the branch's stage count.
+Its macro pin then sits at 262.1 ps, and the latest clk_core sinks are registers of the formatter's packer.
+
+Results
+~~~~~~~
+
+Measured by the sign-off on the layout of run record_3_0 (DEF MD5 cd91809c66e40315396cceef80f0f531) and by its own
+checks (insertion, own skew, slew, gate enables, macro inputs, hold buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0
+   * - Setup at SS, func / capture / shift (ps)
+     - +25.2 / +25.2 / +706.6
+     - +46.1 / +39.6 / +712.4
+   * - Hold at FF / SS (ps)
+     - +4.1 / +20.8
+     - +3.0 / +15.6
+   * - Capture insertion, skew (own, sign-off), clock-path slew at SS / FF (ps)
+     - 342.4, 58.8 and 63.0, 44.1 / 39.1
+     - 319.0, 46.6 and 67.0, 42.9 / 37.0
+   * - Static IR drop
+     - 1.14% (8.0 mV)
+     - 1.11% (7.8 mV)
+   * - Wire length (um)
+     - 581,321
+     - 604,164
+   * - Gate enables at SS, macro inputs' hold at FF (ps)
+     - +70.6, +17.1
+     - +139.6, +17.6
+   * - Workload power (mW)
+     - 64.24
+     - 68.61
+   * - SLVT share of logic cells
+     - 4.6%
+     - 7.7%
+   * - Hold buffers
+     - 1,820
+     - 1,825
+
+The workload power splits into return stacks 20.49 mW (ten macros, each enabled 1.4 to 1.8% of its edges), reassembly
+banks 8.88, output buffer 8.93, register files 9.44, and cells 20.86 (clock tree 4.52, sequential 9.58, combinational
+6.76), against the plan's about 70 mW. The release record (runs, Release 3.0) has every figure against release 2.1.
