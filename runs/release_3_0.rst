@@ -3,7 +3,9 @@ Release 3.0: the 40-core derivative
 
 Release 3.0 is release 2.1 at ``CORES_PER_LANE`` = 20, the slice of a probe for hosts of up to 160 cores: 40 host
 cores, ten return-stack macros, the port's 5 GB/s at 1 GHz, and every target of the requirements, on an outline of its
-own with release 2.1's ports, port sides and pin order. The release run is release_3_0: a clean checkout of commit
+own with release 2.1's ports, port sides and pin order. The sign-off command passes it, but one own check, the
+comparison of its timing models with the block, fails on one arc by 0.03 ps, so release 3.0 is not signed off until
+that check passes. The release run is release_3_0: a clean checkout of commit
 a60e9fb, beside the locked limits, built all five layouts with make, and ``make signoff SIGNOFF_SETS=40core
 SIGNOFF_ARGS=--release`` ran every own check of the derivative's layout and ``signoff run
 signoff/nisqually_ptd_40core.toml --release``. The record ``runs/signoff.csv`` holds the derivative's rows, written by run

@@ -1,22 +1,49 @@
 # Nisqually-PTD
 
 Nisqually-PTD is the processor-trace decode slice of a trace-probe ASIC. It takes the words of one 40 Gb/s trace port at
-625 MHz, keeps the trace of up to 32 host cores apart, decodes each core's packets into branch records with two 4-byte-per-cycle
+625 MHz, keeps the trace of up to 32 host cores apart (40 in release 3.0), decodes each core's packets into branch records with two 4-byte-per-cycle
 lanes, and sends 256-bit records east to the image-walk block, which answers with call and return marks served from per-core
 return stacks. A 256-bit capture-write bus passes north to south through it in exactly two cycles. The block is hardened flat
 in ASAP7 on the slow corner (SS, 0.63 V, 100 C), with about 50,000 placed cells and 18 SRAM macros, in two grades:
 800 MHz (releases 1.0 to 1.2) and 1 GHz (releases 2.0 and 2.1), drop-in parts in the same outline. Release 2.1 gates
-each macro's clock and draws 64 mW on the workload where release 2.0 drew 105.
+each macro's clock and draws 64 mW on the workload where release 2.0 drew 105. Release 3.0 is a derivative of release
+2.1 for 40 host cores, with 57,000 placed cells, 20 SRAM macros and an outline of its own, for probes of up to 160
+cores built from four slices.
 
-![Routed layout of release 2.1](runs/layout_release_2_1.png)
+![Routed layout of release 3.0](runs/layout_release_3_0.png)
 
-The picture is the routed design of release 2.1, with the fill and the taps left out, the spare-cell clusters in orange
-and, in green, the macro clock gates with their feed wires to the macros' clock pins: return-stack macros along the north
-and south edges, the elastic buffer on the west edge with the reassembly macros east of it, the output buffer on the east
-side, and the corridor of the capture-write bus down the middle. `runs/layout_release_2_0.png` and
-`runs/layout_release_1_2.png` show releases 2.0 and 1.2.
+The picture is the routed design of release 3.0, with the fill and the taps left out, the spare-cell clusters in orange
+and, highlighted, the ten return-stack macros: four per lane along the north and south edges west of the corridor of
+the capture-write bus, whose edges the two rulers mark, and the fifth of each lane east of it. The elastic buffer sits
+on the west edge with the reassembly macros east of it, and the output buffer on the east side.
+`runs/layout_release_2_1.png`, `runs/layout_release_2_0.png` and `runs/layout_release_1_2.png` show releases 2.1, 2.0
+and 1.2.
 
 ## Status
+
+**Release 3.0** is commit a60e9fb, the 40-core derivative, released on run release_3_0 but not yet signed off: on a clean checkout beside
+the current locked files make built all five layouts in 9.4 minutes, releases 1.1's, 1.2's, 2.0's and 2.1's byte for
+byte as their release runs had them (MD5 f12feffe..., ebf63a2e..., b0dbb135... and 2fbb7cf3...) and the derivative's
+as run record_3_0's, and `make signoff SIGNOFF_SETS=40core SIGNOFF_ARGS=--release` gave SIGNOFF PASS, 30 passed, for
+`signoff/nisqually_ptd_40core.toml`. Every own check of the derivative's layout passed but one: `make compare-views`
+finds one arc of its timing models 0.03 ps beyond its bound (Open items), so that make call exited 2, and until that
+check passes the release is not signed off in the requirements' sense (SIGNOFF PASS and every own check). Its
+sign-off configuration is `signoff/nisqually_ptd_40core.toml`, whose locked limits are release 2.1's with a cell
+ceiling of 114,000 and an outline goal of 37,500 to 40,500 um2. It is release 2.1 at CORES_PER_LANE = 20, for probes of
+up to 160 host cores built from four slices: 40 cores, ten return-stack macros (five per lane), 12 reassembly words per
+core, the port's 5 GB/s at 1 GHz, and 68.61 mW on the workload against the 80 mW ceiling. It is not a drop-in part:
+its outline is 188.19 x 206.82 um (38,921.5 um2, 52.0% at the floorplan), and it keeps release 2.1's ports, port sides
+and pin order with pin coordinates of its own, held by the sign-off's frozen check (ports and pin order against release
+2.1's final layout) and `make derivative-pins-check`. The RTL patch (`derivative_40core/rtl.patch`) only sets the top's
+default to 20; the bench and model patch (`derivative_40core/bench.patch`) checks the core count against the RTL's,
+reads enable_high for tags 32 to 62, widens the core masks and sizes held-lane stimulus from the queue depth, and adds
+the tag-limit runs. In the layout (`make ... LAYOUT_SET=40core`, `flow/derivative_40core.tcl`) the fifth stack of each
+lane stands east of the corridor, which the pin step and the floorplan check find from its placement blockage, and the
+gate of a macro feed that needs a repeater moves one more level up the tree, so no macro pin is among the latest
+clk_core sinks. The Specification (Release 3.0) and `runs/release_3_0.rst` give the derivation and every figure against
+release 2.1; its record rows in `runs/signoff.csv` were written by run record_3_0 on the same layout (DEF MD5
+cd91809c66e40315396cceef80f0f531, SIGNOFF PASS, 29 passed). Commits after a60e9fb change only the README, `doc/`,
+`runs/` and `tools/README.rst`.
 
 **Release 2.1** is commit 3272d84, the 1 GHz grade at 64.24 mW on the workload, signed off on run release_2_1: on a clean
 checkout make built all four layouts, releases 1.1's, 1.2's and 2.0's byte for byte as their release runs had them (MD5
@@ -76,33 +103,34 @@ f12feffe6ac77923d4e72e05673b3b18) and signed it off again with its own configura
 no spare cells and plain fill.
 
 The RTL of releases 1.0 to 1.2 is frozen at commit 01eee95, with the outline of 186.516 x 187.650 um that 52%
-utilization gives (35,000 um2); both grades keep it. The figures below come from run release_1_2 on the ECO's layout,
-run release_2_0 on the grade's and run release_2_1 on release 2.1's (records in `runs/`). Every figure on a macro path rests on the typical-only SRAM
+utilization gives (35,000 um2); both grades keep it, and release 3.0 has its own. The figures below come from run release_1_2 on the ECO's layout,
+run release_2_0 on the grade's, run release_2_1 on release 2.1's and run record_3_0 on release 3.0's, whose layout run release_3_0 rebuilt (records in `runs/`). Every figure on a macro path rests on the typical-only SRAM
 views, with the 10% derate that the constraints give them, so it is an estimate.
 
-| Target | Specification | Release 1.2, 800 MHz (run release_1_2) | Release 2.0, 1 GHz (run release_2_0) | Release 2.1, 1 GHz (run release_2_1) |
-|---|---|---|---| --- |
-| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | 5.000 GB/s, 0 words dropped (bench at 1.0 ns) | 5.000 GB/s, 0 words dropped |
-| Setup at SS, func and capture | clk_core 1.25 ns (800 MHz) or 1.0 ns (1 GHz), clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | +29.6 ps, the worst of both clocks (lane 1's parse) | +25.2 ps (lane 1's parse) |
-| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.0 ps | +697.8 ps | +706.6 ps |
-| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | +4.6 ps at FF, +17.0 ps at SS | +4.1 ps at FF, +20.8 ps at SS |
-| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | 322.4 ps at most (capture clk_core) | 342.4 ps at most (capture clk_core, an output-buffer macro pin) |
-| Skew | at most 80 ps per domain and mode | 49.6 ps by the own clock report; 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | 40.8 ps by the own clock report; 56.3 ps by the sign-off's measure | 58.8 ps by the own clock report; 63.0 ps by the sign-off's measure |
-| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | 41.4 ps at most at SS, 35.8 ps at FF | 44.1 ps at most at SS, 39.1 ps at FF |
-| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | 5.1% (2,723 of 53,676 cells), 62.6% of the cells' leakage | 4.6% (2,472 of 54,310 cells), 62.0% of the cells' leakage |
-| Starting utilization | 52% | 51.9% at the floorplan; routed 57.6% with the spares, 94.5% with the decaps | 52.1% at the floorplan in the fixed outline; routed 58.0% with the spares | 52.1% at the floorplan; routed 58.2% with the spares |
-| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | the same, with release 1.2's pins and pin order | the same, with release 1.2's pins and pin order |
-| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | 53,676 routed (910 spare cells, 1,645 hold buffers), plus the taps and the fill | 54,310 routed (910 spare cells, 20 macro gates, 1,820 hold buffers), plus the taps and the fill |
-| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 |
-| Router DRC | none | 0 markers; the ECO's router left 0 as well | 0 markers | 0 markers |
-| Static IR drop | 3% per rail, macro powers at the grade's rate | 1.20% (8.4 mV), fed over the M8 pins | 1.40% (9.8 mV) | 1.14% (8.0 mV) |
-| Power, workload | reported | 86.07 mW | 104.55 mW (clock tree 4.80, sequential 9.27, combinational 6.26, macros 84.21, leakage 2.43) | 64.24 mW (clock tree 4.73, sequential 9.32, combinational 6.40, macros 43.79, leakage 2.43) |
-| Power ceiling, workload (release 2.1) | at most 80 mW at 1 GHz | not applicable | 104.55 mW, no ceiling then | 64.24 mW |
-| Scan | 32 chains of at most 500 flops | 32 chains of 417 and 418 with the 70 spare flops, ordered on the clock tree, shifted through on the netlist | the same | the same, the macro gates open in shift |
-| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | met at clk_core 1.0 ns; narrowest clk_core pulse 0.501 ns with the layout's delays (450 ps allowed) | met at clk_core 1.0 ns; narrowest clk_core pulse 0.500 ns with the layout's delays |
-| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches |
-| Mutants | 90% in each class | 93.3% and 90% | 93.3% and 90%; two survivors proved equal, two listed in `tb/pending` | 93.3% and 90%; no new survivor |
-| Metal-only fix (release 1.2) | no cell added, removed, resized or moved; at most 14 nets rerouted (Specification, Changes after tape-out) | 0, 0, 0, 0; 14 nets, on M1 to M4 and V1 to V3 only | not applicable (a new layout) | not applicable |
+| Target | Specification | Release 1.2, 800 MHz (run release_1_2) | Release 2.0, 1 GHz (run release_2_0) | Release 2.1, 1 GHz (run release_2_1) | Release 3.0, 40 cores, 1 GHz (run record_3_0) |
+|---|---|---|---| --- | --- |
+| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | 5.000 GB/s, 0 words dropped (bench at 1.0 ns) | 5.000 GB/s, 0 words dropped | 5.000 GB/s, 0 words dropped, 40 tags |
+| Setup at SS, func and capture | clk_core 1.25 ns (800 MHz) or 1.0 ns (1 GHz), clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | +29.6 ps, the worst of both clocks (lane 1's parse) | +25.2 ps (lane 1's parse) | +39.6 ps (capture; func +46.1 ps, rec_ready's port path; lane 0's parse +50.3 ps) |
+| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.0 ps | +697.8 ps | +706.6 ps | +712.4 ps |
+| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | +4.6 ps at FF, +17.0 ps at SS | +4.1 ps at FF, +20.8 ps at SS | +3.0 ps at FF, +15.6 ps at SS |
+| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | 322.4 ps at most (capture clk_core) | 342.4 ps at most (capture clk_core, an output-buffer macro pin) | 319.0 ps at most (capture clk_core, a packer register; no macro pin among the latest) |
+| Skew | at most 80 ps per domain and mode | 49.6 ps by the own clock report; 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | 40.8 ps by the own clock report; 56.3 ps by the sign-off's measure | 58.8 ps by the own clock report; 63.0 ps by the sign-off's measure | 46.6 ps by the own clock report; 67.0 ps by the sign-off's measure |
+| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | 41.4 ps at most at SS, 35.8 ps at FF | 44.1 ps at most at SS, 39.1 ps at FF | 42.9 ps at most at SS, 37.0 ps at FF |
+| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | 5.1% (2,723 of 53,676 cells), 62.6% of the cells' leakage | 4.6% (2,472 of 54,310 cells), 62.0% of the cells' leakage | 7.7% (4,368 of 57,059 cells), 67.7% of the cells' leakage |
+| Starting utilization | 52% | 51.9% at the floorplan; routed 57.6% with the spares, 94.5% with the decaps | 52.1% at the floorplan in the fixed outline; routed 58.0% with the spares | 52.1% at the floorplan; routed 58.2% with the spares | 52.0% at the floorplan; routed 57.6% with the spares |
+| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | the same, with release 1.2's pins and pin order | the same, with release 1.2's pins and pin order | 186.03 x 204.66 um (1.100), die 188.19 x 206.82 um, with release 2.1's pin order |
+| Die area (release 3.0) | 37,500 to 40,500 um2, the outline that 52% gives | not applicable | not applicable | not applicable | 38,921.5 um2 |
+| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | 53,676 routed (910 spare cells, 1,645 hold buffers), plus the taps and the fill | 54,310 routed (910 spare cells, 20 macro gates, 1,820 hold buffers), plus the taps and the fill | 57,059 routed (858 spare cells, 22 macro gates, 1,825 hold buffers), plus the taps and the fill |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 |
+| Router DRC | none | 0 markers; the ECO's router left 0 as well | 0 markers | 0 markers | 0 markers |
+| Static IR drop | 3% per rail, macro powers at the grade's rate | 1.20% (8.4 mV), fed over the M8 pins | 1.40% (9.8 mV) | 1.14% (8.0 mV) | 1.11% (7.8 mV) |
+| Power, workload | reported | 86.07 mW | 104.55 mW (clock tree 4.80, sequential 9.27, combinational 6.26, macros 84.21, leakage 2.43) | 64.24 mW (clock tree 4.73, sequential 9.32, combinational 6.40, macros 43.79, leakage 2.43) | 68.61 mW (clock tree 4.52, sequential 9.58, combinational 6.76, macros 47.74, leakage 2.71) |
+| Power ceiling, workload (release 2.1) | at most 80 mW at 1 GHz | not applicable | 104.55 mW, no ceiling then | 64.24 mW | 68.61 mW |
+| Scan | 32 chains of at most 500 flops | 32 chains of 417 and 418 with the 70 spare flops, ordered on the clock tree, shifted through on the netlist | the same | the same, the macro gates open in shift | 32 chains of 456 and 457, shifted through on the netlist |
+| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | met at clk_core 1.0 ns; narrowest clk_core pulse 0.501 ns with the layout's delays (450 ps allowed) | met at clk_core 1.0 ns; narrowest clk_core pulse 0.500 ns with the layout's delays | met at clk_core 1.0 ns; narrowest clk_core pulse 0.499 ns with the layout's delays |
+| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches |
+| Mutants | 90% in each class | 93.3% and 90% | 93.3% and 90%; two survivors proved equal, two listed in `tb/pending` | 93.3% and 90%; no new survivor | 93.3% and 90%; release 2.1's four survivors, listed in `tb/pending` |
+| Metal-only fix (release 1.2) | no cell added, removed, resized or moved; at most 14 nets rerouted (Specification, Changes after tape-out) | 0, 0, 0, 0; 14 nets, on M1 to M4 and V1 to V3 only | not applicable (a new layout) | not applicable | not applicable |
 
 The clock trunk has the plan's double spacing but not its double width, because ASAP7 allows no such width on M6 and M7
 (record clock_tree_first); only the root wire of clk_core is 0.16 um wide.
@@ -125,9 +153,11 @@ on the release 1.1 RTL. For the 1 GHz grade it runs the sign-off of the grade's 
 1.0 ns, coverage, mutants), the grade's flow through placement with its own checks and the early sign-off, the check of
 the grade's pin table against release 1.2's layout, and the grade's reset seed with its expected failure on the
 release 1.2 RTL. For release 2.1 it runs the sign-off of its sources (lock, design, the bench at 1.0 ns, coverage,
-mutants) and the wrapper proofs with their failing controls. It closes with a line `N passed, N failed`. On a clean checkout of commit 3272d84 with an empty HOME it
-gave 10 passed, 0 failed, in 23 minutes on an otherwise quiet machine (25 minutes for commit 5cd1a2d, before release
-2.1's two additions).
+mutants) and the wrapper proofs with their failing controls, and for release 3.0 the sign-off of its sources with the
+bench at 40 cores. It closes with a line `N passed, N failed`. On a clean checkout of commit 0149586 with an empty HOME it
+gave 11 passed, 0 failed, in 30 minutes, on a machine that also ran release 3.0's own checks for its release run; the
+derivative's source sign-off took 30 of them. Commit 3272d84, before release 3.0's addition, gave 10 passed in 23
+minutes on an otherwise quiet machine.
 
 The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout. It runs the project's own checks
 of release 1.1's final layout and `signoff run signoff/nisqually_ptd.toml`, then the same own checks of the release 1.2
@@ -141,14 +171,20 @@ signoff/nisqually_ptd_1ghz.toml`, and last the own checks of release 2.1's layou
 table, the abstract against release 1.2's, the leakage by threshold voltage, the power report by group with its
 failing case, the wrapper proofs, the reset check of the macro gates with its failing cases, and release 2.0's three
 proofs on the lanes and the dispatcher, which the release leaves as they were) and `signoff run
-signoff/nisqually_ptd_1ghz_lp.toml`. `SIGNOFF_SETS` picks the configurations (`base`, `eco1`, `1ghz`, `1ghz_lp`; all
-four by default), and `SIGNOFF_ARGS=--release` makes it a release. The sign-off of the patched sources (bench, coverage, mutants
+signoff/nisqually_ptd_1ghz_lp.toml`, and last the own checks of release 3.0's layout with those of the derivative
+(the pin order against release 2.1's layout and the corridor check, each with its failing case, the leakage by
+threshold voltage, the power report, the wrapper proofs, the reset check of its 22 macro gates and release 2.0's three
+proofs) and `signoff run signoff/nisqually_ptd_40core.toml`. `SIGNOFF_SETS` picks the configurations (`base`, `eco1`,
+`1ghz`, `1ghz_lp`, `40core`; all five by default), and `SIGNOFF_ARGS=--release` makes it a release. The sign-off of the patched sources (bench, coverage, mutants
 of the release 1.2 configuration), release 2.1's flow and layout checks, the own checks other than those named above,
 and the DRC draws run in `make signoff` only, not in CI. From a clean checkout it took 56 minutes on run release_1_0, 68 minutes on run release_1_1, 136
 minutes for both 800 MHz configurations on run release_1_2, 61 minutes for the grade alone on run release_2_0 (6 for the three layouts,
-55 for its checks and sign-off), and 83 minutes for release 2.1 alone on run release_2_1 (8 for all four
-layouts, 75 for its checks and sign-off), the last four on cores shared with other runs; all four configurations
-take about the sum, so CI leaves it out.
+55 for its checks and sign-off), 83 minutes for release 2.1 alone on run release_2_1 (8 for all four
+layouts, 75 for its checks and sign-off), and 102 minutes for release 3.0 alone on run release_3_0 (9.4 for all five layouts, 93 for its checks and
+sign-off, partly beside the CI dry run), the last five on
+cores shared with other runs; all five configurations take about the sum, so CI leaves it out. The derivative's bench
+runs at other sizes (`make derivative-bench`, `derivative-bench-release-2-1`, `derivative-bench-sizes`,
+`derivative-bench-count-test`) run by hand, outside both.
 
 ## Tools
 
@@ -165,9 +201,9 @@ Python 3 and ImageMagick. The ASAP7 platform is read from
 |---|---|
 | `rtl/` | The RTL, one module per file, and `rtl/sram_models/` with our behavioural models of the macros |
 | `model/`, `tb/` | The reference model and the self-checking testbench; `tb/gate/` holds the netlist benches (scan shift, OCC pulses, reset from X), `tb/cell_models/` models of the kit cells that the RTL instantiates, and `tb/pending` the weaknesses that the locked bench leaves |
-| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `capture.sdc`) and the layout's own set; `constraints/1ghz/` the same for the 1 GHz grade, and `constraints/1ghz_lp/` release 2.1's, links to the grade's but for the layout's own set |
-| `flow/` | Floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/grade_1ghz.tcl` the grade's steps and `flow/grade_1ghz_lp.tcl` release 2.1's |
-| `eco/`, `grade_1ghz/`, `grade_1ghz_lp/` | Release 1.2's patch and design file; the grade's RTL patch, design file and pin table of release 1.2; release 2.1's RTL patch and design file |
+| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `capture.sdc`) and the layout's own set; `constraints/1ghz/` the same for the 1 GHz grade, `constraints/1ghz_lp/` release 2.1's, links to the grade's but for the layout's own set, and `constraints/40core/` release 3.0's, links to release 2.1's |
+| `flow/` | Floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/grade_1ghz.tcl` the grade's steps, `flow/grade_1ghz_lp.tcl` release 2.1's and `flow/derivative_40core.tcl` release 3.0's |
+| `eco/`, `grade_1ghz/`, `grade_1ghz_lp/`, `derivative_40core/` | Release 1.2's patch and design file; the grade's RTL patch, design file and pin table of release 1.2; release 2.1's RTL patch and design file; release 3.0's RTL patch, bench and model patch and design file |
 | `tests/` | Broken and shadow inputs of the own checks, and `tests/proofs/` the formal proofs' properties |
 | `tools/` | Everything that names the team's tools |
 | `signoff/` | Sign-off configurations, the specification's locked limits of each grade |
@@ -196,13 +232,35 @@ grade-pins-check`, `make grade-lef-compare`, `make saturation-proof`, `make slot
 grade-mutant-proof`, `make grade-bench-reset`, `make grade-bench-release-1-2` and `make leakage-by-vt` are its own
 checks. Release 2.1 builds with `LAYOUT_SET=1ghz_lp` into `build/1ghz_lp/` (`make low-power-source` writes its
 patched copy, `make low-power-layout` runs the flow to its final layout after the third ECO stage); `make
-power-report` (on any layout set), `make wrapper-proofs` and `make reset-x-gates-test` are its own checks. Each stage runs on 4 threads, so make repeats a layout exactly. The integration notes list the views that the
+power-report` (on any layout set), `make wrapper-proofs` and `make reset-x-gates-test` are its own checks. Release
+3.0 builds with `LAYOUT_SET=40core` into `build/40core/` (`make derivative-source` writes its patched copy, the RTL
+and the bench apart, and `make low-power-layout` runs its flow to the final layout); `make derivative-pins-check`,
+`make check-corridor-test` and the bench targets of `scripts/derivative_bench.mk` are its own. Each stage runs on 4 threads, so make repeats a layout exactly. The integration notes list the views that the
 chip top takes.
 
 ## Open items
 
-Releases 1.1, 1.2, 2.0 and 2.1 close every item of the sign-off; what follows is left to the chip top or is a known limit of
-the kit, and holds for every release unless it names one.
+Releases 1.1, 1.2, 2.0, 2.1 and 3.0 close every item of the sign-off command, and releases 1.1 to 2.1 every own
+check; what follows is an own check that fails (release 3.0's compare-views, so release 3.0 is not signed off), is
+left to the chip top or is a known limit of the kit, and holds for every release unless it names one.
+
+- Release 3.0's timing models miss one arc of `make compare-views LAYOUT_SET=40core`: the SS models give
+  cap_in_data[66] a setup requirement 1.19 to 1.20 ps above the block's, 0.02 to 0.03 ps beyond the comparison's bound
+  of 1.17 ps (FF within it). The pin's 27 um wire to its hold buffer gives a 46.8 ps input slew, between the table's
+  40 and 80 ps index points; the model is the pessimistic side. The check stays in and fails (`tb/pending`). It was
+  not rerun at an index-point slew, so interpolation as its cause is not shown.
+- Release 3.0's hold at FF is +3.0 ps at sign-off, on top of the 8 ps hold uncertainty (the own clock report gives
+  +5.1 ps).
+- Release 3.0's two lane survivors are proved on the lane file that it keeps, at the lane's default of 16 cores per
+  lane; the proofs were not rerun at 20. Counts above 20 per lane leave the upper cores without a return stack, and
+  nothing stops such a build at elaboration (a copy at 24 per lane fails the returns test); the requirements accept 12
+  to 20.
+- In releases 2.1 and 3.0 the elastic buffer's write clocks are the latest clk_rx sinks, about 11 ps after the latest
+  clk_rx register and over 70 ps under the limit.
+- Release 2.1's release run read an older copy of the locked files beside its checkout, which lacked release 2.1's
+  limits, so its lock check passed with the note that the configuration includes no locked limits; its record run
+  (record_2_1) ran beside the current lock and gave the same figures. Release 3.0's release run ran beside the current
+  lock.
 
 - The saturation of discarded_words by ignored writes is not simulated, since the bench would have to preset the
   counter inside the design. `make saturation-proof` proves it instead on the grade's dispatcher, whose counter is
@@ -220,7 +278,8 @@ the kit, and holds for every release unless it names one.
   to timing, where the worst is +70.6 ps.
 - Synthesis of releases 2.0 and 2.1 reads no constraints file through a link, so `ports.sdc` and `scan.sdc`, which
   `constraints/1ghz/` links to, are not read there; the placement and later stages read them, and the layouts close.
-  Found on release 2.1 and left as it is, so that release 2.0 rebuilds as it was.
+  Found on release 2.1 and left as it is, so that release 2.0 rebuilds as it was. Release 3.0's synthesis reads its
+  constraints whole, with the constraint folder as the design folder.
 - The grade's mutant draw left four survivors within the bars, and release 2.1's draw the same four: the slot placement above, lane 0's continue_end[1]
   (`make grade-mutant-proof`), drop_count bit 26, which needs 2^26 dropped pops, and write_defer, which changes only an
   order that the specification leaves free. The last two are listed in `tb/pending`.
@@ -234,17 +293,17 @@ the kit, and holds for every release unless it names one.
 - The SRAMs have typical views only, and no layout in the kit, so macro paths are estimates and the macros are black boxes
   in DRC and LVS. The decaps have no Liberty view, so the power leaves out their leakage.
 - DRC does not cover the whole die. Each sign-off run draws 73 of its 361 windows. Ten further seeds on each of the
-  release 1.0, 1.1 and 1.2 layouts all passed, and covered 234, 233 and 233 windows with the sign-off's own draw; the
-  further seeds were not run on release 2.0, and on release 2.1 seeds 1 to 6 passed and cover 208 windows with its own
-  draw, while seeds 7 to 10 were stopped or not started, for time. Most windows that no draw reached lie under the SRAM macros; on release 1.2
-  four of them hold part of the fix's longest net, where the router's check and the sign-off's routing check stand in
-  (`runs/drc_seeds.rst`, `runs/release_1_2.rst`).
-- The sign-off gives 64.7 ps (release 1.2), 56.3 ps (release 2.0) and 63.0 ps (release 2.1) of clock skew where the own
-  clock report gives 49.6, 40.8 and 58.8 ps per domain and mode. The sign-off counts the scan lock-up latch at its falling, active edge and the
+  release 1.0, 1.1, 1.2 and 2.1 layouts all passed, and covered 234, 233, 233 and 233 windows with the sign-off's own
+  draw; the further seeds were not run on release 2.0. On release 3.0 only the sign-off's own draw has a result (73 windows, passed); its ten further
+  seeds were started beside the release run and stopped, so they have none. Most windows that no draw
+  reached lie under the SRAM macros; on release 1.2 four of them hold part of the fix's longest net, where the router's
+  check and the sign-off's routing check stand in (`runs/drc_seeds.rst`, `runs/release_1_2.rst`).
+- The sign-off gives 64.7 ps (release 1.2), 56.3 ps (release 2.0), 63.0 ps (release 2.1) and 67.0 ps (release 3.0) of
+  clock skew where the own clock report gives 49.6, 40.8, 58.8 and 46.6 ps per domain and mode. The sign-off counts the scan lock-up latch at its falling, active edge and the
   OCC's window flops on the clk_core root (design review, Later cases). All are under the 80 ps limit.
-- Capture insertion of clk_core is 331.1 ps on release 1.2, 1.1 ps over the aim of 330 ps; release 2.0's is 322.4 ps
-  and release 2.1's 342.4 ps.
-- 1,454 hold buffers remain on release 1.2, 1,645 on release 2.0 and 1,820 on release 2.1 (496 at the SRAM inputs,
+- Capture insertion of clk_core is 331.1 ps on release 1.2, 1.1 ps over the aim of 330 ps; release 2.0's is 322.4 ps,
+  release 2.1's 342.4 ps and release 3.0's 319.0 ps, under its aim of 340 ps.
+- 1,454 hold buffers remain on release 1.2, 1,645 on release 2.0, 1,820 on release 2.1 and 1,825 on release 3.0 (496 at the SRAM inputs,
   whose clocks come later behind the gates), most at the port registers (495 and 905; on the
   grade most of them on cap_in, whose first stage stands within 16 um of its pins), the SRAM inputs (419 and 394) and
   scan links (491 and 302).
@@ -260,5 +319,5 @@ the kit, and holds for every release unless it names one.
   grade's clock-driver sizing loop, which repeats the tree stage's for the same reason, the grade's constraints, which
   repeat release 1.2's with their 1 GHz bounds, release 2.1's layout constraints, which repeat release 2.0's because
 synthesis reads no file through a link, the twin buffer of the ECO stages, which follows the tree stage's clock buffer
-insertion, the three wrapper proofs' harnesses, which differ only in their ports, and the proof targets, which follow
+insertion, the derivative's pin step, which finds the corridor's blockage as the grade's bus-stage step does, the three wrapper proofs' harnesses, which differ only in their ports, and the proof targets, which follow
 `scripts/mutant_proof.mk` (the wrapper proofs' run macro follows `scripts/proofs.mk`).
