@@ -131,7 +131,26 @@ Release 2.1 layout
 ``make drc-seeds LAYOUT_SET=1ghz_lp`` ran on the release's GDS (``build/1ghz_lp/flow_cts/6_3_final.gds``), after run
 release_2_1 and the CI dry run, on an otherwise quiet machine, in three streams of seeds side by side, each seed as
 ``signoff run signoff/nisqually_ptd_1ghz_lp.toml --only drc --seed N -j 4``, at 20 to 22 minutes a seed. Seeds 1 to 6
-finished, and each passed its DRC check. Seeds 7 to 10 did not run: the first three had started when they were stopped
-to land the release, and the tenth had not started. With the draw of the sign-off's own run (run record_2_1) the six
-cover 208 of the 361 windows, the new windows per seed falling from 43 to 10; of the 153 not drawn, 82 are at least half
-under the SRAM macros.
+finished, and each passed its DRC check. Seeds 7 to 10 did not run then: the first three had started when they were
+stopped to land the release, and the tenth had not started. With the draw of the sign-off's own run (run record_2_1)
+the six cover 208 of the 361 windows, the new windows per seed falling from 43 to 10; of the 153 not drawn, 82 are at
+least half under the SRAM macros.
+
+Seeds 7 to 10 ran later on the same layout, rebuilt by make with byte-identical DEF (MD5
+2fbb7cf33dc7068150ffe008b5b3d01c), in two streams side by side (``make drc-seeds LAYOUT_SET=1ghz_lp DRC_SEEDS="7 9"
+DRC_JOBS=4`` and ``DRC_SEEDS="8 10"``), beside the derivative's layout runs and its record run, so not on a quiet
+machine. Each passed its DRC check. All ten seeds with the sign-off's own draw cover 233 of the 361 windows, seeds 7 to
+10 adding 7, 7, 5 and 6; of the 128 not drawn, 73 are at least half under the SRAM macros.
+
+Release 3.0 layout
+------------------
+
+The sign-off's own draw on the derivative's GDS (runs record_3_0 and release_3_0) passed: 80 windows, 75 distinct, of
+the 361 on this die. ``make drc-seeds LAYOUT_SET=40core`` takes the die from the final DEF (188.19 x 206.82 um). Seed 1
+ran beside the release run's sign-off, seeds 2 to 7 after it in three streams side by side
+(``DRC_SEEDS="2 5 8"``, ``"3 6 9"`` and ``"4 7 10"``, ``DRC_JOBS=4``), with nothing else on the machine, at 26 to 28
+minutes a seed. Each passed its DRC check with no violation. With the sign-off's own draw the seven cover 207 of the 361
+windows, the new windows per seed falling from 42 to 7; of the 154 not drawn, 92 are at least half under the SRAM
+macros. Seeds 8 to 10 had started when the release was landed and have no result here. An earlier start of seeds 1 to
+4 beside the release run and the CI dry run, at a load of about 38 on 15 cores, was stopped, and a later one of seeds 2
+to 10 ended when the disk filled; neither left a result.
