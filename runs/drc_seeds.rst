@@ -147,10 +147,9 @@ Release 3.0 layout
 
 The sign-off's own draw on the derivative's GDS (runs record_3_0 and release_3_0) passed: 80 windows, 75 distinct, of
 the 361 on this die. ``make drc-seeds LAYOUT_SET=40core`` takes the die from the final DEF (188.19 x 206.82 um). Seed 1
-ran beside the release run's sign-off, seeds 2 to 7 after it in three streams side by side
-(``DRC_SEEDS="2 5 8"``, ``"3 6 9"`` and ``"4 7 10"``, ``DRC_JOBS=4``), with nothing else on the machine, at 26 to 28
-minutes a seed. Each passed its DRC check with no violation. With the sign-off's own draw the seven cover 207 of the 361
-windows, the new windows per seed falling from 42 to 7; of the 154 not drawn, 92 are at least half under the SRAM
-macros. Seeds 8 to 10 had started when the release was landed and have no result here. An earlier start of seeds 1 to
-4 beside the release run and the CI dry run, at a load of about 38 on 15 cores, was stopped, and a later one of seeds 2
-to 10 ended when the disk filled; neither left a result.
+ran beside the release run's sign-off, seeds 2 to 10 after it in three streams side by side
+(``DRC_SEEDS="2 5 8"``, ``"3 6 9"`` and ``"4 7 10"``, ``DRC_JOBS=4``), with nothing else on the machine, at 25 to 28
+minutes a seed. Each of the ten passed its DRC check with no violation. With the sign-off's own draw they cover 233 of
+the 361 windows, the new windows per seed falling from 42 to 7; of the 128 not drawn, 82 are at least half under the
+SRAM macros. An earlier start of seeds 1 to 4 beside the release run and the CI dry run, at a load of about 38 on 15
+cores, was stopped, and another of seeds 2 to 10 ended when the disk filled; neither left a result.

@@ -347,8 +347,9 @@ Not run or open
   1.19 to 1.20 ps above the block's, 0.02 to 0.03 ps beyond its bound of 1.17 ps. The pin's 27 um wire to its hold
   buffer gives a 46.8 ps input slew, between the model table's 40 and 80 ps index points; the model is the pessimistic
   side. It stays a failing own check, listed in ``tb/pending``.
-* DRC over the die: the sign-off's own draw (75 of 361 windows) and seven further draws (``make drc-seeds``, seeds 1
-  to 7) passed and cover 207 windows; seeds 8 to 10 have no result (``runs/drc_seeds.rst``).
+* DRC over the die: the sign-off's own draw (75 of 361 windows) and the ten further draws (``make drc-seeds``) passed
+  and cover 233 windows; seed 1 ran beside this run's sign-off, seeds 2 to 10 on a quiet machine
+  (``runs/drc_seeds.rst``).
 * Hold at FF is +3.0 ps at sign-off, on top of the 8 ps hold uncertainty (release 2.1: +4.1 ps).
 * The two lane survivors' proofs take the lane at its default of 16 cores per lane.
 * Counts above 20 per lane leave the upper cores without a return stack, and nothing stops such a build at
