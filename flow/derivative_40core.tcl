@@ -4,6 +4,36 @@
 
 source [file join [file dirname [info script]] grade_1ghz_lp.tcl]
 
+# Bus port cells beside their pins
+# With the bus stage regions reaching the corridor's ends, the legalizer put
+# each cap_in pin's port cell outside its region, 5 to 30 um of wire from the
+# pin. The timing models take that wire as a lumped load, and on the first
+# routed layout their setup and hold at cap_in drifted from the block's with
+# the wire's length: under 0.05 ps where the first cell stood within 5 um of
+# its pin, up to 1.19 ps at 25 to 30 um, past the comparison's bound. A 4 um
+# strip at each end of the corridor, outside the regions, takes the 264 port
+# cells of that end, which fill about a quarter of it.
+set ::bus_pin_strip_um 4.0
+
+# The port cells stay where placement put them, at their pins. With the strip
+# alone, the clock tree stage's legalization left 177 of the 264 input
+# buffers outside the strip, some 14 um east of their pins beyond the
+# corridor, to make room for the stage registers' clock buffers. Held, every
+# cap_in port cell stands within 2.5 um of its pin.
+proc grade_after_detailed_placement {} {
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match cap_in_* [$bterm getName]] && ![string match cap_out_* [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            $inst setPlacementStatus FIRM
+            $inst setDoNotTouch 1
+            incr count
+        }
+    }
+    puts "derivative: $count port cells of the capture-write bus held in place"
+}
+
 # Pins of release 2.1 on the derivative's outline
 # Every pin keeps release 2.1's layer, shape, edge and order, so the chip top
 # wires the derivative in the same order. East and west pins move with the

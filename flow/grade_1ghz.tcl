@@ -10,7 +10,10 @@
 # placer, the stages spread along the corridor, and with 282 ps left inside
 # for cap_out at 1 GHz, a stage-2 register in the north half misses by about
 # 130 ps. Each end region is as wide as the corridor and 16 um deep, which
-# holds its 264 scan flops at about 30% of its area.
+# holds its 264 scan flops at about 30% of its area. A flow that sets
+# ::bus_pin_strip_um stops each region that far short of the corridor's end,
+# leaving a strip beside the bus pins for their port cells (release 3.0); the
+# 1 GHz grades set none, and their regions reach the ends.
 proc grade_before_global_placement {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -24,8 +27,9 @@ proc grade_before_global_placement {} {
         error "grade: no corridor blockage to place the bus stages in"
     }
     set depth [expr {round(16.0 * $dbu)}]
-    set ends [list stage1 [expr {[$corridor yMax] - $depth}] [$corridor yMax] \
-        stage2 [$corridor yMin] [expr {[$corridor yMin] + $depth}]]
+    set strip [expr {[info exists ::bus_pin_strip_um] ? round($::bus_pin_strip_um * $dbu) : 0}]
+    set ends [list stage1 [expr {[$corridor yMax] - $strip - $depth}] [expr {[$corridor yMax] - $strip}] \
+        stage2 [expr {[$corridor yMin] + $strip}] [expr {[$corridor yMin] + $strip + $depth}]]
     foreach {stage y0 y1} $ends {
         set region [odb::dbRegion_create $block bus_$stage]
         $region setRegionType INCLUSIVE

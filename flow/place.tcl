@@ -51,6 +51,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+flow_hook after_detailed_placement
 save_stage 3_4_place
 
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(FLOW_OUT)/3_place.v
