@@ -56,3 +56,8 @@ placement_40core (release 3.0 floorplan: core 186.03 x 204.66 um at 52.0%; fifth
 40core_gate_up (the repeated feed's gate one level up the tree; latest sinks registers; capture insertion 319.0 ps; the release layout),eco,10.8,0.0,5.0,0,0,21925
 record_3_0 (sign-off with --record of release 3.0's layout; SIGNOFF PASS),sign-off,39.6,0.0,3.0,0,0,21925
 release_3_0 (release sign-off of a60e9fb, release 3.0; SIGNOFF PASS; compare-views fails one arc; same layout as record_3_0),sign-off,39.6,0.0,3.0,0,0,21925
+40core_port_strip (bus stage regions 4 um short of the corridor's ends; compare-views passes with the bus at 0.55 of its bound; 177 input buffers pushed out of the strip by the tree's legalization; cap_in first cells 11.1 um from their pins on average),eco,11.4,0.0,5.0,0,0,not kept
+40core_port_held (bus port cells held after placement: cap_in first cells within 2.5 um; compare-views passes at 0.45; clock-path slew 49.9 ps on return entry 5's gate net after the last ECO stage moved a buffer),eco,8.7,0.0,5.2,0,0,22054
+40core_gate_raise (the gate above a moved buffer raised a size per 10 um: that net 35.3 ps; return entry 0's far leaves 47.7 ps after a twin beside the driver),eco,8.7,0.0,5.2,0,0,not kept
+40core_far_twin (far loads under a register gate get a twin halfway to them; no clock pin over 43 ps at the last ECO stage; the release layout a563ab9b),eco,7.5,0.0,5.2,0,0,22053
+record_3_0b (sign-off with --record of release 3.0's layout a563ab9b with the bus port cells beside their pins; SIGNOFF PASS 29),sign-off,20.8,0.0,3.3,0,0,22053
