@@ -178,7 +178,7 @@ Findings on release 3.0
 
 The plan's section on the 40-core derivative was reviewed against the budgets, at the tag and queue limits and in
 ordinary operation, from the RTL at 20 cores per lane, the locked bench and model, release 2.1's flow scripts and its
-record. Figures below are from run release_3_0.
+record. Figures below are from run release_3_0b.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +309,16 @@ Later cases
      - The comparison reads the clock pin's rising edge from the launch side of register paths of that clock, and stops
        where a path starts anywhere else (commit 4a0bf9b).
      - ``make compare-views``: all six models within their bounds, shift SS worst +0.62 ps (run release_1_0).
+   * - On release 3.0's first layout the cap_in pins' first cells stood 5 to 30 um from their pins, outside the stage 1
+       region, and the timing models, which take that wire as a lumped pin load, drifted from the block with its
+       length: cap_in_data[66] failed ``make compare-views`` by 0.03 ps (run release_3_0). Ideal-ramp runs showed
+       interpolation adding at most 0.06 ps.
+     - medium
+     - The bus stage regions stop 4 um short of the corridor's ends and the bus port cells are held where placement puts
+       them, beside their pins (Specification, Release 3.0, Bus port cells); the ECO stages' far-load rule that the new
+       placement called for is in the Specification too.
+     - ``make compare-views LAYOUT_SET=40core``: all six models within their bounds, the bus's worst arc at 0.45 of its
+       bound, every cap_in first cell within 2.5 um of its pin (run release_3_0b).
    * - The sign-off's clock skew (62.4 ps) and the own clock report's (41.3 ps) disagreed, with no reason given.
      - low
      - No change to the design. The sign-off's clock arrivals on run second_signoff explain the difference: it counts the

@@ -170,15 +170,37 @@ changes these:
   lies. ``pins.csv`` gives every pin's place.
 * Each slice decodes tags 0 to 39 on its own trace port, and tags 40 to 62 are discarded and counted (Interface
   specification, Sizes at 20 cores per lane). The top maps its 160 cores onto the four slices' ports.
-* The workload power is 68.61 mW against release 2.1's 64.24 mW, and the static IR drop with the macro powers scaled
-  to 1 GHz is 1.11% (7.8 mV). Four slices draw about 274 mW on the workload.
+* The workload power is 69.11 mW against release 2.1's 64.24 mW, and the static IR drop with the macro powers scaled
+  to 1 GHz is 1.11% (7.8 mV). Four slices draw about 276 mW on the workload.
 * Clocks, port budgets, modes, the OCC programming and the function are release 2.1's. The mean clock arrivals moved
   (Clocks), and the top balances its neighbours to the derivative's figures.
 
-On run release_3_0 ``make handoff LAYOUT_SET=40core`` passed, and ``make compare-views LAYOUT_SET=40core`` found every
-arc within its bound but one: the SS models give cap_in_data[66] a setup requirement 1.19 to 1.20 ps above the
-block's, 0.02 to 0.03 ps beyond the bound of 1.17 ps. The model is the pessimistic side there. The pin's wire to its
-hold buffer gives the block a 46.8 ps input slew, between the table's index points of 40 and 80 ps.
+On run release_3_0b ``make handoff LAYOUT_SET=40core`` passed, and ``make compare-views LAYOUT_SET=40core`` found every
+arc of the six models within its bound; the worst, scan_out[10]'s earliest clock to output in shift at SS, uses 0.67 of
+its bound, and the capture-write bus's worst 0.45. The first release run (release_3_0, layout of run record_3_0) had
+failed one arc, as the next section explains.
+
+Pin wires and the models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A timing model takes the wire from a pin to the block's first cell as a lumped capacitance at the pin, while the block
+times it as a resistive wire behind the driver. On run record_3_0's layout the cap_in pins' first cells stood 5 to 30
+um from their pins, and the SS models gave cap_in_data[66] (27 um to a delay cell) a setup requirement 1.19 ps above
+the block's, past its bound of 1.17 ps. Over all input arcs of the func SS model, the largest difference grew with
+that distance: at most 0.05 ps where the first cell stood within 5 um, 0.42 ps at 5 to 15 um, 0.71 ps at 15 to 20 um
+and 1.19 ps at 20 to 30 um; every difference over 0.6 ps was at a cap_in pin.
+
+Interpolation was not the cause. We timed cap_in_data[66] on that layout again with the data pin's driving cell taken
+away and ideal ramps of 40, 46.8 and 80 ps at the pin instead (a copy of the comparison's session limited to three
+pins; the copy is not kept). The block then needed 16.01, 18.82 and 32.12 ps, and the model's table gives 15.16, 17.91
+and 31.28 ps at those slews: the model stood 0.85, 0.91 and 0.83 ps under the block, so interpolation between the
+index points added 0.06 ps at most. With the driving cell, whose output also reaches 46.8 ps at the pin, the block
+needed 16.72 ps, 2.10 ps less than with the ideal ramp: a driver's waveform through 27 um of wire is not the ramp that
+the model assumes. The same holds at the top, whose driver the model cannot see.
+
+Release 3.0 therefore keeps each bus pin's port cell beside its pin (Specification, Release 3.0, Bus port cells):
+every cap_in first cell now stands within 2.5 um of its pin, and the drift is gone. A top that drives these pins
+through long wires of its own times them as it would any cell's pin.
 
 Timing models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,7 +450,7 @@ On release 2.1 (run release_2_1, the sign-off's measure) the mean arrivals are:
      - 300.2
      - 187.2
 
-On release 3.0 (run record_3_0, the sign-off's measure) the mean arrivals are:
+On release 3.0 (run record_3_0b, the sign-off's measure) the mean arrivals are:
 
 .. list-table::
    :header-rows: 1
@@ -439,24 +461,27 @@ On release 3.0 (run record_3_0, the sign-off's measure) the mean arrivals are:
      - Mean arrival at FF (ps)
    * - clk_core
      - func
-     - 262.5
-     - 169.8
+     - 268.2
+     - 173.2
    * - clk_core
      - capture
-     - 294.6
-     - 188.3
+     - 300.8
+     - 192.0
    * - clk_rx
      - func
-     - 240.5
-     - 134.8
+     - 223.5
+     - 125.3
    * - clk_rx
      - capture
-     - 265.8
-     - 148.9
+     - 253.7
+     - 142.7
    * - scan_clk
      - shift
-     - 283.3
-     - 179.9
+     - 285.1
+     - 181.7
+
+The first release 3.0 layout (run record_3_0) gave clk_rx 240.5 ps in func at SS; with the port cells beside the
+bus pins the tree came out differently, so the top balances to these figures.
 
 clk_rx and clk_core are asynchronous to each other and to scan_clk. scan_clk runs only in shift, at 10 ns or slower.
 

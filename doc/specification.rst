@@ -1044,7 +1044,7 @@ the default is what synthesis and the bench both see. No path or bench report ca
      - 49,193, 14,545
    * - Cells in the routed layout (logic, without fill and taps)
      - 54,310
-     - 57,059
+     - 58,113
    * - Scan
      - 32 chains of 417 or 418
      - 32 chains of 456 or 457
@@ -1061,7 +1061,7 @@ Sizes
 The plan put the derivative at 46,775 cells and 14,024 registers with the 800 MHz synthesis script. With the 1 GHz
 script that the derivative uses, synthesis gives 49,193 cells and 14,545 registers, 3,515 cells and 1,238 registers
 more than release 2.1 from the same script, against the 2,523 and 1,238 that the plan expected. The standard-cell area
-is 7,949.5 um2, as planned, so the outline and the routed count stand: 57,059 logic cells in the routed layout, against
+is 7,949.5 um2, as planned, so the outline and the routed count stand: 58,113 logic cells in the routed layout of run record_3_0b, against
 the plan's about 57,000 and the specification's ceiling of 114,000.
 
 Bench and model
@@ -1133,6 +1133,20 @@ there, six of which fall inside macros, so placement lays 66 clusters of 13 cell
 clusters), writes them to the spare plan, and ``make check-spares`` holds the final layout to it. ``make equivalence
 LAYOUT_SET=40core`` proves the placed netlist equal to the derivative's RTL, with the 20 macros compared at their pins.
 
+Bus port cells
+~~~~~~~~~~~~~~
+
+The first layout (run record_3_0) left each cap_in pin's port cell outside the stage 1 region, 5 to 30 um of wire
+from its pin, since the region reached the corridor's end and held only the stage registers. A timing model takes that
+wire as a lumped pin load, and ``make compare-views`` found the models' cap_in arcs drifting from the block's with the
+wire's length: under 0.05 ps where the first cell stood within 5 um of its pin, up to 1.19 ps at 25 to 30 um, one arc
+past its bound. Runs with ideal input ramps on cap_in_data[66] showed that interpolation was not the cause (Integration
+notes, Pin wires and the models). Each stage region now stops 4 um short of the corridor's end, and the strip that this
+leaves beside the bus pins takes the 264 port cells of that end, about a quarter of its area. The placement step then
+holds the port cells where it put them, since the clock tree's legalization otherwise moved 177 of the input buffers
+out of the strip. Every cap_in port cell stands within 2.5 um of its pin (1.8 um on average), and the bus's worst arc
+uses 0.45 of its bound.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -1141,13 +1155,24 @@ the three ECO stages on the extracted wires. One rule is new. The tree's slew pa
 from its macro pin a repeater, which adds a stage, and on the first routed layout that made lane 0's second return
 stack the latest clk_core sink (290.9 ps in func, 4.1 ps after the latest register). A larger gate (ICGx5) gained
 nothing, so the gate of a repeated feed now moves one more level up the tree, which keeps the branch's stage count.
-Its macro pin then sits at 262.1 ps, and the latest clk_core sinks are registers of the formatter's packer.
+On the first layout its macro pin then sat at 262.1 ps, and the latest clk_core sinks were registers of the formatter's
+packer; on the release layout two of lane 0's stack pins are the latest, by 2.0 ps (Results).
+
+The layout with the port cells beside their pins moved enough cells that release 2.1's three ECO stages no longer
+ended clean. Some registers of the formatter's return entries and packer slots stand far from their clock gates, west
+of the corridor for the return entries, so a gated branch can reach leaves 60 um from its gate. Release 2.1's stages give such a buffer a twin beside it, then a twin of the
+twin, and only then move one halfway, and the third stage left return entry 5's gate net at 49.9 ps and two of return
+entry 0's leaves at 46.8 and 47.7 ps, against 45 ps. On branches under a register clock gate, the derivative's stages
+therefore give the loads over 43 ps a twin halfway to them when they are more than 40 um away (the feed rule's
+distance), and raise the gate by a size for each 10 um that such a move adds to its net, as the macro gates are sized
+for their wires. Four gates went to ICGx6p67DC or ICGx8DC in the first two stages, and the third stage found no clock
+pin over 43 ps.
 
 Results
 ~~~~~~~
 
-Measured by the sign-off on the layout of run record_3_0 (DEF MD5 cd91809c66e40315396cceef80f0f531) and by its own
-checks (insertion, own skew, slew, gate enables, macro inputs, hold buffers):
+Measured by the sign-off on the layout of run record_3_0b (DEF MD5 a563ab9b6356363ea97dd521b80ff827, with the port
+cells beside the bus pins) and by its own checks (insertion, own skew, slew, gate enables, macro inputs, hold buffers):
 
 .. list-table::
    :header-rows: 1
@@ -1157,32 +1182,36 @@ checks (insertion, own skew, slew, gate enables, macro inputs, hold buffers):
      - Release 3.0
    * - Setup at SS, func / capture / shift (ps)
      - +25.2 / +25.2 / +706.6
-     - +46.1 / +39.6 / +712.4
+     - +20.8 / +20.8 / +709.0
    * - Hold at FF / SS (ps)
      - +4.1 / +20.8
-     - +3.0 / +15.6
+     - +3.3 / +20.1
    * - Capture insertion, skew (own, sign-off), clock-path slew at SS / FF (ps)
      - 342.4, 58.8 and 63.0, 44.1 / 39.1
-     - 319.0, 46.6 and 67.0, 42.9 / 37.0
+     - 324.9, 46.2 and 55.3, 42.9 / 36.4
    * - Static IR drop
      - 1.14% (8.0 mV)
-     - 1.11% (7.8 mV)
+     - 1.12% (7.8 mV)
    * - Wire length (um)
      - 581,321
-     - 604,164
+     - 618,935
    * - Gate enables at SS, macro inputs' hold at FF (ps)
      - +70.6, +17.1
-     - +139.6, +17.6
+     - +115.5, +17.3
    * - Workload power (mW)
      - 64.24
-     - 68.61
+     - 69.11
    * - SLVT share of logic cells
      - 4.6%
-     - 7.7%
+     - 6.7%
    * - Hold buffers
      - 1,820
-     - 1,825
+     - 2,061
 
 The workload power splits into return stacks 20.49 mW (ten macros, each enabled 1.4 to 1.8% of its edges), reassembly
-banks 8.88, output buffer 8.93, register files 9.44, and cells 20.86 (clock tree 4.52, sequential 9.58, combinational
-6.76), against the plan's about 70 mW. The release record (runs, Release 3.0) has every figure against release 2.1.
+banks 8.88, output buffer 8.93, register files 9.44, and cells 21.37 (clock tree 5.01, sequential 9.56, combinational
+6.80), against the plan's about 70 mW. The port cells beside the bus pins shorten the cap_in paths, and hold repair
+added 233 buffers at the port registers; the setup margin moved from +39.6 ps on the first layout to +20.8 ps, on lane
+1's parse (``u_lane1.e_long_valid`` to ``u_lane1.open_bits[6]``), as in release 2.1. Two of lane 0's return-stack macro
+pins are the latest capture sinks (324.9 and 323.5 ps, 2.0 ps after the latest register), which the plan meant to
+avoid; they are 25 ps under the limit. The release record (runs, Release 3.0) has every figure against release 2.1.

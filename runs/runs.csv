@@ -61,3 +61,4 @@ release_3_0 (release sign-off of a60e9fb, release 3.0; SIGNOFF PASS; compare-vie
 40core_gate_raise (the gate above a moved buffer raised a size per 10 um: that net 35.3 ps; return entry 0's far leaves 47.7 ps after a twin beside the driver),eco,8.7,0.0,5.2,0,0,not kept
 40core_far_twin (far loads under a register gate get a twin halfway to them; no clock pin over 43 ps at the last ECO stage; the release layout a563ab9b),eco,7.5,0.0,5.2,0,0,22053
 record_3_0b (sign-off with --record of release 3.0's layout a563ab9b with the bus port cells beside their pins; SIGNOFF PASS 29),sign-off,20.8,0.0,3.3,0,0,22053
+release_3_0b (release sign-off of 478d7ba fast-forwarded to 49fbb59, release 3.0; SIGNOFF PASS 30; every own check passed; same layout as record_3_0b),sign-off,20.8,0.0,3.3,0,0,22053

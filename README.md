@@ -7,7 +7,7 @@ return stacks. A 256-bit capture-write bus passes north to south through it in e
 in ASAP7 on the slow corner (SS, 0.63 V, 100 C), with about 50,000 placed cells and 18 SRAM macros, in two grades:
 800 MHz (releases 1.0 to 1.2) and 1 GHz (releases 2.0 and 2.1), drop-in parts in the same outline. Release 2.1 gates
 each macro's clock and draws 64 mW on the workload where release 2.0 drew 105. Release 3.0 is a derivative of release
-2.1 for 40 host cores, with 57,000 placed cells, 20 SRAM macros and an outline of its own, for probes of up to 160
+2.1 for 40 host cores, with 58,000 placed cells, 20 SRAM macros and an outline of its own, for probes of up to 160
 cores built from four slices.
 
 ![Routed layout of release 3.0](runs/layout_release_3_0.png)
@@ -21,29 +21,30 @@ and 1.2.
 
 ## Status
 
-**Release 3.0** is commit a60e9fb, the 40-core derivative, released on run release_3_0 but not yet signed off: on a clean checkout beside
+**Release 3.0** is commit 478d7ba, the 40-core derivative, signed off on run release_3_0b: on a clean checkout beside
 the current locked files make built all five layouts in 9.4 minutes, releases 1.1's, 1.2's, 2.0's and 2.1's byte for
 byte as their release runs had them (MD5 f12feffe..., ebf63a2e..., b0dbb135... and 2fbb7cf3...) and the derivative's
-as run record_3_0's, and `make signoff SIGNOFF_SETS=40core SIGNOFF_ARGS=--release` gave SIGNOFF PASS, 30 passed, for
-`signoff/nisqually_ptd_40core.toml`. Every own check of the derivative's layout passed but one: `make compare-views`
-finds one arc of its timing models 0.03 ps beyond its bound (Open items), so that make call exited 2, and until that
-check passes the release is not signed off in the requirements' sense (SIGNOFF PASS and every own check). Its
-sign-off configuration is `signoff/nisqually_ptd_40core.toml`, whose locked limits are release 2.1's with a cell
-ceiling of 114,000 and an outline goal of 37,500 to 40,500 um2. It is release 2.1 at CORES_PER_LANE = 20, for probes of
-up to 160 host cores built from four slices: 40 cores, ten return-stack macros (five per lane), 12 reassembly words per
-core, the port's 5 GB/s at 1 GHz, and 68.61 mW on the workload against the 80 mW ceiling. It is not a drop-in part:
-its outline is 188.19 x 206.82 um (38,921.5 um2, 52.0% at the floorplan), and it keeps release 2.1's ports, port sides
-and pin order with pin coordinates of its own, held by the sign-off's frozen check (ports and pin order against release
-2.1's final layout) and `make derivative-pins-check`. The RTL patch (`derivative_40core/rtl.patch`) only sets the top's
-default to 20; the bench and model patch (`derivative_40core/bench.patch`) checks the core count against the RTL's,
-reads enable_high for tags 32 to 62, widens the core masks and sizes held-lane stimulus from the queue depth, and adds
-the tag-limit runs. In the layout (`make ... LAYOUT_SET=40core`, `flow/derivative_40core.tcl`) the fifth stack of each
-lane stands east of the corridor, which the pin step and the floorplan check find from its placement blockage, and the
-gate of a macro feed that needs a repeater moves one more level up the tree, so no macro pin is among the latest
-clk_core sinks. The Specification (Release 3.0) and `runs/release_3_0.rst` give the derivation and every figure against
-release 2.1; its record rows in `runs/signoff.csv` were written by run record_3_0 on the same layout (DEF MD5
-cd91809c66e40315396cceef80f0f531, SIGNOFF PASS, 29 passed). Commits after a60e9fb change only the README, `doc/`,
-`runs/` and `tools/README.rst`.
+as run record_3_0b's (MD5 a563ab9b6356363ea97dd521b80ff827), and, fast-forwarded to commit 49fbb59 (the record rows),
+`make signoff SIGNOFF_SETS=40core SIGNOFF_ARGS=--release` gave SIGNOFF PASS, 30 passed, for
+`signoff/nisqually_ptd_40core.toml` with every own check of the derivative's layout passed (`runs/release_3_0.rst`).
+Its locked limits are release 2.1's with a cell ceiling of 114,000 and an outline goal of 37,500 to 40,500 um2. It is
+release 2.1 at CORES_PER_LANE = 20, for probes of up to 160 host cores built from four slices: 40 cores, ten
+return-stack macros (five per lane), 12 reassembly words per core, the port's 5 GB/s at 1 GHz, and 69.11 mW on the
+workload against the 80 mW ceiling. It is not a drop-in part: its outline is 188.19 x 206.82 um (38,921.5 um2, 52.0%
+at the floorplan), and it keeps release 2.1's ports, port sides and pin order with pin coordinates of its own, held by
+the sign-off's frozen check (ports and pin order against release 2.1's final layout) and `make
+derivative-pins-check`. The RTL patch (`derivative_40core/rtl.patch`) only sets the top's default to 20; the bench and
+model patch (`derivative_40core/bench.patch`) checks the core count against the RTL's, reads enable_high for tags 32
+to 62, widens the core masks and sizes held-lane stimulus from the queue depth, and adds the tag-limit runs. In the
+layout (`make ... LAYOUT_SET=40core`, `flow/derivative_40core.tcl`) the fifth stack of each lane stands east of the
+corridor, which the pin step and the floorplan check find from its placement blockage; the gate of a macro feed that
+needs a repeater moves one more level up the tree; the bus port cells stand beside their pins; and the ECO stages give
+far loads on gated branches a twin halfway to them. The first release run (release_3_0, commit a60e9fb) had failed
+`make compare-views` on one cap_in arc by 0.03 ps: the models drifted from the block with the 5 to 30 um wire between
+the bus pins and their first cells, which the release layout keeps within 2.5 um. The Specification (Release 3.0) and
+`runs/release_3_0.rst` give the derivation and every figure against release 2.1; the record rows in `runs/signoff.csv`
+were written by run record_3_0b on the release layout (SIGNOFF PASS, 29 passed). Commits after 478d7ba change only the
+README, `doc/`, `runs/`, `tb/pending` and `tools/README.rst`.
 
 **Release 2.1** is commit 3272d84, the 1 GHz grade at 64.24 mW on the workload, signed off on run release_2_1: on a clean
 checkout make built all four layouts, releases 1.1's, 1.2's and 2.0's byte for byte as their release runs had them (MD5
@@ -104,30 +105,30 @@ no spare cells and plain fill.
 
 The RTL of releases 1.0 to 1.2 is frozen at commit 01eee95, with the outline of 186.516 x 187.650 um that 52%
 utilization gives (35,000 um2); both grades keep it, and release 3.0 has its own. The figures below come from run release_1_2 on the ECO's layout,
-run release_2_0 on the grade's, run release_2_1 on release 2.1's and run record_3_0 on release 3.0's, whose layout run release_3_0 rebuilt (records in `runs/`). Every figure on a macro path rests on the typical-only SRAM
+run release_2_0 on the grade's, run release_2_1 on release 2.1's and run record_3_0b on release 3.0's, whose layout run release_3_0b rebuilt (records in `runs/`). Every figure on a macro path rests on the typical-only SRAM
 views, with the 10% derate that the constraints give them, so it is an estimate.
 
-| Target | Specification | Release 1.2, 800 MHz (run release_1_2) | Release 2.0, 1 GHz (run release_2_0) | Release 2.1, 1 GHz (run release_2_1) | Release 3.0, 40 cores, 1 GHz (run record_3_0) |
+| Target | Specification | Release 1.2, 800 MHz (run release_1_2) | Release 2.0, 1 GHz (run release_2_0) | Release 2.1, 1 GHz (run release_2_1) | Release 3.0, 40 cores, 1 GHz (run record_3_0b) |
 |---|---|---|---| --- | --- |
 | Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | 5.000 GB/s, 0 words dropped (bench at 1.0 ns) | 5.000 GB/s, 0 words dropped | 5.000 GB/s, 0 words dropped, 40 tags |
-| Setup at SS, func and capture | clk_core 1.25 ns (800 MHz) or 1.0 ns (1 GHz), clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | +29.6 ps, the worst of both clocks (lane 1's parse) | +25.2 ps (lane 1's parse) | +39.6 ps (capture; func +46.1 ps, rec_ready's port path; lane 0's parse +50.3 ps) |
-| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.0 ps | +697.8 ps | +706.6 ps | +712.4 ps |
-| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | +4.6 ps at FF, +17.0 ps at SS | +4.1 ps at FF, +20.8 ps at SS | +3.0 ps at FF, +15.6 ps at SS |
-| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | 322.4 ps at most (capture clk_core) | 342.4 ps at most (capture clk_core, an output-buffer macro pin) | 319.0 ps at most (capture clk_core, a packer register; no macro pin among the latest) |
-| Skew | at most 80 ps per domain and mode | 49.6 ps by the own clock report; 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | 40.8 ps by the own clock report; 56.3 ps by the sign-off's measure | 58.8 ps by the own clock report; 63.0 ps by the sign-off's measure | 46.6 ps by the own clock report; 67.0 ps by the sign-off's measure |
-| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | 41.4 ps at most at SS, 35.8 ps at FF | 44.1 ps at most at SS, 39.1 ps at FF | 42.9 ps at most at SS, 37.0 ps at FF |
-| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | 5.1% (2,723 of 53,676 cells), 62.6% of the cells' leakage | 4.6% (2,472 of 54,310 cells), 62.0% of the cells' leakage | 7.7% (4,368 of 57,059 cells), 67.7% of the cells' leakage |
-| Starting utilization | 52% | 51.9% at the floorplan; routed 57.6% with the spares, 94.5% with the decaps | 52.1% at the floorplan in the fixed outline; routed 58.0% with the spares | 52.1% at the floorplan; routed 58.2% with the spares | 52.0% at the floorplan; routed 57.6% with the spares |
+| Setup at SS, func and capture | clk_core 1.25 ns (800 MHz) or 1.0 ns (1 GHz), clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | +29.6 ps, the worst of both clocks (lane 1's parse) | +25.2 ps (lane 1's parse) | +20.8 ps (lane 1's parse) |
+| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.0 ps | +697.8 ps | +706.6 ps | +709.0 ps |
+| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | +4.6 ps at FF, +17.0 ps at SS | +4.1 ps at FF, +20.8 ps at SS | +3.3 ps at FF, +20.1 ps at SS |
+| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | 322.4 ps at most (capture clk_core) | 342.4 ps at most (capture clk_core, an output-buffer macro pin) | 324.9 ps at most (capture clk_core, lane 0's first return-stack macro pin, 2.0 ps after the latest register) |
+| Skew | at most 80 ps per domain and mode | 49.6 ps by the own clock report; 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | 40.8 ps by the own clock report; 56.3 ps by the sign-off's measure | 58.8 ps by the own clock report; 63.0 ps by the sign-off's measure | 46.2 ps by the own clock report; 55.3 ps by the sign-off's measure |
+| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | 41.4 ps at most at SS, 35.8 ps at FF | 44.1 ps at most at SS, 39.1 ps at FF | 42.9 ps at most at SS, 36.4 ps at FF |
+| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | 5.1% (2,723 of 53,676 cells), 62.6% of the cells' leakage | 4.6% (2,472 of 54,310 cells), 62.0% of the cells' leakage | 6.7% (3,882 of 58,113 cells), 66.5% of the cells' leakage |
+| Starting utilization | 52% | 51.9% at the floorplan; routed 57.6% with the spares, 94.5% with the decaps | 52.1% at the floorplan in the fixed outline; routed 58.0% with the spares | 52.1% at the floorplan; routed 58.2% with the spares | 52.0% at the floorplan; routed 57.9% with the spares |
 | Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | the same, with release 1.2's pins and pin order | the same, with release 1.2's pins and pin order | 186.03 x 204.66 um (1.100), die 188.19 x 206.82 um, with release 2.1's pin order |
 | Die area (release 3.0) | 37,500 to 40,500 um2, the outline that 52% gives | not applicable | not applicable | not applicable | 38,921.5 um2 |
-| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | 53,676 routed (910 spare cells, 1,645 hold buffers), plus the taps and the fill | 54,310 routed (910 spare cells, 20 macro gates, 1,820 hold buffers), plus the taps and the fill | 57,059 routed (858 spare cells, 22 macro gates, 1,825 hold buffers), plus the taps and the fill |
+| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | 53,676 routed (910 spare cells, 1,645 hold buffers), plus the taps and the fill | 54,310 routed (910 spare cells, 20 macro gates, 1,820 hold buffers), plus the taps and the fill | 58,113 routed (858 spare cells, 22 macro gates, 2,061 hold buffers), plus the taps and the fill |
 | Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 |
 | Router DRC | none | 0 markers; the ECO's router left 0 as well | 0 markers | 0 markers | 0 markers |
-| Static IR drop | 3% per rail, macro powers at the grade's rate | 1.20% (8.4 mV), fed over the M8 pins | 1.40% (9.8 mV) | 1.14% (8.0 mV) | 1.11% (7.8 mV) |
-| Power, workload | reported | 86.07 mW | 104.55 mW (clock tree 4.80, sequential 9.27, combinational 6.26, macros 84.21, leakage 2.43) | 64.24 mW (clock tree 4.73, sequential 9.32, combinational 6.40, macros 43.79, leakage 2.43) | 68.61 mW (clock tree 4.52, sequential 9.58, combinational 6.76, macros 47.74, leakage 2.71) |
-| Power ceiling, workload (release 2.1) | at most 80 mW at 1 GHz | not applicable | 104.55 mW, no ceiling then | 64.24 mW | 68.61 mW |
+| Static IR drop | 3% per rail, macro powers at the grade's rate | 1.20% (8.4 mV), fed over the M8 pins | 1.40% (9.8 mV) | 1.14% (8.0 mV) | 1.12% (7.8 mV) |
+| Power, workload | reported | 86.07 mW | 104.55 mW (clock tree 4.80, sequential 9.27, combinational 6.26, macros 84.21, leakage 2.43) | 64.24 mW (clock tree 4.73, sequential 9.32, combinational 6.40, macros 43.79, leakage 2.43) | 69.11 mW (clock tree 5.01, sequential 9.56, combinational 6.80, macros 47.74) |
+| Power ceiling, workload (release 2.1) | at most 80 mW at 1 GHz | not applicable | 104.55 mW, no ceiling then | 64.24 mW | 69.11 mW |
 | Scan | 32 chains of at most 500 flops | 32 chains of 417 and 418 with the 70 spare flops, ordered on the clock tree, shifted through on the netlist | the same | the same, the macro gates open in shift | 32 chains of 456 and 457, shifted through on the netlist |
-| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | met at clk_core 1.0 ns; narrowest clk_core pulse 0.501 ns with the layout's delays (450 ps allowed) | met at clk_core 1.0 ns; narrowest clk_core pulse 0.500 ns with the layout's delays | met at clk_core 1.0 ns; narrowest clk_core pulse 0.499 ns with the layout's delays |
+| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | met at clk_core 1.0 ns; narrowest clk_core pulse 0.501 ns with the layout's delays (450 ps allowed) | met at clk_core 1.0 ns; narrowest clk_core pulse 0.500 ns with the layout's delays | met at clk_core 1.0 ns; narrowest clk_core pulse 0.501 ns with the layout's delays |
 | Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches |
 | Mutants | 90% in each class | 93.3% and 90% | 93.3% and 90%; two survivors proved equal, two listed in `tb/pending` | 93.3% and 90%; no new survivor | 93.3% and 90%; release 2.1's four survivors, listed in `tb/pending` |
 | Metal-only fix (release 1.2) | no cell added, removed, resized or moved; at most 14 nets rerouted (Specification, Changes after tape-out) | 0, 0, 0, 0; 14 nets, on M1 to M4 and V1 to V3 only | not applicable (a new layout) | not applicable | not applicable |
@@ -154,9 +155,9 @@ on the release 1.1 RTL. For the 1 GHz grade it runs the sign-off of the grade's 
 the grade's pin table against release 1.2's layout, and the grade's reset seed with its expected failure on the
 release 1.2 RTL. For release 2.1 it runs the sign-off of its sources (lock, design, the bench at 1.0 ns, coverage,
 mutants) and the wrapper proofs with their failing controls, and for release 3.0 the sign-off of its sources with the
-bench at 40 cores. It closes with a line `N passed, N failed`. On a clean checkout of commit 0149586 with an empty HOME it
-gave 11 passed, 0 failed, in 30 minutes, on a machine that also ran release 3.0's own checks for its release run; the
-derivative's source sign-off took 30 of them. Commit 3272d84, before release 3.0's addition, gave 10 passed in 23
+bench at 40 cores. It closes with a line `N passed, N failed`. On a clean checkout of commit 49fbb59 with an empty HOME it
+gave 11 passed, 0 failed, in 48 minutes at lower priority beside release 3.0's release run and DRC draws (a load of
+about 30 on 15 cores); commit 0149586 gave the same in 30 minutes beside that release's first run. Commit 3272d84, before release 3.0's addition, gave 10 passed in 23
 minutes on an otherwise quiet machine.
 
 The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout. It runs the project's own checks
@@ -180,8 +181,8 @@ of the release 1.2 configuration), release 2.1's flow and layout checks, the own
 and the DRC draws run in `make signoff` only, not in CI. From a clean checkout it took 56 minutes on run release_1_0, 68 minutes on run release_1_1, 136
 minutes for both 800 MHz configurations on run release_1_2, 61 minutes for the grade alone on run release_2_0 (6 for the three layouts,
 55 for its checks and sign-off), 83 minutes for release 2.1 alone on run release_2_1 (8 for all four
-layouts, 75 for its checks and sign-off), and 102 minutes for release 3.0 alone on run release_3_0 (9.4 for all five layouts, 93 for its checks and
-sign-off, partly beside the CI dry run), the last five on
+layouts, 75 for its checks and sign-off), and 105 minutes for release 3.0 alone on run release_3_0b (9.4 for all five layouts, 95 for its checks and
+sign-off, beside DRC draws and a CI dry run at lower priority), the last five on
 cores shared with other runs; all five configurations take about the sum, so CI leaves it out. The derivative's bench
 runs at other sizes (`make derivative-bench`, `derivative-bench-release-2-1`, `derivative-bench-sizes`,
 `derivative-bench-count-test`) run by hand, outside both.
@@ -240,27 +241,30 @@ chip top takes.
 
 ## Open items
 
-Releases 1.1, 1.2, 2.0, 2.1 and 3.0 close every item of the sign-off command, and releases 1.1 to 2.1 every own
-check; what follows is an own check that fails (release 3.0's compare-views, so release 3.0 is not signed off), is
+Releases 1.1, 1.2, 2.0, 2.1 and 3.0 close every item of the sign-off command and every own check; what follows is
 left to the chip top or is a known limit of the kit, and holds for every release unless it names one.
 
-- Release 3.0's timing models miss one arc of `make compare-views LAYOUT_SET=40core`: the SS models give
-  cap_in_data[66] a setup requirement 1.19 to 1.20 ps above the block's, 0.02 to 0.03 ps beyond the comparison's bound
-  of 1.17 ps (FF within it). The pin's 27 um wire to its hold buffer gives a 46.8 ps input slew, between the table's
-  40 and 80 ps index points; the model is the pessimistic side. The check stays in and fails (`tb/pending`). It was
-  not rerun at an index-point slew, so interpolation as its cause is not shown.
-- Release 3.0's hold at FF is +3.0 ps at sign-off, on top of the 8 ps hold uncertainty (the own clock report gives
-  +5.1 ps).
+- Release 3.0's first release run (release_3_0, commit a60e9fb) failed one arc of `make compare-views
+  LAYOUT_SET=40core` by 0.03 ps: with 5 to 30 um of wire between the cap_in pins and their first cells, the models'
+  lumped pin load drifted from the block by up to 1.19 ps; ideal-ramp runs showed interpolation adding at most 0.06 ps.
+  The release layout keeps the bus port cells within 2.5 um of their pins, and the comparison passes (integration
+  notes, Pin wires and the models). A chip top that drives these pins through long wires of its own times them like
+  any cell's pins.
+- Release 3.0's two of lane 0's return-stack macro pins are the latest capture sinks of clk_core (324.9 and 323.5 ps,
+  2.0 ps after the latest register), which the plan meant to avoid; they are 25 ps under the 350 ps limit. On the first
+  layout no macro pin was among the latest five.
+- Release 3.0's hold at FF is +3.3 ps at sign-off, on top of the 8 ps hold uncertainty (the own clock report gives
+  +5.3 ps); its setup at SS is +20.8 ps, on lane 1's parse as in release 2.1 (+25.2 ps there).
 - Release 3.0's two lane survivors are proved on the lane file that it keeps, at the lane's default of 16 cores per
   lane; the proofs were not rerun at 20. Counts above 20 per lane leave the upper cores without a return stack, and
   nothing stops such a build at elaboration (a copy at 24 per lane fails the returns test); the requirements accept 12
   to 20.
-- In releases 2.1 and 3.0 the elastic buffer's write clocks are the latest clk_rx sinks, about 11 ps after the latest
-  clk_rx register and over 70 ps under the limit.
+- In releases 2.1 and 3.0 the elastic buffer's write clocks are the latest clk_rx sinks in capture, about 11 ps after
+  the latest clk_rx register and over 70 ps under the limit.
 - Release 2.1's release run read an older copy of the locked files beside its checkout, which lacked release 2.1's
   limits, so its lock check passed with the note that the configuration includes no locked limits; its record run
-  (record_2_1) ran beside the current lock and gave the same figures. Release 3.0's release run ran beside the current
-  lock.
+  (record_2_1) ran beside the current lock and gave the same figures. Release 3.0's release runs ran beside the
+  current lock.
 
 - The saturation of discarded_words by ignored writes is not simulated, since the bench would have to preset the
   counter inside the design. `make saturation-proof` proves it instead on the grade's dispatcher, whose counter is
@@ -294,16 +298,18 @@ left to the chip top or is a known limit of the kit, and holds for every release
   in DRC and LVS. The decaps have no Liberty view, so the power leaves out their leakage.
 - DRC does not cover the whole die. Each sign-off run draws 73 of its 361 windows. Ten further seeds on each of the
   release 1.0, 1.1, 1.2 and 2.1 layouts all passed, and covered 234, 233, 233 and 233 windows with the sign-off's own
-  draw; the further seeds were not run on release 2.0. On release 3.0 all ten passed and cover 233 windows
-  with the sign-off's own draw. Most windows that no draw
+  draw; the further seeds were not run on release 2.0. On release 3.0's first layout all ten passed and covered 233
+  windows with the sign-off's own draw; on its release layout seeds 1, 2, 3, 4, 6 and 7 passed
+  (seeds 5 and 8 to 10 running at this commit; `runs/drc_seeds.rst`). Most windows that no draw
   reached lie under the SRAM macros; on release 1.2 four of them hold part of the fix's longest net, where the router's
   check and the sign-off's routing check stand in (`runs/drc_seeds.rst`, `runs/release_1_2.rst`).
-- The sign-off gives 64.7 ps (release 1.2), 56.3 ps (release 2.0), 63.0 ps (release 2.1) and 67.0 ps (release 3.0) of
-  clock skew where the own clock report gives 49.6, 40.8, 58.8 and 46.6 ps per domain and mode. The sign-off counts the scan lock-up latch at its falling, active edge and the
-  OCC's window flops on the clk_core root (design review, Later cases). All are under the 80 ps limit.
+- The sign-off gives 64.7 ps (release 1.2), 56.3 ps (release 2.0), 63.0 ps (release 2.1) and 55.3 ps (release 3.0)
+  of clock skew where the own clock report gives 49.6, 40.8, 58.8 and 46.2 ps per domain and mode. The sign-off counts
+  the scan lock-up latch at its falling, active edge and the OCC's window flops on the clk_core root (design review, Later cases). All are under the 80 ps limit.
 - Capture insertion of clk_core is 331.1 ps on release 1.2, 1.1 ps over the aim of 330 ps; release 2.0's is 322.4 ps,
-  release 2.1's 342.4 ps and release 3.0's 319.0 ps, under its aim of 340 ps.
-- 1,454 hold buffers remain on release 1.2, 1,645 on release 2.0, 1,820 on release 2.1 and 1,825 on release 3.0 (496 at the SRAM inputs,
+  release 2.1's 342.4 ps and release 3.0's 324.9 ps, under its aim of 340 ps.
+- 1,454 hold buffers remain on release 1.2, 1,645 on release 2.0, 1,820 on release 2.1 and 2,061 on release 3.0 (1,141 at the port registers, 233 more than on its first layout,
+  since the port cells beside the bus pins shorten the cap_in paths; 496 at release 2.1's SRAM inputs,
   whose clocks come later behind the gates), most at the port registers (495 and 905; on the
   grade most of them on cap_in, whose first stage stands within 16 um of its pins), the SRAM inputs (419 and 394) and
   scan links (491 and 302).
