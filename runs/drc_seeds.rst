@@ -145,7 +145,7 @@ machine. Each passed its DRC check. All ten seeds with the sign-off's own draw c
 Release 3.0 layout
 ------------------
 
-The sign-off's own draw on the derivative's GDS (runs record_3_0 and release_3_0) passed: 80 windows, 75 distinct, of
+The sign-off's own draw on the derivative's first GDS (runs record_3_0 and release_3_0, layout cd91809c) passed: 80 windows, 75 distinct, of
 the 361 on this die. ``make drc-seeds LAYOUT_SET=40core`` takes the die from the final DEF (188.19 x 206.82 um). Seed 1
 ran beside the release run's sign-off, seeds 2 to 10 after it in three streams side by side
 (``DRC_SEEDS="2 5 8"``, ``"3 6 9"`` and ``"4 7 10"``, ``DRC_JOBS=4``), with nothing else on the machine, at 25 to 28
@@ -153,3 +153,17 @@ minutes a seed. Each of the ten passed its DRC check with no violation. With the
 the 361 windows, the new windows per seed falling from 42 to 7; of the 128 not drawn, 82 are at least half under the
 SRAM macros. An earlier start of seeds 1 to 4 beside the release run and the CI dry run, at a load of about 38 on 15
 cores, was stopped, and another of seeds 2 to 10 ended when the disk filled; neither left a result.
+
+Release 3.0 release layout
+--------------------------
+
+The release layout (a563ab9b, runs record_3_0b and release_3_0b) moved the bus port cells and much of the placement,
+so the ten draws were run again on its GDS. The sign-off's own draw in run record_3_0b passed (80 windows, 75
+distinct). Seeds 1 to 10 each passed their DRC check with no violation: seeds 1 to 4 and 6 to 8 in two streams at ``-j
+3`` (``signoff run signoff/nisqually_ptd_40core.toml --only drc --seed N``, the command that ``make drc-seeds`` runs),
+beside the record run, the release run and a CI dry run at lower priority, so not on a quiet machine (30 to 64 minutes
+a seed); seeds 5, 9 and 10 side by side after the release run (33 to 34 minutes). The window table
+(``scripts/drc_windows.py`` over the record run's draw and the ten seeds, as ``make drc-seeds`` calls it) gives 234 of
+the 361 windows covered, the new windows per seed falling from 40 to 6; of the 127 not drawn, 79 are at least half
+under the SRAM macros.
+

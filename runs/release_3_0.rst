@@ -481,8 +481,9 @@ final layout; the pins' shapes and the outline are the derivative's own.
 Not run or open
 ---------------
 
-* DRC over the die: the sign-off's own draw passed (80 windows); of the ten further draws on the release layout,
-  seeds 1, 2, 3, 4, 6 and 7 passed, and seeds 5 and 8 to 10 were running at this commit (``runs/drc_seeds.rst``).
+* DRC over the die: the sign-off's own draw (75 of 361 windows) and the ten further draws on the release layout
+  passed and cover 234 windows; most were run beside the record and release runs, not on a quiet machine
+  (``runs/drc_seeds.rst``). Of the 127 windows not drawn, 79 are at least half under the SRAM macros.
 * Two of lane 0's return-stack macro pins are the latest capture sinks of clk_core (324.9 and 323.5 ps, 2.0 ps after
   the latest register), which the plan meant to avoid; 25 ps under the limit.
 * Hold at FF is +3.3 ps at sign-off, on top of the 8 ps hold uncertainty (release 2.1: +4.1 ps); setup at SS is +20.8

@@ -299,8 +299,8 @@ left to the chip top or is a known limit of the kit, and holds for every release
 - DRC does not cover the whole die. Each sign-off run draws 73 of its 361 windows. Ten further seeds on each of the
   release 1.0, 1.1, 1.2 and 2.1 layouts all passed, and covered 234, 233, 233 and 233 windows with the sign-off's own
   draw; the further seeds were not run on release 2.0. On release 3.0's first layout all ten passed and covered 233
-  windows with the sign-off's own draw; on its release layout seeds 1, 2, 3, 4, 6 and 7 passed
-  (seeds 5 and 8 to 10 running at this commit; `runs/drc_seeds.rst`). Most windows that no draw
+  windows with the sign-off's own draw; on its release layout all ten passed
+  again and cover 234 windows with the sign-off's own draw (`runs/drc_seeds.rst`). Most windows that no draw
   reached lie under the SRAM macros; on release 1.2 four of them hold part of the fix's longest net, where the router's
   check and the sign-off's routing check stand in (`runs/drc_seeds.rst`, `runs/release_1_2.rst`).
 - The sign-off gives 64.7 ps (release 1.2), 56.3 ps (release 2.0), 63.0 ps (release 2.1) and 55.3 ps (release 3.0)
