@@ -37,7 +37,7 @@ LATE := $(LOW_POWER)/flow_cts
 SIGNOFF_CONFIG := $(LOW_POWER_CONFIG)
 LIMITS := signoff/nisqually_ptd_1ghz_lp.limits.toml
 RTL := $(patsubst rtl/%,$(LOW_POWER_SRC)/rtl/%,$(SOURCE_RTL))
-SOURCE_DEPS := $(LOW_POWER_SRC)/applied
+SOURCE_DEPS := $(LOW_POWER_SRC)/rtl_applied
 CONSTRAINT_DIR := constraints/1ghz_lp
 # Release 2.0's steps with the macro clock gates' own, and release 1.2's die and core
 FLOW_ENV := FLOW_GRADE=flow/grade_1ghz_lp.tcl $(GRADE_FLOW_ENV)

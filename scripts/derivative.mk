@@ -16,7 +16,7 @@ derivative-source: $(DERIVATIVE_SRC)/applied
 # The RTL and the bench are copied apart, so that a change of the bench patch
 # leaves the synthesized netlist and the layout standing: synthesis reads the
 # RTL's stamp, and everything that runs the bench reads the whole copy's.
-$(DERIVATIVE_SRC)/rtl_applied: $(LOW_POWER_SRC)/applied $(DERIVATIVE_RTL_PATCH)
+$(DERIVATIVE_SRC)/rtl_applied: $(LOW_POWER_SRC)/rtl_applied $(DERIVATIVE_RTL_PATCH)
 	if grep '^+++ ' $(DERIVATIVE_RTL_PATCH) | grep -v '^+++ b/rtl/'; then \
 		echo "$(DERIVATIVE_RTL_PATCH) touches files outside rtl/"; exit 1; fi
 	rm -rf $(DERIVATIVE_SRC)/rtl
@@ -25,7 +25,7 @@ $(DERIVATIVE_SRC)/rtl_applied: $(LOW_POWER_SRC)/applied $(DERIVATIVE_RTL_PATCH)
 	patch -p1 -d $(DERIVATIVE_SRC) < $(DERIVATIVE_RTL_PATCH)
 	touch $@
 
-$(DERIVATIVE_SRC)/applied: $(DERIVATIVE_SRC)/rtl_applied $(DERIVATIVE_BENCH_PATCH)
+$(DERIVATIVE_SRC)/applied: $(DERIVATIVE_SRC)/rtl_applied $(LOW_POWER_SRC)/applied $(DERIVATIVE_BENCH_PATCH)
 	if grep '^+++ ' $(DERIVATIVE_BENCH_PATCH) | grep -Ev '^\+\+\+ b/(tb|model)/'; then \
 		echo "$(DERIVATIVE_BENCH_PATCH) touches files outside tb/ and model/"; exit 1; fi
 	rm -rf $(DERIVATIVE_SRC)/model $(DERIVATIVE_SRC)/tb

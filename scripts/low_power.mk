@@ -1,23 +1,56 @@
-# Release 2.1: the 1 GHz grade with its macros' clocks gated
+# Release 2.1: the 1 GHz grade with its macros' clocks gated, and release 2.2,
+# its repair
 # Its RTL is release 2.0's (build/1ghz/src) plus the release's own patch,
-# which touches rtl/ only: a clock gate in front of each of the 20 macro clock
-# pins, enabled by that port's own access enable. make applies it to a copy in
-# build/1ghz_lp/src, beside the locked bench and model with the release 1.2
+# which touches rtl/ only: a clock gate in front of each macro clock pin,
+# enabled by that port's own access enable. Release 2.2's patch (repair/) adds
+# the banked output buffer, the return window, the restart after a disable and
+# the status write. make applies both to a copy in build/1ghz_lp/src, beside the
+# locked bench and model with the release 1.2 patch and the repair's bench
 # patch. Every flow and check target builds the release with
 # LAYOUT_SET=1ghz_lp, from constraints/1ghz_lp and flow/grade_1ghz_lp.tcl.
 
 LOW_POWER_PATCH := grade_1ghz_lp/rtl.patch
+REPAIR_RTL_PATCH := repair/rtl.patch
+REPAIR_BENCH_PATCH := repair/bench.patch
 
 .PHONY: low-power-source
 low-power-source: $(LOW_POWER_SRC)/applied
 
-$(LOW_POWER_SRC)/applied: $(GRADE_SRC)/applied $(LOW_POWER_PATCH)
-	if grep '^+++ ' $(LOW_POWER_PATCH) | grep -v '^+++ b/rtl/'; then \
-		echo "$(LOW_POWER_PATCH) touches files outside rtl/"; exit 1; fi
-	rm -rf $(LOW_POWER_SRC)
+# The RTL and the bench are copied apart, so that a change of the bench patch
+# leaves the synthesized netlist and the layout standing.
+$(LOW_POWER_SRC)/rtl_applied: $(GRADE_SRC)/applied $(LOW_POWER_PATCH) $(REPAIR_RTL_PATCH)
+	for patch in $(LOW_POWER_PATCH) $(REPAIR_RTL_PATCH); do \
+		if grep '^+++ ' $$patch | grep -v '^+++ b/rtl/'; then echo "$$patch touches files outside rtl/"; exit 1; fi; \
+	done
+	rm -rf $(LOW_POWER_SRC)/rtl
 	mkdir -p $(LOW_POWER_SRC)
-	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/model $(GRADE_SRC)/tb $(LOW_POWER_SRC)/
+	cp -r $(GRADE_SRC)/rtl $(LOW_POWER_SRC)/
 	patch -p1 -d $(LOW_POWER_SRC) < $(LOW_POWER_PATCH)
+	patch -p1 -d $(LOW_POWER_SRC) < $(REPAIR_RTL_PATCH)
+	touch $@
+
+$(LOW_POWER_SRC)/applied: $(LOW_POWER_SRC)/rtl_applied $(REPAIR_BENCH_PATCH)
+	if grep '^+++ ' $(REPAIR_BENCH_PATCH) | grep -Ev '^\+\+\+ b/(tb|model)/'; then \
+		echo "$(REPAIR_BENCH_PATCH) touches files outside tb/ and model/"; exit 1; fi
+	rm -rf $(LOW_POWER_SRC)/model $(LOW_POWER_SRC)/tb
+	cp -r $(GRADE_SRC)/model $(GRADE_SRC)/tb $(LOW_POWER_SRC)/
+	patch -p1 -d $(LOW_POWER_SRC) < $(REPAIR_BENCH_PATCH)
+	touch $@
+
+# Release 2.1's and 3.0's RTL before the repair, for the repair's tests to fail on
+REPAIR_BEFORE := build/repair_before
+$(REPAIR_BEFORE)/release_2_1/rtl_applied: $(GRADE_SRC)/applied $(LOW_POWER_PATCH)
+	rm -rf $(REPAIR_BEFORE)/release_2_1
+	mkdir -p $(REPAIR_BEFORE)/release_2_1
+	cp -r $(GRADE_SRC)/rtl $(REPAIR_BEFORE)/release_2_1/
+	patch -p1 -d $(REPAIR_BEFORE)/release_2_1 < $(LOW_POWER_PATCH)
+	touch $@
+
+$(REPAIR_BEFORE)/release_3_0/rtl_applied: $(REPAIR_BEFORE)/release_2_1/rtl_applied derivative_40core/rtl.patch
+	rm -rf $(REPAIR_BEFORE)/release_3_0
+	mkdir -p $(REPAIR_BEFORE)/release_3_0
+	cp -r $(REPAIR_BEFORE)/release_2_1/rtl $(REPAIR_BEFORE)/release_3_0/
+	patch -p1 -d $(REPAIR_BEFORE)/release_3_0 < derivative_40core/rtl.patch
 	touch $@
 
 # Second and third ECO stages, and the GDS of the release's final layout
@@ -49,3 +82,16 @@ endif
 # and for the saturation of discarded_words.
 LOW_POWER_OWN_CHECKS := grade-pins-check leakage-by-vt leakage-by-vt-test grade-lef-compare grade-lef-compare-test \
 	reset-x-gates-test power-report power-report-test wrapper-proofs saturation-proof slot-mutant-proof grade-mutant-proof
+
+# The repair's bench tests, each alone, on release 2.1's and release 3.0's RTL
+# from before the repair: each must fail with its own line.
+include scripts/repair_bench.mk
+
+.PHONY: repair-bench-release-2-1 repair-bench-release-3-0
+repair-bench-release-2-1: $(REPAIR_BEFORE)/release_2_1/rtl_applied $(LOW_POWER_SRC)/applied
+	$(MAKE) --no-print-directory repair-bench-fail REPAIR_BENCH_RTL=$(REPAIR_BEFORE)/release_2_1/rtl \
+		REPAIR_BENCH_SRC=$(LOW_POWER_SRC) REPAIR_BENCH_OUT=$(REPAIR_BEFORE)/bench_2_1
+
+repair-bench-release-3-0: $(REPAIR_BEFORE)/release_3_0/rtl_applied $(DERIVATIVE_SRC)/applied
+	$(MAKE) --no-print-directory repair-bench-fail REPAIR_BENCH_RTL=$(REPAIR_BEFORE)/release_3_0/rtl \
+		REPAIR_BENCH_SRC=$(DERIVATIVE_SRC) REPAIR_BENCH_OUT=$(REPAIR_BEFORE)/bench_3_0
