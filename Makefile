@@ -274,12 +274,18 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_1_floorplan.def --placed $(PLACED_DEF) \
 		--flow flow/place.tcl --limits $(LIMITS)
 
-# The checker must refuse a floorplan with a flipped macro.
+# The checker must refuse a floorplan with a flipped macro, and one with the
+# banked output buffer that has a macro flipped and another off its stack.
 check-floorplan-test: | $(LOGS)
 	! python3 scripts/check_floorplan.py --placed tests/cases/floorplan_flipped_macro.def --checks macros \
 		> $(LOGS)/check_floorplan_test.log 2>&1
 	grep -q 'u_formatter.u_out_ram1.u_macro is FN' $(LOGS)/check_floorplan_test.log
 	echo "check_floorplan refused the flipped macro"
+	! python3 scripts/check_floorplan.py --placed tests/cases/floorplan_banked_buffer.def --checks macros \
+		> $(LOGS)/check_floorplan_banked_test.log 2>&1
+	grep -q 'u_formatter.u_out_bank1_ram1.u_macro is FS' $(LOGS)/check_floorplan_banked_test.log
+	grep -q 'u_formatter.u_out_bank1_ram2.u_macro is not beside the centre line' $(LOGS)/check_floorplan_banked_test.log
+	echo "check_floorplan refused the banked buffer with a flipped macro and one off its stack"
 
 # The cell check must refuse a layout made of SLVT cells only.
 check-cells-test: $(PLACED_DEF) | $(LOGS)

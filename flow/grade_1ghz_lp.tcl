@@ -160,7 +160,7 @@ proc grade_eco_clock_slew {} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(.*)$} $master -> size vt]} {
             set next [lindex $gate_sizes [expr {[lsearch -exact $gate_sizes $size] + 1}]]
-            if {[string match u_occ_* $name] || [dict exists $::macro_gates $name] || $next eq ""} {
+            if {[string match u_occ_* $name] || [dict exists $::macro_gates $name] || [$inst isDoNotTouch] || $next eq ""} {
                 puts "grade: $name ($master) left as it is"
                 continue
             }
@@ -205,4 +205,86 @@ proc grade_eco_clock_slew {} {
         puts "grade: $name, [llength [lindex $groups $far]] of its [llength $loads] loads moved to a twin"
     }
     global_connect
+}
+
+# Far loads on gated branches
+# Some of the formatter's return-entry registers stand west of the corridor,
+# so a return entry's gated branch can reach a leaf 60 um from its gate.
+# The stages above give such a buffer a twin beside it, then a twin of the
+# twin, and only then move one halfway, so the last stage was still mending
+# these wires. In release 3.0 it moved the second twin of return entry 5's
+# branch 30 um towards its leaf, which took the leaf's pin from 50.9 to
+# 18.4 ps but raised the gate's own net, left to no later stage, to 49.9 ps
+# (45.8 ps with the gate one size up). In release 2.2 the same branch has a
+# leaf in the east port strip, 73 um from its gate west of the corridor, and
+# three twins beside the root left its pin at 58.3 ps. On a branch under a
+# register clock gate, the stages therefore give the loads over the stage's
+# 43 ps, when their centre stands more than 40 um away (the feed rule's
+# distance), a twin halfway to them, and a buffer with one far load moves
+# halfway as before. Either lengthens the gate's net by the move, so the gate
+# is raised in the same stage by a size for each 10 um of it, as the macro
+# gates are sized for their wires.
+rename grade_eco_clock_slew release_2_1_eco_clock_slew
+proc grade_eco_clock_slew {} {
+    set db [ord::get_db]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set gate_sizes {ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+    set gates [dict create]
+    set done {}
+    dict for {name inst} $::eco_clock_drivers {
+        if {![regexp {^BUFx(16f|24)_} [[$inst getMaster] getName]]} continue
+        set upper [net_driver [[$inst findITerm A] getNet]]
+        if {$upper eq ""} continue
+        set gate [$upper getInst]
+        set gate_name [$gate getName]
+        if {[string match u_occ_* $gate_name] || [dict exists $::macro_gates $gate_name]
+            || [dict exists $::eco_clock_drivers $gate_name] || ![regexp {^ICGx} [[$gate getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+        lassign [$inst getLocation] x y
+        if {[llength $loads] == 1} {
+            lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+            set move [expr {(abs($load_x - $x) + abs($load_y - $y)) / 2.0 / $dbu}]
+        } else {
+            # The loads whose pins are over the stage's 43 ps
+            set far_group {}
+            foreach load $loads {
+                set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                if {$pin eq ""} continue
+                if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 43.0} {
+                    lappend far_group [list $load {*}[lrange [$load getAvgXY] 1 2]]
+                }
+            }
+            if {![llength $far_group] || [llength $far_group] == [llength $loads]} continue
+            set centre_x [expr {round([tcl::mathop::+ {*}[lmap entry $far_group { lindex $entry 1 }]] / double([llength $far_group]))}]
+            set centre_y [expr {round([tcl::mathop::+ {*}[lmap entry $far_group { lindex $entry 2 }]] / double([llength $far_group]))}]
+            set far_centre [list $centre_x $centre_y]
+            set far_distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+            if {$far_distance <= 40.0 * $dbu} continue
+            set twin_name ${name}_twin
+            while {[[ord::get_db_block] findInst $twin_name] ne "NULL"} { append twin_name _ }
+            lassign $far_centre centre_x centre_y
+            grade_twin_buffer $inst $twin_name [lmap entry $far_group { lindex $entry 0 }] \
+                [list [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]]
+            lappend done $name
+            set move [expr {$far_distance / 2.0 / $dbu}]
+            puts [format "grade: %s, %d of its %d loads moved to a twin %.1f um towards them" $name \
+                [llength $far_group] [llength $loads] $move]
+        }
+        dict set gates $gate_name [list $gate [expr {max(1, round($move / 10.0))}] $move]
+    }
+    foreach name $done { dict unset ::eco_clock_drivers $name }
+    release_2_1_eco_clock_slew
+    dict for {name entry} $gates {
+        lassign $entry gate steps move
+        regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(.*)$} [[$gate getMaster] getName] -> size vt
+        set index [expr {min([lsearch -exact $gate_sizes $size] + $steps, [llength $gate_sizes] - 1)}]
+        set next [lindex $gate_sizes $index]
+        if {$next eq $size} {
+            puts "grade: $name, above a buffer moved [format %.1f $move] um, is the largest gate already"
+            continue
+        }
+        $gate swapMaster [$db findMaster ${next}_ASAP7_75t_$vt]
+        puts "grade: $name raised to $next, above a buffer moved [format %.1f $move] um"
+    }
 }

@@ -78,10 +78,33 @@ put_macro fakeram7_128x64 u_dispatch/u_bank_l1_b1/u_macro $bank1_x [expr {$centr
 # across the formatter's channel, east port registers in the strip behind them
 set out_east_x [expr {$core_x1 - $port_strip - $ram_width}]
 set out_west_x [expr {$out_east_x - $pin_channel - $ram_width}]
-put_macro fakeram_256x64 u_formatter/u_out_ram0/u_macro $out_west_x $centre_y MY
-put_macro fakeram_256x64 u_formatter/u_out_ram1/u_macro $out_east_x $centre_y R0
-put_macro fakeram_256x64 u_formatter/u_out_ram2/u_macro $out_west_x [expr {$centre_y - $stack_height - $stack_gap}] R180 down
-put_macro fakeram_256x64 u_formatter/u_out_ram3/u_macro $out_east_x [expr {$centre_y - $stack_height - $stack_gap}] MX down
+set instance_names [lmap inst [$block getInsts] {$inst getName}]
+if {[llength [lsearch -all -glob $instance_names [string map {/ ?} u_formatter/u_out_ram?/u_macro]]]} {
+    put_macro fakeram_256x64 u_formatter/u_out_ram0/u_macro $out_west_x $centre_y MY
+    put_macro fakeram_256x64 u_formatter/u_out_ram1/u_macro $out_east_x $centre_y R0
+    put_macro fakeram_256x64 u_formatter/u_out_ram2/u_macro $out_west_x [expr {$centre_y - $stack_height - $stack_gap}] R180 down
+    put_macro fakeram_256x64 u_formatter/u_out_ram3/u_macro $out_east_x [expr {$centre_y - $stack_height - $stack_gap}] MX down
+} else {
+    # Banked output buffer: each slot's 256x64 becomes a stacked pair of
+    # 128x64 in the slot's old place, bank 0 next to the centre line. Both
+    # banks of a slot take the same write data, and their read data meet in
+    # the bank mux. Each pair is mirrored about the edge where its macros
+    # meet, so the read data pins of both banks lie together there, and every
+    # bank 0 control and clock pin lies within 2.5 um of the centre line.
+    set north_bank0_y [on_tracks $centre_y R180 up]
+    set north_bank1_y [on_tracks [expr {$north_bank0_y + $bank_height + $stack_gap}] MY up]
+    set south_bank0_y [on_tracks [expr {$centre_y - $bank_height - $stack_gap}] MY down]
+    set south_bank1_y [on_tracks [expr {$south_bank0_y - $bank_height - $stack_gap}] R180 down]
+    put_macro fakeram7_128x64 u_formatter/u_out_bank0_ram0/u_macro $out_west_x $north_bank0_y R180
+    put_macro fakeram7_128x64 u_formatter/u_out_bank0_ram1/u_macro $out_east_x $north_bank0_y MX
+    put_macro fakeram7_128x64 u_formatter/u_out_bank1_ram0/u_macro $out_west_x $north_bank1_y MY
+    put_macro fakeram7_128x64 u_formatter/u_out_bank1_ram1/u_macro $out_east_x $north_bank1_y R0
+    put_macro fakeram7_128x64 u_formatter/u_out_bank0_ram2/u_macro $out_west_x $south_bank0_y MY down
+    put_macro fakeram7_128x64 u_formatter/u_out_bank0_ram3/u_macro $out_east_x $south_bank0_y R0 down
+    put_macro fakeram7_128x64 u_formatter/u_out_bank1_ram2/u_macro $out_west_x $south_bank1_y R180 down
+    put_macro fakeram7_128x64 u_formatter/u_out_bank1_ram3/u_macro $out_east_x $south_bank1_y MX down
+    puts [format "macros: banked output buffer from y %.3f to %.3f um" $south_bank1_y [expr {$north_bank1_y + $bank_height}]]
+}
 
 # Return stacks along the north (lane 0) and south (lane 1) edges: two pairs,
 # each pair's pins facing its own channel. The rows end at the corridor, or start

@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[string match *u_return_stack*u_stack_ram* $name]} {
         set stacks_x1 [expr {max($stacks_x1, [ord::dbu_to_microns [$box xMax]])}]
-    } elseif {[string match *u_formatter?u_out_ram* $name]} {
+    } elseif {[string match *u_formatter?u_out_ram* $name] || [string match *u_formatter?u_out_bank?_ram??u_macro $name]} {
         set buffer_x0 [expr {min($buffer_x0, [ord::dbu_to_microns [$box xMin]])}]
     }
 }

@@ -15,6 +15,10 @@ ASPECT_RANGE = (1.0, 1.2)
 HALO_UM = 1.0
 SCAN_CHAINS = 32
 SCAN_CHAIN_LIMIT = 500
+# A chain link can run through the repair's buffer tree of a busy QN net
+# (nine cells after the formatter's status_pending in release 3.1) and through
+# a clock inverter that the repair picked for a data net (CKINVDCx20).
+LINK_CELL_LIMIT = 16
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # Orientation of each macro (DEF names: N is R0, S is R180, FN is MY, FS is MX),
@@ -26,10 +30,6 @@ MACRO_ORIENTATION = {
     "u_dispatch.u_bank_l0_b1.u_macro": "FN",
     "u_dispatch.u_bank_l1_b0.u_macro": "FS",
     "u_dispatch.u_bank_l1_b1.u_macro": "S",
-    "u_formatter.u_out_ram0.u_macro": "FN",
-    "u_formatter.u_out_ram1.u_macro": "N",
-    "u_formatter.u_out_ram2.u_macro": "S",
-    "u_formatter.u_out_ram3.u_macro": "FS",
     "u_return_stack0.u_stack_ram0.u_macro": "FN",
     "u_return_stack0.u_stack_ram1.u_macro": "N",
     "u_return_stack0.u_stack_ram2.u_macro": "FN",
@@ -39,6 +39,27 @@ MACRO_ORIENTATION = {
     "u_return_stack1.u_stack_ram2.u_macro": "S",
     "u_return_stack1.u_stack_ram3.u_macro": "FS",
 }
+
+# The output buffer: four 256x64 macros, one per slot, or in the banked buffer
+# a stacked pair of 128x64 in each slot's place, mirrored about the edge where
+# they meet, bank 0 next to the centre line
+OUTPUT_BUFFER = {
+    "u_formatter.u_out_ram0.u_macro": "FN",
+    "u_formatter.u_out_ram1.u_macro": "N",
+    "u_formatter.u_out_ram2.u_macro": "S",
+    "u_formatter.u_out_ram3.u_macro": "FS",
+}
+BANKED_OUTPUT_BUFFER = {
+    "u_formatter.u_out_bank0_ram0.u_macro": "S",
+    "u_formatter.u_out_bank0_ram1.u_macro": "FS",
+    "u_formatter.u_out_bank1_ram0.u_macro": "FN",
+    "u_formatter.u_out_bank1_ram1.u_macro": "N",
+    "u_formatter.u_out_bank0_ram2.u_macro": "FN",
+    "u_formatter.u_out_bank0_ram3.u_macro": "N",
+    "u_formatter.u_out_bank1_ram2.u_macro": "S",
+    "u_formatter.u_out_bank1_ram3.u_macro": "FS",
+}
+STACK_GAP_UM = 0.5
 
 # The fifth return stack of each lane, at 20 cores per lane, east of the corridor
 FIFTH_STACKS = {
@@ -144,6 +165,13 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def stacked(a, b):
+    """Two boxes in one column, one above the other with at most the stack gap between them."""
+    same_column = abs(a[0] - b[0]) < 1e-3 and abs(a[2] - b[2]) < 1e-3
+    gap = max(a[1], b[1]) - min(a[3], b[3])
+    return same_column and -1e-6 <= gap <= STACK_GAP_UM
+
+
 def check_utilization(floorplan, sizes, faults, figures):
     core = floorplan.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -197,6 +225,7 @@ def check_macros(placed, boxes, faults, figures):
     core = placed.core()
     figures["macros"] = len(boxes)
     plan = dict(MACRO_ORIENTATION)
+    plan.update(BANKED_OUTPUT_BUFFER if any(name in boxes for name in BANKED_OUTPUT_BUFFER) else OUTPUT_BUFFER)
     if any(name in boxes for name in FIFTH_STACKS):
         plan.update(FIFTH_STACKS)
     for name, wanted in plan.items():
@@ -219,21 +248,32 @@ def check_macros(placed, boxes, faults, figures):
 
     # Where the plan puts them: elastic buffer at the west edge across the centre
     # line, lane 0's stacks on the north edge, lane 1's on the south edge, the
-    # output buffer on the east side east of every stack.
+    # output buffer on the east side east of every stack, each of its macros
+    # beside the centre line or stacked in a column on one that is.
     centre = (core[1] + core[3]) / 2
     for name in ("u_elastic.u_data_ram.u_macro", "u_elastic.u_tag_ram.u_macro"):
         if name in boxes and boxes[name][0][0] > core[0] + 1e-3:
             faults.append(f"macro {name} is not at the west edge")
-    stacks = [boxes[name][0] for name in boxes if "u_return_stack" in name]
-    buffers = [boxes[name][0] for name in boxes if "u_formatter" in name]
     for name in boxes:
         box = boxes[name][0]
         if "u_return_stack0" in name and box[3] < core[3] - 0.05:
             faults.append(f"macro {name} is not on the north edge")
         if "u_return_stack1" in name and box[1] > core[1] + 0.05:
             faults.append(f"macro {name} is not on the south edge")
-        if "u_formatter" in name and not box[1] - 1 <= centre <= box[3] + 1 and abs(box[1] - centre) > 0.1 and abs(box[3] - centre) > 0.1:
-            faults.append(f"macro {name} is not beside the centre line")
+    buffers = {name: boxes[name][0] for name in boxes if "u_formatter" in name}
+    placed_well = {name for name, box in buffers.items()
+                   if box[1] - 1 <= centre <= box[3] + 1 or abs(box[1] - centre) <= 0.1 or abs(box[3] - centre) <= 0.1}
+    grown = True
+    while grown:
+        grown = False
+        for name, box in buffers.items():
+            if name in placed_well:
+                continue
+            if any(stacked(box, buffers[other]) for other in placed_well):
+                placed_well.add(name)
+                grown = True
+    for name in sorted(set(buffers) - placed_well):
+        faults.append(f"macro {name} is not beside the centre line")
     # The corridor of the capture-write bus is its placement blockage, which
     # must run from the south edge of the core to the north one and hold no
     # macro. Every stack but the fifth of a lane lies west of it, and the
@@ -342,7 +382,7 @@ def check_scan(placed, faults, figures):
                 found.append(("flop", component))
             elif kind.startswith("DLL") and pin == "D":
                 found.append(("latch", component))
-            elif re.match(r"(BUF|HB|INV)", kind) and pin == "A" and seen < 8:
+            elif re.match(r"(BUF|HB|INV|CKINV)", kind) and pin == "A" and seen < LINK_CELL_LIMIT:
                 found += next_link(net_of.get((component, "Y"), ""), seen + 1)
         return found
 

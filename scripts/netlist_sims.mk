@@ -77,11 +77,12 @@ occ-sim-sdf: occ-sim-ss occ-sim-ff
 # Releases 2.1 and 3.0 have a clock gate in front of each macro clock pin, so their reset
 # run also checks every gate's ENA and SE and every macro clock pin. The bench
 # reads their names from an include that RESET_X_GATES writes into the run's
-# folder, for the RTL or for the netlist.
+# folder, for the RTL or for the netlist. Both sets now have the banked output
+# buffer: 24 gates, and 26 with the derivative's two more return stacks.
 ifeq ($(LAYOUT_SET),1ghz_lp)
-RESET_X_GATES := scripts/reset_x_gates.py
+RESET_X_GATES := scripts/reset_x_gates.py --banked-output-buffer
 else ifeq ($(LAYOUT_SET),40core)
-RESET_X_GATES := scripts/reset_x_gates.py --stack-rams 5
+RESET_X_GATES := scripts/reset_x_gates.py --stack-rams 5 --banked-output-buffer
 endif
 
 # Reset run of the RTL or a netlist, with the gate list where the release has one
@@ -97,12 +98,12 @@ reset-x-sim: | $(NETSIM)
 	$(call netsim_verdict,reset-x-sim (netlist),$(NETSIM)/reset_x_netlist.log,^reset_x(_gates)?:)
 
 # The macro gate check fails on a copy of the release's RTL in which the gate of
-# u_formatter.u_out_ram0 is also enabled by a flop without reset, and on a copy
-# of the netlist in which ENA of the write gate of u_elastic.u_tag_ram is open.
+# u_formatter.u_out_bank0_ram0 is also enabled by a flop without reset, and on a
+# copy of the netlist in which ENA of the write gate of u_elastic.u_tag_ram is open.
 reset-x-gates-test: $(if $(RESET_X_GATES),reset-x-sim) | $(NETSIM_FAULTS)
 	@if [ -z "$(RESET_X_GATES)" ]; then echo "reset-x-gates-test: FAIL, LAYOUT_SET=$(LAYOUT_SET) has no macro clock gates"; exit 1; fi
 	@python3 $(RESET_X_GATES) broken-rtl $(DESIGN_JSON) $(NETSIM_FAULTS)/macro_gate_rtl
-	@$(call netsim_refused,reset-x-sim (RTL),$(NETSIM_FAULTS)/macro_gate_rtl.log,u_formatter\.u_out_ram0\.u_clock_gate\.u_cell\.ENA is unknown,\
+	@$(call netsim_refused,reset-x-sim (RTL),$(NETSIM_FAULTS)/macro_gate_rtl.log,u_formatter\.u_out_bank0_ram0\.u_clock_gate\.u_cell\.ENA is unknown,\
 		{ $(call reset_x_run,rtl,$(NETSIM_FAULTS)/macro_gate_rtl,$(NETSIM_FAULTS)/macro_gate_rtl/design.json); })
 	@python3 $(RESET_X_GATES) broken-netlist $(SIM_NETLIST) $(NETSIM_FAULTS)/macro_gate.v
 	@$(call netsim_refused,reset-x-sim (netlist),$(NETSIM_FAULTS)/macro_gate.log,u_elastic\.u_tag_ram\.u_write_gate\.u_cell\.ENA is unknown,\

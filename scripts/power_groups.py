@@ -16,6 +16,7 @@ MACRO_GROUPS = [
     ("return stacks", [f"u_return_stack{stack}.u_stack_ram{ram}" for stack in (0, 1) for ram in range(4)]),
     ("output buffer", [f"u_formatter.u_out_ram{ram}" for ram in range(4)]),
 ]
+BANKED_OUTPUT_BUFFER = [f"u_formatter.u_out_bank{bank}_ram{ram}" for bank in (0, 1) for ram in range(4)]
 
 # Clock pins of each macro with the enable of that port and its clock
 MACRO_PORTS = {
@@ -112,7 +113,11 @@ def main():
     parser.add_argument("--out", help="CSV table to write")
     parser.add_argument("--stack-rams", type=int, choices=(4, 5), default=4,
                         help="return-stack macros per lane: 5 at 20 cores per lane, whose fifth sits in a generate block")
+    parser.add_argument("--banked-output-buffer", action="store_true",
+                        help="the output buffer is two banks of four 128x64 macros, not four 256x64")
     args = parser.parse_args()
+    if args.banked_output_buffer:
+        dict(MACRO_GROUPS)["output buffer"][:] = BANKED_OUTPUT_BUFFER
     if args.stack_rams == 5:
         dict(MACRO_GROUPS)["return stacks"].extend(
             f"u_return_stack{stack}.stack_ram4.u_stack_ram4" for stack in (0, 1))

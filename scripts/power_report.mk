@@ -6,7 +6,8 @@ POWER_RUN ?=
 POWER_SOURCE = $(or $(POWER_RUN),$(POWER_OUT))
 POWER_REPORT = $(CHECKS_OUT)/power_report
 POWER_TEST = $(CHECKS_OUT)/power_report_test
-power_groups = python3 scripts/power_groups.py $(if $(filter 40core,$(LAYOUT_SET)),--stack-rams 5)
+power_groups = python3 scripts/power_groups.py $(if $(filter 40core,$(LAYOUT_SET)),--stack-rams 5) \
+	$(if $(filter 1ghz_lp 40core,$(LAYOUT_SET)),--banked-output-buffer)
 
 .PHONY: power-report power-report-test
 

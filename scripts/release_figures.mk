@@ -5,9 +5,9 @@
 # the port paths are timed in func, the OCC roots in every mode.
 FIGURES := $(CHECKS_OUT)/release_figures
 FIGURES_FUNC_SDC := $(CONSTRAINT_DIR)/func.sdc
-# Macro clock gates of a release that has them: 20 in release 2.1, 22 in the
-# derivative with its two more return stacks
-FIGURES_MACRO_GATES := $(if $(filter 40core,$(LAYOUT_SET)),22,20)
+# Macro clock gates of a release that has them: 24 in release 2.2 with the
+# banked output buffer, 26 in the derivative with its two more return stacks
+FIGURES_MACRO_GATES := $(if $(filter 40core,$(LAYOUT_SET)),26,24)
 
 .PHONY: release-figures release-figures-test
 

@@ -302,7 +302,7 @@ if {[llength $macro_gates]} {
     set groups {
         "return stacks"          u_return_stack*.u_clock_gate.u_cell
         "reassembly banks"       u_dispatch.u_bank_*.u_clock_gate.u_cell
-        "output buffer"          u_formatter.u_out_ram*.u_clock_gate.u_cell
+        "output buffer"          u_formatter.u_out_*ram?.u_clock_gate.u_cell
         "elastic buffer, write"  u_elastic.*.u_write_gate.u_cell
         "elastic buffer, read"   u_elastic.*.u_read_gate.u_cell
     }
@@ -354,7 +354,7 @@ if {[llength $macro_gates]} {
         foreach {group pattern} {
             "return stacks"     u_return_stack*.u_macro
             "reassembly banks"  u_dispatch.u_bank_*.u_macro
-            "output buffer"     u_formatter.u_out_ram*.u_macro
+            "output buffer"     u_formatter.u_out_*ram?.u_macro
             "elastic buffer"    u_elastic.*.u_macro
         } {
             set inputs [get_pins -quiet -of_objects [get_cells -quiet $pattern] \

@@ -22,10 +22,19 @@ GATES = list(
 GATE_CELL = re.compile(r"ICGx\w+_ASAP7_75t_(R|L|SL)$")
 INSTANCE = re.compile(r"^ *([A-Za-z_]\w*) +(\\\S+|[A-Za-z_]\w*) *\(", re.M)
 
+# The banked output buffer's gates, in place of the four 256x64 macros' own
+BANKED_OUTPUT_GATES = [(f"u_formatter.u_out_bank{bank}_ram{ram}", "u_clock_gate", "clk", "fakeram7_128x64")
+                       for bank in (0, 1) for ram in range(4)]
+
 # Broken RTL: the first output RAM's gate enabled through a flop without reset that only a write loads
 BROKEN_RTL_FILE = "ptd_formatter.v"
-BROKEN_RTL_OLD = "    ptd_sram_256x64 u_out_ram0 (\n"
-BROKEN_RTL_NEW = """    reg out_ram0_held;
+BROKEN_RTL = {
+    "u_out_ram0": ("ptd_sram_256x64", "        .enable     (read_issue | write_issue),\n",
+                   "        .enable     (read_issue | write_issue | out_ram0_held),\n"),
+    "u_out_bank0_ram0": ("ptd_sram_128x64", "        .enable      (bank0_enable),\n",
+                         "        .enable      (bank0_enable | out_ram0_held),\n"),
+}
+BROKEN_RTL_HELD_FLOP = """    reg out_ram0_held;
 
     always @(posedge clk) begin
         if (write_issue) begin
@@ -33,10 +42,7 @@ BROKEN_RTL_NEW = """    reg out_ram0_held;
         end
     end
 
-    ptd_sram_256x64 u_out_ram0 (
 """
-BROKEN_RTL_ENABLE = "        .enable     (read_issue | write_issue),\n"
-BROKEN_RTL_HELD = "        .enable     (read_issue | write_issue | out_ram0_held),\n"
 
 # Broken netlist: one write gate's ENA left open
 BROKEN_NETLIST_GATE = "u_elastic.u_tag_ram.u_write_gate.u_cell"
@@ -134,7 +140,7 @@ def write_list(source, output):
           f"{source if netlist else 'the RTL'} listed in {output}")
 
 
-def write_broken_rtl(design_json, folder):
+def write_broken_rtl(design_json, folder, wrapper):
     with open(design_json) as handle:
         design = json.load(handle)
     rtl = os.path.join(folder, "rtl")
@@ -149,21 +155,23 @@ def write_broken_rtl(design_json, folder):
     target = os.path.join(rtl, BROKEN_RTL_FILE)
     with open(target) as handle:
         text = handle.read()
-    start = text.find(BROKEN_RTL_OLD)
-    if start < 0 or text.count(BROKEN_RTL_OLD) != 1:
-        fail(f"{BROKEN_RTL_FILE} has no single u_out_ram0")
-    enable = text.find(BROKEN_RTL_ENABLE, start)
+    module, enable_line, held_line = BROKEN_RTL[wrapper]
+    instance = f"    {module} {wrapper} (\n"
+    start = text.find(instance)
+    if start < 0 or text.count(instance) != 1:
+        fail(f"{BROKEN_RTL_FILE} has no single {wrapper}")
+    enable = text.find(enable_line, start)
     if enable < 0 or enable > text.find(");", start):
-        fail(f"u_out_ram0 of {BROKEN_RTL_FILE} has no enable from read_issue | write_issue")
-    text = (text[:start] + BROKEN_RTL_NEW + text[start + len(BROKEN_RTL_OLD):enable]
-            + BROKEN_RTL_HELD + text[enable + len(BROKEN_RTL_ENABLE):])
+        fail(f"{wrapper} of {BROKEN_RTL_FILE} has no enable {enable_line.strip()}")
+    text = (text[:start] + BROKEN_RTL_HELD_FLOP + text[start:enable]
+            + held_line + text[enable + len(enable_line):])
     with open(target, "w") as handle:
         handle.write(text)
 
     design["files"] = files
     with open(os.path.join(folder, "design.json"), "w") as handle:
         json.dump(design, handle, indent=2)
-    print(f"reset_x_gates: {folder}: u_formatter.u_out_ram0 enabled also by a flop without reset")
+    print(f"reset_x_gates: {folder}: u_formatter.{wrapper} enabled also by a flop without reset")
 
 
 def write_broken_netlist(source, output):
@@ -194,7 +202,14 @@ def main():
     command.add_argument("output")
     parser.add_argument("--stack-rams", type=int, choices=(4, 5), default=4,
                         help="return-stack macros per lane: 5 at 20 cores per lane, whose fifth sits in a generate block")
+    parser.add_argument("--banked-output-buffer", action="store_true",
+                        help="the output buffer is two banks of four 128x64 macros, not four 256x64")
     arguments = parser.parse_args()
+    broken_wrapper = "u_out_ram0"
+    if arguments.banked_output_buffer:
+        first = next(index for index, gate in enumerate(GATES) if gate[0].startswith("u_formatter."))
+        GATES[first:first + 4] = BANKED_OUTPUT_GATES
+        broken_wrapper = "u_out_bank0_ram0"
     if arguments.stack_rams == 5:
         GATES.extend((f"u_return_stack{stack}.stack_ram4.u_stack_ram4", "u_clock_gate", "clk", "fakeram_256x64")
                      for stack in (0, 1))
@@ -202,7 +217,7 @@ def main():
     if arguments.command == "list":
         write_list(arguments.source, arguments.output)
     elif arguments.command == "broken-rtl":
-        write_broken_rtl(arguments.design_json, arguments.folder)
+        write_broken_rtl(arguments.design_json, arguments.folder, broken_wrapper)
     else:
         write_broken_netlist(arguments.netlist, arguments.output)
     return 0
