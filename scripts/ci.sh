@@ -33,13 +33,13 @@ signoff run signoff/nisqually_ptd_1ghz.toml --only lock,design,bench,coverage,mu
     --out build/1ghz/signoff_function -j 4 > build/ci/signoff_function_1ghz.log 2>&1 &
 grade_function_job=$!
 
-# The same for release 2.1, on its patched sources
+# The same for release 2.2, release 2.1 repaired, on its patched sources
 make low-power-source LAYOUT_SET=1ghz_lp > build/ci/low_power_source.log 2>&1
 signoff run signoff/nisqually_ptd_1ghz_lp.toml --only lock,design,bench,coverage,mutants \
     --out build/1ghz_lp/signoff_function -j 4 > build/ci/signoff_function_1ghz_lp.log 2>&1 &
 low_power_function_job=$!
 
-# The same for release 3.0, the 40-core derivative, with its bench at 40 cores
+# The same for release 3.1, the 40-core derivative repaired, with its bench at 40 cores
 make derivative-source LAYOUT_SET=40core > build/ci/derivative_source.log 2>&1
 signoff run signoff/nisqually_ptd_40core.toml --only lock,design,bench,coverage,mutants \
     --out build/40core/signoff_function -j 4 > build/ci/signoff_function_40core.log 2>&1 &
@@ -72,6 +72,13 @@ eco_bench_job=$!
 wrapper_started=$SECONDS
 make LAYOUT_SET=1ghz_lp wrapper-proofs > build/ci/wrapper_proofs.log 2>&1 &
 wrapper_job=$!
+
+# The repair's four bench tests, each alone, on release 2.1's and 3.0's RTL from
+# before the repair, where each must fail with its own line
+repair_bench_started=$SECONDS
+{ make LAYOUT_SET=1ghz_lp repair-bench-release-2-1 && make LAYOUT_SET=40core repair-bench-release-3-0; } \
+    > build/ci/repair_bench.log 2>&1 &
+repair_bench_job=$!
 
 # Clock trees, routing, GDS and the project's own checks of the routed layout:
 # floorplan, scan and cell targets, spare cells, insertion and skew, the chain trace and the
@@ -106,6 +113,9 @@ report signoff_function_1ghz $? $((SECONDS - started))
 
 wait "$wrapper_job"
 report wrapper_proofs $? $((SECONDS - wrapper_started))
+
+wait "$repair_bench_job"
+report repair_bench $? $((SECONDS - repair_bench_started))
 
 wait "$low_power_function_job"
 report signoff_function_1ghz_lp $? $((SECONDS - started))

@@ -49,7 +49,7 @@ reason = "levels of the elastic buffer's reset handshake, each held until the ot
 scheme = "reset"
 from = ["rst_core_n", "rst_rx_n"]
 modes = ["func", "capture"]
-reason = "asynchronous resets at the pins, asserted at once and released through reset synchronizers; test mode has no reset bypass"
+reason = "asynchronous resets at the pins, each asserted at once at its reset synchronizer, whose output then resets the registers synchronously within a timed clock path, and released through the synchronizer; test mode has no reset bypass"
 
 # The OCC programming flops load from scan_in through their hold enable only
 # while scan_en is 1. In func and capture scan_en is 0, the tester holds scan_in,

@@ -1,4 +1,4 @@
-# Sign-off configuration of release 2.1: the 1 GHz grade of nisqually_ptd with a clock gate in front
+# Sign-off configuration of release 2.2 (release 2.1 repaired): the 1 GHz grade of nisqually_ptd with a clock gate in front
 # of each macro clock pin, a drop-in part for releases 1.2 and 2.0 with release 2.0's function, and
 # the workload power held to at most 80 mW. clk_core runs at 1.0 ns; clk_rx and scan_clk keep their rates.
 include = ["signoff/nisqually_ptd_1ghz_lp.limits.toml", "signoff/nisqually_ptd.common.toml"]
@@ -33,7 +33,7 @@ release = "build/1ghz_lp"
 # Drop-in footprint
 # The outline, the ports, their pin shapes and their order along each edge
 # stay as release 1.2's final layout has them, as in release 2.0, so that the
-# chip top takes release 2.1 in the same place with the same wiring.
+# chip top takes release 2.2 in the same place with the same wiring.
 [frozen]
 start = "build/eco1/7_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
