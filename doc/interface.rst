@@ -5,8 +5,8 @@ Nisqually-PTD takes the words of one trace port on the west side, decodes the tr
 and sends the records east to the image-walk block. The image-walk block sends call and return marks back, and a pop mark is
 answered with a return record. A 256-bit capture-write bus passes from the north edge to the south edge with two cycles of
 latency. This document gives everything that can be seen at the ports, fully enough to build a checking testbench from it.
-``CORES_PER_LANE`` is 16 unless stated (``C`` below), so tags 0 to 31 are in range. Release 3.0, the 40-core
-derivative, has C = 20, and the figures that change with C are given for it under Sizes at 20 cores per lane.
+``CORES_PER_LANE`` is 16 unless stated (``C`` below), so tags 0 to 31 are in range. Releases 3.0 and 3.1, the 40-core
+derivative, have C = 20, and the figures that change with C are given for them under Sizes at 20 cores per lane.
 
 Ports
 -----
@@ -27,7 +27,7 @@ Every input is sampled by a register at the edge and every output comes straight
      - 1
      - \-
      - east
-     - Core clock, 800 MHz
+     - Core clock, 800 MHz in releases 1.0 to 1.2, 1 GHz from release 2.0
    * - rst_core_n
      - in
      - 1
@@ -182,11 +182,12 @@ tag[5:1] the core within the lane, so tag ``t`` is core ``t >> 1`` of lane ``t &
    * - 63
      - Configuration write (see Configuration)
 
-A word for a core whose enable bit is 0 is also discarded and counted in ``discarded_words``. A single core can be decoded at
-up to 3.2 GB/s (one lane's rate) when its words arrive evenly, because bursts above that rate are absorbed only by the core's
-own queue. The port rate of 5 GB/s is decoded without loss when the load is spread over at least two
-cores of each lane in any proportion that keeps each lane below 3.2 GB/s, for example any contiguous set of tags, and while
-the image-walk block keeps to the rules under Output handshake.
+A word for a core whose enable bit is 0 is also discarded and counted in ``discarded_words``. The enable is checked first, so
+such a word is counted in ``discarded_words`` only, even when the core's queue is full or the core is out of sync, and the word
+leaves the core's state unchanged. A single core can be decoded at up to 3.2 GB/s (one lane's rate) when its words arrive
+evenly, because bursts above that rate are absorbed only by the core's own queue. The port rate of 5 GB/s is decoded without
+loss when the load is spread over at least two cores of each lane in any proportion that keeps each lane below 3.2 GB/s, for
+example any contiguous set of tags, and while the image-walk block keeps to the rules under Output handshake.
 
 Each core has a queue of 16 words (``256 / C`` rounded down to an even number, at most 16, for other sizes). A word for a core
 whose queue is full is dropped and counted in ``dropped_words``. The core is then out of sync. Every later word of that core is
@@ -228,7 +229,8 @@ and a packet may continue into the core's next word. The first byte of a packet 
    * - 8'h02, then 8'h82
      - Sync
      - 4
-     - Bytes 8'h02 8'h82 8'h02 8'h82. Sent by the trace source at byte offset 0 or 4 of a word.
+     - Bytes 8'h02 8'h82 8'h02 8'h82. Sent by the trace source at byte offset 0 or 4 of a word. Bytes 2 and 3 are not
+       checked while the core is in sync, and the search for a resync needs all four bytes at offset 0 or 4.
    * - bits [4:0] = 5'b01101
      - IP
      - 3, 5, 7 or 9
@@ -236,10 +238,15 @@ and a packet may continue into the core's next word. The first byte of a packet 
        bytes (full). Payload bytes follow, least significant first.
 
 Any other header (an odd byte that is not an IP header, an IP header with size 0 or 5 to 7, or 8'h02 followed by any other
-byte) is a decode error. A long TNT whose payload is 0 or 1 holds no TNT bit and is a decode error too: its 8 bytes are
-skipped and counted once. A decode error ends a TNT record like any packet other than PAD or TNT. An 8'h02 at the end of a word
-is resolved by the first byte of the core's next trace word, and if that entry is a gap the 8'h02 is discarded and not counted. The byte is skipped as a one-byte packet (for 8'h02 only the 8'h02 itself), nothing is emitted, and
-``decode_errors`` counts it. A payload byte is never taken as a header.
+byte) is a decode error. The byte is skipped as a one-byte packet (for 8'h02 only the 8'h02 itself), nothing is emitted, and
+``decode_errors`` counts it. A long TNT whose payload is 0 or 1 holds no TNT bit and is a decode error too: its 8 bytes are
+skipped and counted once. A decode error ends a TNT record like any packet other than PAD or TNT. A payload byte is never
+taken as a header.
+
+An 8'h02 at the end of a word is resolved by the first byte of the core's next trace word, also when a decode_control entry
+stands between the two words in the core's queue. If the core's next entry is a gap instead, the 8'h02 is discarded and not
+counted. A gap is the resync after a drop, a held decode_control write or an ingest reset, or the restart after a disable
+(see Configuration).
 
 Each core has a last IP (64 bits), an IP-valid bit, a paging context (16 bits) and decode controls. Reset clears the last IP, IP
 valid and the context to 0 and sets the decode controls to 3'b111.
@@ -312,7 +319,8 @@ then a value slot that holds the 64-bit address and has no kind field. Every oth
 Unused bits of every slot are zero.
 
 Each TNT, target and context record is emitted only if its decode control bit is set for the core (bit 0 TNT, bit 1 target,
-bit 2 context). The last IP and context are updated either way. Sync and overflow records are always emitted.
+bit 2 context). The last IP and context are updated either way. Sync and overflow records are always emitted. A packet
+whose bytes span a decode_control entry in the core's queue follows the decode controls in force at its last byte.
 
 TNT packets of one core that end in the same word, with only PAD packets between them, are merged into one TNT record in stream
 order. A packet whose bits would take the record past 47 bits closes the record and starts the next one. A TNT record is
@@ -327,11 +335,13 @@ Record order
 ~~~~~~~~~~~~
 
 Records of one core leave in the order of the core's stream. Records of different cores have no defined order between them.
-Return and empty-stack records of one core leave in the order of their pop marks. They have no defined order against trace
-records, because they are served ahead of the output buffer. A return-reserve overflow record and status records have no
-defined position. A two-slot record never spans output records. Empty slots may stand anywhere. Within an output record, records of one core
-stand in stream order from slot 0 upward, and the position of a record is otherwise free. An output record holds trace records of one lane only, or return-path records only (up to
-two, in slots 0 and 1 and slots 2 and 3), or the four status slots. Each lane keeps its own partly filled output record, which
+Return, empty-stack and return-reserve overflow records are the return-path records. Return and empty-stack records of one
+core leave in the order of their pop marks. They have no defined order against trace records, because they are served ahead
+of the output buffer. A return-reserve overflow record and status records have no defined position. A two-slot record never
+spans output records. Empty slots may stand anywhere. Within an output record, records of one core stand in stream order from
+slot 0 upward, and the position of a record is otherwise free. An output record holds trace records of one lane only, or the
+four status slots, or up to two return-path records, each in slots 0 and 1 or in slots 2 and 3. A one-slot return-path
+record stands in slot 0 or slot 2, and the slot after it is empty. Each lane keeps its own partly filled output record, which
 is sent after ``flush_idle`` consecutive cycles (16 after reset) in which that lane adds no slot. rec_data is undefined while
 rec_valid is 0.
 
@@ -344,13 +354,16 @@ register and its two-entry skid.
 
 The east port carries one record per cycle. Ordinary trace asks far less, but dense trace asks up to one record per word: a
 word holding a 3-byte IP packet and five short TNT packets gives a target record and a TNT record, which fill one output
-record. At the full port rate that is 0.78 records per cycle, and every return or empty-stack record takes an output record
-of its own unless a second one waits beside it. With such trace on every core, pops at most one every 12 cycles, and rec_ready
-low in at most 3% of cycles outside pauses (single cycles, never next to each other or to a pause), no word is lost as long as
-each pause of rec_ready lasts at most 200 cycles and starts at least 3,000 cycles after the one before, or lasts at most 100
-cycles and starts at least 1,800 cycles after the one before. A pause drains at the margin that the dense trace leaves, 1 less
-0.78 less the share of returns and single lows, so longer or closer pauses in a dense stretch can overflow the per-core queues.
-This is an integration rule for the image-walk block, together with the rules under Return reserve.
+record. At the full port rate that is 0.78 records per cycle at 800 MHz and 0.625 at 1 GHz, and every return or empty-stack
+record takes an output record of its own unless a second one waits beside it. With such trace, whether on every core or on as
+few as two cores of each lane (the condition under Trace port), pops at most one every 12 cycles, and rec_ready low in at most
+3% of cycles outside pauses (single cycles, never next to each other or to a pause), no word is lost as long as each pause of
+rec_ready lasts at most 200 cycles and starts at least 3,000 cycles after the one before, or lasts at most 100 cycles and
+starts at least 1,800 cycles after the one before. The output buffer passes a write and a read in the same cycle, so the
+backlog of a pause drains while the lanes keep decoding, at the margin that the dense trace leaves (1 less the trace's share of
+records per cycle, less the share of returns and single lows). Longer or closer pauses in a dense stretch can overflow the
+per-core queues. Before releases 2.2 and 3.1 this rule held only with the load on every core. It is an integration rule for the
+image-walk block, together with the rules under Return reserve.
 
 Marks
 -----
@@ -381,15 +394,20 @@ Integration rules for the image-walk block:
 
 * It has at most R = 8 pops outstanding, a pop being outstanding from its mark until its return or empty-stack record is taken.
   Within that bound no return is ever dropped, whatever rec_ready does.
-* While it waits for a return record it must keep taking records. At most 3 records (the two-entry output skid and the output
-  register) can be ahead of a queued return record, so it must accept at least 3 records while it waits, and may then hold
-  rec_ready low until the return arrives.
+* While it waits for a return record it must keep taking records. From the edge at which a pop mark is taken, at most 3
+  records are sent ahead of its return or empty-stack record, not counting the return-path records of earlier pops. They are
+  the records that the output register, its two-entry skid and a read from the output buffer already hold at that edge, and
+  trace records that enter the output stage after it while fewer than 3 stand ahead. So the image-walk block must accept at least 3 records after the mark while it waits, and
+  may then hold rec_ready low until the return arrives. Before releases 2.2 and 3.1, up to 6 records could stand ahead of the
+  return.
 
 Capture-write bus
 -----------------
 
-cap_out_data and cap_out_ctrl equal cap_in_data and cap_in_ctrl as sampled two clk_core edges earlier. cap_out_ctrl is 0 from
-the first clk_core edge after rst_core_n falls until two edges after the clk_core domain leaves reset. cap_out_data is not reset.
+cap_out_data and cap_out_ctrl equal cap_in_data and cap_in_ctrl as sampled two clk_core edges earlier. cap_out_ctrl is 0
+through a reset of the clk_core domain, from the edge given under Resets. It carries cap_in_ctrl again from the value sampled
+at the edge at which the first mark can be taken (the third or fourth edge after rst_core_n rises), which appears two edges
+later. cap_out_data is not reset.
 
 Configuration
 -------------
@@ -454,10 +472,24 @@ A write to another address, or a decode_control write whose core tag is 2C or ab
 changes no register. From release 1.2 every ignored write is counted in discarded_words, in port order like a discarded
 trace word, so that trace software can tell that a setting was lost. Releases 1.1 and earlier ignore such a write without
 counting it. Valid writes are never counted, and this includes status requests and decode_control writes that are held or
-replaced. Bits [31:14] are not checked.
-Tag 63 has no enable bit. Disabling a core does not clear its
-queue: words already queued are decoded. Re-enabling it does not restore sync: the first words taken after the enable are
-decoded as they come, so the trace source must start with a sync packet.
+replaced. Bits [31:14] are not checked. Value bits above a register's field (decode_control [31:3], flush_idle [31:8] and
+core_enable_high bit 31) are ignored, and so is the core tag of every register but decode_control.
+
+Tag 63 has no enable bit. Clearing a core's enable bit puts the core out of sync, as a reset of the clk_core domain does,
+but keeps its last IP, context and decode controls. Words queued before the disable are still decoded. A packet cut by the disable, and an 8'h02 at the end of the last word
+queued before it, are discarded without a record and without a count. After the enable is set again, the core's words are
+dropped and counted in dropped_words until a word holds a sync packet at byte offset 0 or 4. Decoding restarts at that sync
+packet with no overflow record, and the IP base is lost because a sync packet clears IP valid. If the core was already out
+of sync after a drop, a held decode_control write or an ingest reset, or a decode_control write is held for it while it is
+disabled, that state stands, and its next sync gives the overflow record of that cause. The restart needs two free entries in the core's queue. Otherwise the word with the sync
+packet is dropped and counted, and the core stays out of sync. Before releases 2.2 and 3.1, the first words after a
+re-enable were decoded as they came.
+
+Example (bytes in hex, byte 0 first): tag 29 carries ``02 82 02 82 00 00 00 00`` and ``04 00 00 00 00 00 00 8D``, its enable
+bit is cleared and set again, and it then carries ``02 82 02 82 2D 11 22 00`` and ``06 00 00 00 00 00 00 00``. The records are
+a sync record, a TNT record with n = 1 and bits[0] = 0, a sync record, a target record with base_lost set, size 1 and the low
+bytes 16'h2211, and a TNT record with n = 1 and bits[0] = 1. The full IP packet begun by 8'h8D is cut by the disable and leaves
+nothing.
 
 A decode_control write goes into the core's queue as an entry of its own and applies between the words queued before it and
 after it. If the queue is full, the write is held in a pending copy for the core (a later write replaces it, even once the queue
@@ -470,7 +502,8 @@ read in port order. For example, in release 1.2 a write to address 8'h04 directl
 gives a status record whose discarded_words already counts that write. dropped_pops and decode_errors count what has happened when the request is dispatched, which can lag the
 port order by the depth of the queues, so a testbench compares them only after the block has gone idle. A status request
 that arrives while the previous status record has not yet left the formatter's packers for the output buffer, which happens
-only while the output buffer is full, replaces its snapshot, so one record is sent.
+only while the output buffer is full, replaces its snapshot, so one record is sent. Every other request gets a record of its
+own. Before releases 2.2 and 3.1, a request could also replace the snapshot while a backlog was read from the output buffer.
 
 .. list-table::
    :header-rows: 1
@@ -494,16 +527,17 @@ must be held low for at least 16 cycles of clk_rx (25.6 ns) while both clocks ru
 buffer below.
 
 A reset of the clk_core domain alone clears every queue, last IP, context, decode control, return stack count and pointer, the
-formatter and the output buffer, and the configuration registers and counters. rec_valid is 0 from the first clk_core edge
-after rst_core_n falls. Marks are not taken and rec_ready is ignored while the domain is in reset. The first mark that is taken
-is the one at the third clk_core edge after rst_core_n rises (a mark at the first two edges is ignored). Every core is out of
-sync after the reset, so decoding of a core starts at its first sync packet and no overflow record is emitted.
+formatter and the output buffer, and the configuration registers and counters. rec_valid and cap_out_ctrl are 0 from the
+third clk_core edge after rst_core_n falls. At the two edges before it each bit may still follow the logic or already be 0.
+Marks are not taken and rec_ready is ignored while the domain is in reset. A mark can first be taken at the third or fourth
+clk_core edge after rst_core_n rises (marks at the edges before it are ignored), so the image-walk block sends its first mark
+at the fourth edge or later.
 
 A reset of the clk_rx domain alone stops the ingest at once. Words offered at the last 5 clk_rx edges before rst_rx_n falls may
-be lost with the ingest registers, and words already in the elastic buffer may be decoded or discarded. The clk_core
-domain goes on decoding what is queued, and then marks every core out of sync, so each core's next records begin with an
-overflow record of cause 2 and its sync record. Words of a core before that sync packet are dropped and counted in
-dropped_words.
+be lost with the ingest registers, and earlier words are decoded. The clk_core domain goes on decoding what is queued, and
+then marks every core out of sync, so each core's next records begin with an overflow record of cause 2 and its sync record.
+A core that is already out of sync after a drop gets this one overflow record of cause 2, not one of cause 0. Words of a
+core before that sync packet are dropped and counted in dropped_words.
 
 With either reset, the ingest takes no word until both domains are out of reset and the handshake has completed. A word offered
 at the first clk_rx edge after rst_rx_n rises is never taken. Words are taken again from 6 to 15 clk_rx cycles after the later of
@@ -513,7 +547,10 @@ before the ingest takes words again, are never decoded. Both domains must be res
 After a reset of the clk_core domain every core is out of sync, so the words of a core before its first sync packet are dropped
 and counted in dropped_words. A core that then first syncs gets no overflow record, unless a decode_control write was held for
 it in the meantime (see Configuration), in which case its first records are an overflow record of cause 0 and the sync record.
-When a reset of the clk_core domain overlaps an ingest reset, no overflow record of cause 2 is emitted.
+An ingest reset whose rst_rx_n falls two or more clk_rx cycles after rst_core_n rises gives every core an overflow record of
+cause 2 ahead of its next sync record, whether or not the core has synced since the clk_core reset. If rst_rx_n falls at
+least two clk_rx cycles before rst_core_n rises, no overflow record of cause 2 is emitted. In between, either outcome can
+occur.
 
 Modes
 -----
@@ -554,15 +591,15 @@ programming table with each bit's chain position.
 Sizes at 20 cores per lane
 --------------------------
 
-Release 3.0 is built with ``CORES_PER_LANE`` = 20. Everything above holds with C = 20, and these are the figures that
+Releases 3.0 and 3.1 are built with ``CORES_PER_LANE`` = 20. Everything above holds with C = 20, and these are the figures that
 follow from it. The ports, their widths and the port rate of 5 GB/s do not change.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - C = 16 (releases 1.0 to 2.1)
-     - C = 20 (release 3.0)
+     - C = 16 (releases 1.0 to 2.2)
+     - C = 20 (releases 3.0 and 3.1)
    * - Trace tags in range (core ``t >> 1`` of lane ``t & 1``)
      - 0 to 31
      - 0 to 39
