@@ -239,8 +239,12 @@ Later cases
        waiting for that return, stopped taking records, so both blocks hung.
      - high
      - Return records have their own queue, served ahead of the output buffer. The interface specification states that the
-       image-walk block must take at most 3 records while it waits.
-     - Bench run returns: the walk side takes three records and then waits for the return.
+       image-walk block must take at most 3 records while it waits. That rule held only from the return's entry into the
+       queue, about three edges after the mark, and up to six records could stand ahead of it until releases 2.2 and
+       3.1 counted the records ahead from the mark (Review of the repair below).
+     - Bench run returns: the walk side takes three records and then waits for the return. From releases 2.2 and 3.1
+       the returns runs also run the test return_wait, which fails on release 2.1's and 3.0's RTL
+       (``make repair-bench-release-2-1``, ``make repair-bench-release-3-0``).
    * - A reset of clk_rx alone changed live clk_core logic asynchronously through the request, so a read could be half done.
      - high
      - Each side sees the other's request only through two ordinary flops; reads continue until the clear.
@@ -253,8 +257,11 @@ Later cases
    * - Draining the output buffer with read priority stalled the lanes for 100 cycles, so two busy cores overflowed their
        16-word queues although the buffer was not half full.
      - medium
-     - The formatter's write wins whenever some core queue is more than half full.
-     - Bench run queues: two cores, one per lane, at 2.5 GB/s each, rec_ready low for 400 cycles, with no drop.
+     - The formatter's write wins whenever some core queue is more than half full. With a single-port buffer that halved
+       its rate, so dense trace on two cores of each lane still lost words after one allowed pause. Releases 2.2 and
+       3.1 bank the output buffer, so the write and the read go ahead together (Review of the repair below).
+     - Bench run queues: two cores, one per lane, at 2.5 GB/s each, rec_ready low for 400 cycles, with no drop. From
+       releases 2.2 and 3.1 the queues run also runs the test dense_pause, which fails on release 2.1's and 3.0's RTL.
    * - Dense trace at the full port rate (one output record per word) dropped words with rec_ready always high, because a
        record that lost its cycle to the return queue was written into the single-port output buffer and started a backlog
        that halved the output rate.
@@ -395,3 +402,108 @@ Later cases
      - A grade step raises every clock gate or buffer over 37 ps on the estimate, and feeds SRAM clock pins over 40 um
        away through a repeater (Specification, Release 2.0).
      - ``make clock-report`` on the grade: clock-path slew at most 41.4 ps at SS and 35.8 ps at FF (run release_2_0).
+
+Review of the repair
+--------------------
+
+Releases 2.1 and 3.0 lost words, hung or decoded wrongly in four cases that the Interface specification allows, and
+nothing timed the reset assertion path that backs the edge it states. The repair of both (releases 2.2 and 3.1) changes
+the output buffer's organization, its macros and the floorplan, so the planned change was reviewed as the plan was, by
+reviewers who had no part in it, working cases cycle by cycle on copies of the RTL. The first table holds the defects,
+the second the review's findings on the planned repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Dense trace on two cores of each lane (30:70, 2.5 GB/s per lane, one output record per word) with allowed
+       rec_ready pauses: after the first pause the output buffer never emptied, and words were dropped from about 1,000
+       cycles later. The single-port buffer passed half a record per cycle once it held a backlog, against 0.625 (1
+       GHz) or 0.78 (800 MHz), and queue pressure left it at that rate.
+     - high
+     - Two banks of four 128x64 macros, even and odd positions, each with its own port: a write and a read go ahead in
+       the same cycle unless they meet in one bank (Specification, Release 2.2 and 3.1).
+     - dense_pause (in the queues run, and alone with ``+pause=200`` and at 1.25 ns); fails on release 2.1's and 3.0's
+       RTL.
+   * - An image-walk block that takes the 3 records after a pop mark and then waits for the return waited for ever:
+       buffer reads went on refilling the output stage until the return reached the return queue.
+     - high
+     - From the mark, a trace record enters the output stage only while fewer than three stand ahead of the pop.
+     - return_wait (in the returns runs), five phases of rec_ready around the mark; fails on the earlier RTL.
+   * - A core disabled in the middle of a packet and enabled again continued the cut packet with the first word after
+       the enable, so the source's sync packet became payload and a false target was reported.
+     - high
+     - A disable puts the core out of sync, and its first sync word comes behind a restart entry that clears the lane's
+       sync flag (Interface specification, Configuration).
+     - reenable (in the decode runs): the cut IP packet, an 8'h02 at the end of the last word, words without a sync
+       after the enable, and a core already out of sync; fails on the earlier RTL.
+   * - Two status requests a few cycles apart gave one record while a backlog drained.
+     - medium
+     - A waiting status record always goes to the buffer in the next cycle unless the buffer is full.
+     - status_pair (in the decode runs), 32 pairs of request spacing and rec_ready delay; fails on the earlier RTL.
+   * - The edge from which rec_valid and cap_out_ctrl are 0 after rst_core_n falls rested on no timed path: the
+       synchronizer's set arc is not timed, and the sign-off's timer matched no path for a bound through it.
+     - medium
+     - The edge is stated from the bounds that are timed (the pin to the synchronizer, one period, and the clocked path
+       from the synchronizer to the registers): the third edge after the fall (Specification, Resets).
+     - Trial run of the early sign-off with a bound through the set arc: the exception matched no path. Sign-off slack
+       of the release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case on the planned repair
+     - Severity
+     - Fix
+     - Test or run
+   * - Dense trace at 800 MHz with the planned return rule, which stopped buffer reads and the bypass for two cycles
+       after every pop: each pop cost three output slots, 0.78 + 3/12 + 0.03 records per cycle were asked, and words
+       were dropped at cycle 1,159 with no pause at all.
+     - high
+     - The records ahead are counted from the mark, and trace records keep entering while fewer than three stand ahead;
+       a read may issue beside the push that empties the return queue.
+     - dense_pause at 1.25 ns with 100-cycle and 200-cycle pauses.
+   * - A variant that wrote into the buffer only under queue pressure, to save macro accesses, let the lanes stall
+       until a queue was half full and dropped words at 800 MHz with 200-cycle pauses (cycle 6,998).
+     - high
+     - Not taken: the write goes beside every read in the other bank.
+     - dense_pause ``+pause=200`` at 1.25 ns.
+   * - The planned drain figure (1 - 0.625 records per cycle) left out the returns, and the Interface specification's
+       margin needs them.
+     - medium
+     - The Interface specification (Output handshake) states the margin with the returns and single lows.
+     - dense_pause: the backlog of each pause drains before the next.
+   * - The re-enable rule drops a re-enabled core's words until a sync packet, and the bench's decode run and the
+       derivative's tag phase re-enabled cores without one.
+     - high
+     - The model follows the rule, and the derivative's tag phase restarts each source with a sync packet, so its
+       decode_control check still sees records.
+     - All twelve runs of both releases, and the tags run.
+   * - A status request held by a pop's window or by the deferred write after the read that empties the buffer could
+       still be replaced by a second one.
+     - medium
+     - A waiting status record forces the write and is never deferred.
+     - status_pair.
+   * - Workload power rises: the locked macro power counts per macro (eight 128x64 at 1.25 mW against four 256x64 at
+       1.875 mW), four more macros leak, and records written beside reads reach the macros more often.
+     - medium
+     - Accepted; both releases stay under the 80 mW ceiling. The customer's requirements name four 256x64 macros for
+       the output buffer and 18 macros in all, so the README lists the deviation.
+     - Sign-off power of the release runs.
+   * - Floorplan figures: the banked block is 49.4 um wide with its pin channel and at least 86.7 um tall with three
+       wide-metal gaps; starting utilization of release 2.2 comes to about 52.5%, against the floorplan check's
+       52 +/- 0.5%.
+     - low
+     - Checked after synthesis and at the floorplan.
+     - ``make check-floorplan LAYOUT_SET=1ghz_lp``.
+   * - A decode_control write held while the core is disabled moves it to the queue-full gap state, so its restart
+       gives an overflow record of cause 0; the restart keeps the paging context, which a reset clears.
+     - low
+     - The Interface specification (Configuration) states both.
+     - None beyond the text.
+

@@ -321,6 +321,18 @@ Resets
 Each domain has its own active-low reset, asserted asynchronously and released through a two-flop reset synchronizer.
 Datapath flops use the synchronized reset synchronously or have none, because the kit's scan flops have no asynchronous reset.
 
+So a fall of a reset pin reaches the registers in two steps. The pin sets the synchronizer's flops asynchronously, within
+a bound of one clock period (1,000 ps for clk_core at 1 GHz, 1,250 ps at 800 MHz) that the constraints give the pin. The
+synchronizer's output then reaches each register's D pin as an ordinary clocked path, which the timer holds to one period
+less the clock latency of the synchronizer and the flop's own clock-to-output delay. Only the set arc in between is not
+timed, because the timer does not time through preset and clear arcs (a trial bound from rst_core_n through the
+synchronizer to the registers behind rec_valid and cap_out_ctrl matched no path in the sign-off). For the synchronizer's
+flop (DFFASRHQNx1) the Liberty view gives that arc about 90 ps at SS, less than its clock-to-output delay of about 100 ps,
+which the clocked path already counts. A fall at
+time t therefore reaches every D pin before t plus two periods less the synchronizer's clock latency, so the third
+clk_core edge after the fall always takes it, and the first two may or may not. The Interface specification (Resets) gives
+that edge for rec_valid and cap_out_ctrl.
+
 The elastic buffer's pointers are never cleared by a reset directly, because a Gray pointer that jumps to zero changes several
 bits at once and the other side could read a wrong value. A reset of either domain raises a request that the other domain sees
 only through two ordinary flops, so the surviving domain's logic never changes asynchronously. The clk_rx side stops taking
@@ -1215,3 +1227,93 @@ added 233 buffers at the port registers; the setup margin moved from +39.6 ps on
 1's parse (``u_lane1.e_long_valid`` to ``u_lane1.open_bits[6]``), as in release 2.1. Two of lane 0's return-stack macro
 pins are the latest capture sinks (324.9 and 323.5 ps, 2.0 ps after the latest register), which the plan meant to
 avoid; they are 25 ps under the limit. The release record (runs, Release 3.0) has every figure against release 2.1.
+
+Release 2.2 and 3.1: the repair
+-------------------------------
+
+Releases 2.2 and 3.1 are releases 2.1 and 3.0 with one RTL repair (``repair/rtl.patch``, applied after release 2.1's
+patch, so the derivative takes it too), new layouts of both, and the same locked limits. The repair makes the block
+meet four rules of the Interface specification that releases up to 2.1 and 3.0 missed, each with input that the
+specification allows: the port rate with dense trace on as few as two cores of each lane and the allowed rec_ready
+pauses (Output handshake), at most three records ahead of a return from its pop mark (Return reserve), a restart after
+a disable (Configuration), and a status record of its own for each request while the output buffer is not full
+(Configuration). The same code stands in every release from 1.0, so releases 1.0 to 2.0 carry the same four defects
+(README). make builds the repaired releases with ``LAYOUT_SET=1ghz_lp`` and ``LAYOUT_SET=40core``.
+
+Output buffer
+~~~~~~~~~~~~~
+
+Dense trace asks one output record per port word, 0.625 records per cycle at 1 GHz. While the output buffer is empty
+its records bypass it, but after a pause of rec_ready every record goes through it until the backlog is gone, and each
+then needs a write and a read. Four single-port 256x64 macros addressed together give one access per cycle, so a
+backlog drained only while the lanes stood still, and the whole input of the drain had to fit in the queues of the
+busy cores, 16 words each at C = 16. With two busy cores per lane a queue passed half full within the drain, queue
+pressure let the write win, and the buffer passed half a record per cycle from then on.
+
+The buffer of releases 2.2 and 3.1 has two banks of four fakeram7_128x64 macros, one macro per slot in each bank.
+Bank 0 holds the records at even buffer positions and bank 1 those at odd ones, at row position / 2, so the capacity
+stays 256 records. Each bank has its own port, and a write and a read go ahead in the same cycle unless both address
+one bank. Both pointers advance by one, so after a conflict cycle they address different banks again. On a conflict
+the read goes first, unless a core queue is more than half full or a status record waits. A backlog now drains at 1
+record per cycle less the trace's share, the returns and the single low cycles of rec_ready: at 1 GHz with a pop
+every 12 cycles and 3% single lows, 1 - 0.625 - 0.083 - 0.03 = 0.26 records per cycle, so the 125 records of a
+200-cycle pause drain in about 480 cycles, well within the 3,000 cycles to the next pause. At 800 MHz (0.78) the
+margin is 0.107 records per cycle and the drain of 156 records takes about 1,460 cycles.
+
+A 128x64 macro is 16.72 x 21.60 um, half of a 256x64, so each 256x64 of the old 2x2 block is replaced in place by a
+stacked pair, one macro of each bank, bank 0 beside the centre line. Each pair is mirrored about the edge where its
+macros meet, so both banks' read data pins lie together at the bank multiplexer. The block grows from 84.1 to 86.8 um
+in height and keeps its pin channel. The locked limits count a fixed power per macro, 1.25 mW for a 128x64 against
+1.875 mW for a 256x64, so the output buffer's fixed power rises from 7.5 to 10.0 mW and its leakage by four macros.
+Each record access still clocks four macros, but records written beside reads reach the macros more often than when
+the lanes waited for the read.
+
+Return window
+~~~~~~~~~~~~~
+
+A pop's record reaches the return queue two edges after the mark register takes the pop, at the end of the stack read.
+In those two cycles the formatter counts the records ahead of the pop from the mark: those that the output register,
+its skid and a landing buffer read hold, and every trace record that enters the output stage after it. A trace record
+may enter only while fewer than three stand ahead, so at most three are sent before the return. Overlapping pops share
+the count of the first, which can only count too many. Once the record is in the return queue, the queue is served
+ahead of everything, and a buffer read may issue beside the push that empties it, so that a return costs the port one
+cycle, as the plan's margin assumes. The pop latency is unchanged: the return is queued at the second edge after the
+mark and rec_valid rises with it at the third at the earliest.
+
+Restart after a disable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher discards a disabled core's words without touching its state, so the lane's carry, which holds a packet
+cut at the end of a word, continued that packet with the first word after the enable. From release 2.2 a core whose
+enable is 0 while it is in sync goes to the state that a reset leaves (out of sync, no gap), and a flag records that
+its lane must restart. The dispatcher then drops the core's words, counting them, until one holds a sync packet at
+offset 0 or 4. That word is written behind a configuration entry with bit 3 set, through the two-entry write that a
+resync with a held decode_control write uses, so it needs two free entries. The lane takes such an entry as a
+restart: it clears the core's sync flag and leaves its decode controls, so the next word starts at its sync packet
+exactly as after a reset, with the carry and a trailing 8'h02 discarded. The last IP and context are kept. A core
+already out of sync after a drop, a held write or an ingest reset keeps that state, and its gap entry restarts the
+lane with the overflow record of its cause.
+
+Status record
+~~~~~~~~~~~~~
+
+A status request leaves its snapshot in the formatter until the record goes to the output stage or the buffer. A
+waiting status record now forces a write to the buffer when it cannot bypass it, is never held back by the deferred
+write after the read that empties the buffer, and wins a bank conflict, so it waits at most one cycle unless the
+buffer is full.
+
+Bench and model
+~~~~~~~~~~~~~~~
+
+The repair's bench patch (``repair/bench.patch``, after release 1.2's) adds four tests from the defects' inputs:
+dense_pause (tags 20 and 26 on lane 0, 7 and 15 on lane 1, a dense word at every clk_rx edge split 30:70, pops every
+12 cycles or more, about 3% single lows, 100-cycle pauses every 1,800 cycles or with ``+pause=200`` every 3,000,
+and a status request every 50 cycles, each of which must show dropped_words 0), return_wait (a full buffer, a pop,
+the 3 records after it taken, then rec_ready held low until a return is offered, in five phases of rec_ready around
+the mark), reenable (the cut IP packet of tag 29, an 8'h02 at the end of the last word, words without a sync after the
+enable, and a core already out of sync) and status_pair (32 pairs of request spacing and rec_ready delay, each of
+which must give two records). The sign-off takes twelve runs at most, so each test also runs at the end of an existing
+run: return_wait in the returns runs, dense_pause in the queues run, reenable and status_pair in the decode runs. The
+model follows the new re-enable rule, and the derivative's tag phase restarts each source enabled again with a sync
+packet. ``make repair-bench-release-2-1`` and ``make repair-bench-release-3-0`` run the four tests alone on the RTL
+from before the repair, and each fails with its own line.
