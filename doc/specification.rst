@@ -1285,14 +1285,16 @@ Restart after a disable
 
 The dispatcher discards a disabled core's words without touching its state, so the lane's carry, which holds a packet
 cut at the end of a word, continued that packet with the first word after the enable. From release 2.2 a core whose
-enable is 0 while it is in sync goes to the state that a reset leaves (out of sync, no gap), and a flag records that
-its lane must restart. The dispatcher then drops the core's words, counting them, until one holds a sync packet at
-offset 0 or 4. That word is written behind a configuration entry with bit 3 set, through the two-entry write that a
-resync with a held decode_control write uses, so it needs two free entries. The lane takes such an entry as a
-restart: it clears the core's sync flag and leaves its decode controls, so the next word starts at its sync packet
-exactly as after a reset, with the carry and a trailing 8'h02 discarded. The last IP and context are kept. A core
-already out of sync after a drop, a held write or an ingest reset keeps that state, and its gap entry restarts the
-lane with the overflow record of its cause.
+enable is 0 while it is in sync goes to the state that a reset leaves (out of sync, no gap). The dispatcher then drops
+the core's words, counting them, until one holds a sync packet at offset 0 or 4. In that state, after a reset as after
+a disable, the sync word is written behind a configuration entry with bit 3 set, through the two-entry write that a
+resync with a held decode_control write uses, so it needs two free entries (after a reset the queue is empty). The
+lane takes such an entry as a restart: it clears the core's sync flag and leaves its decode controls, so the next word
+starts at its sync packet exactly as after a reset, with the carry and a trailing 8'h02 discarded. After a reset the
+flag is already clear, and the entry costs the elastic buffer one read cycle per core. The last IP and context are
+kept. A core already out of sync after a drop, a held write or an ingest reset keeps that state, and its gap entry
+restarts the lane with the overflow record of its cause. Without a flag per core that records the restart, release
+2.2's starting utilization stays at 52.5%, inside the target's tolerance of half a point in the fixed outline.
 
 Status record
 ~~~~~~~~~~~~~
