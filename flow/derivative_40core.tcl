@@ -114,3 +114,35 @@ proc grade_after_clock_slew {} {
     }
     release_2_1_after_clock_slew
 }
+
+# Far macro gates
+# The banked output buffer's south bank 1 macros take their feeds from leaves
+# whose drivers stand 64 and 72 um away, and an ICGx5 beside the driver left
+# its feed buffer's input at 52.2 ps on the routed wires (limit 45). A gate
+# more than 40 um from its feed (the feed rule's distance) stands halfway
+# between the driver and the feed instead, sized for the longer half, so the
+# branch keeps its stage count and neither wire is longer than the gate can
+# drive.
+rename grade_macro_gates_after_feeds release_2_1_macro_gates_after_feeds
+proc grade_macro_gates_after_feeds {} {
+    release_2_1_macro_gates_after_feeds
+    set db [ord::get_db]
+    dict for {name entry} $::macro_gates {
+        lassign $entry gate gated_net macro_pin
+        set feed [net_driver $gated_net]
+        set feed_load ""
+        foreach iterm [$gated_net getITerms] {
+            if {[string match clkbuf_macro_* [[$iterm getInst] getName]]} { set feed_load [$iterm getInst] }
+        }
+        if {$feed_load eq ""} continue
+        lassign [$gate getLocation] x y
+        lassign [$feed_load getLocation] feed_x feed_y
+        set distance [ord::dbu_to_microns [expr {abs($feed_x - $x) + abs($feed_y - $y)}]]
+        if {$distance <= 40.0} continue
+        $gate setLocation [expr {($x + $feed_x) / 2}] [expr {($y + $feed_y) / 2}]
+        set size [lindex $::macro_gate_sizes [expr {min(3, int($distance / 2.0 / 10.0))}]]
+        $gate swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+        puts [format "derivative: %s moved halfway to feed %s, %.1f um away, %s" $name [$feed_load getName] \
+            $distance $size]
+    }
+}

@@ -94,7 +94,8 @@ proc grade_macro_gates_after_feeds {} {
 
 # Macro gates held
 # No later repair may resize a macro gate, which must stay a plain ICGx2 to
-# ICGx5.
+# ICGx5. The ECO stages, which run without the tree stage's list, know the
+# macro gates by this hold.
 proc grade_after_clock_slew {} {
     dict for {name entry} $::macro_gates {
         [lindex $entry 0] setDoNotTouch 1
@@ -237,7 +238,7 @@ proc grade_eco_clock_slew {} {
         if {$upper eq ""} continue
         set gate [$upper getInst]
         set gate_name [$gate getName]
-        if {[string match u_occ_* $gate_name] || [dict exists $::macro_gates $gate_name]
+        if {[string match u_occ_* $gate_name] || [dict exists $::macro_gates $gate_name] || [$gate isDoNotTouch]
             || [dict exists $::eco_clock_drivers $gate_name] || ![regexp {^ICGx} [[$gate getMaster] getName]]} continue
         set net [[$inst findITerm Y] getNet]
         set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
