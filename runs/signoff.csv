@@ -34,19 +34,19 @@ nisqually_ptd_1ghz,wire_length_um,557215
 nisqually_ptd_1ghz_lp,bench_cycles,20480
 nisqually_ptd_1ghz_lp,bench_dropped_words,0
 nisqually_ptd_1ghz_lp,bench_port_gbps,5
-nisqually_ptd_1ghz_lp,cell_area_um2,9312.48
+nisqually_ptd_1ghz_lp,cell_area_um2,9352.37
 nisqually_ptd_1ghz_lp,core_area_um2,34196.2
 nisqually_ptd_1ghz_lp,die_area_um2,34999.7
 nisqually_ptd_1ghz_lp,excepted_endpoints,348
 nisqually_ptd_1ghz_lp,exceptions,34
-nisqually_ptd_1ghz_lp,hold_slack_ns,0.004078
+nisqually_ptd_1ghz_lp,hold_slack_ns,0.003979
 nisqually_ptd_1ghz_lp,max_delays_ns,3.4
 nisqually_ptd_1ghz_lp,period_ns,1
-nisqually_ptd_1ghz_lp,power_mw,64.2422
-nisqually_ptd_1ghz_lp,setup_slack_ns,0.025157
-nisqually_ptd_1ghz_lp,synth_cells,45660
-nisqually_ptd_1ghz_lp,timed_endpoints,85919
-nisqually_ptd_1ghz_lp,wire_length_um,581321
+nisqually_ptd_1ghz_lp,power_mw,68.2908
+nisqually_ptd_1ghz_lp,setup_slack_ns,0.037184
+nisqually_ptd_1ghz_lp,synth_cells,46080
+nisqually_ptd_1ghz_lp,timed_endpoints,86825
+nisqually_ptd_1ghz_lp,wire_length_um,560746
 nisqually_ptd_40core,bench_cycles,20480
 nisqually_ptd_40core,bench_dropped_words,0
 nisqually_ptd_40core,bench_port_gbps,5
