@@ -50,19 +50,19 @@ nisqually_ptd_1ghz_lp,wire_length_um,560746
 nisqually_ptd_40core,bench_cycles,20480
 nisqually_ptd_40core,bench_dropped_words,0
 nisqually_ptd_40core,bench_port_gbps,5
-nisqually_ptd_40core,cell_area_um2,10032.4
-nisqually_ptd_40core,core_area_um2,38072.9
-nisqually_ptd_40core,die_area_um2,38921.5
+nisqually_ptd_40core,cell_area_um2,9994.05
+nisqually_ptd_40core,core_area_um2,38273.1
+nisqually_ptd_40core,die_area_um2,39123.9
 nisqually_ptd_40core,excepted_endpoints,348
 nisqually_ptd_40core,exceptions,34
-nisqually_ptd_40core,hold_slack_ns,0.003293
+nisqually_ptd_40core,hold_slack_ns,0.004297
 nisqually_ptd_40core,max_delays_ns,3.4
 nisqually_ptd_40core,period_ns,1
-nisqually_ptd_40core,power_mw,69.108
-nisqually_ptd_40core,setup_slack_ns,0.020793
-nisqually_ptd_40core,synth_cells,49173
-nisqually_ptd_40core,timed_endpoints,93869
-nisqually_ptd_40core,wire_length_um,618935
+nisqually_ptd_40core,power_mw,72.6563
+nisqually_ptd_40core,setup_slack_ns,0.020845
+nisqually_ptd_40core,synth_cells,49011
+nisqually_ptd_40core,timed_endpoints,94778
+nisqually_ptd_40core,wire_length_um,577384
 nisqually_ptd_eco1,bench_cycles,16384
 nisqually_ptd_eco1,bench_dropped_words,0
 nisqually_ptd_eco1,bench_port_gbps,5
