@@ -452,6 +452,12 @@ the second the review's findings on the planned repair.
        from the synchronizer to the registers): the third edge after the fall (Specification, Resets).
      - Trial run of the early sign-off with a bound through the set arc: the exception matched no path. Sign-off slack
        of the release runs.
+   * - On release 2.2's RTL lane 1's update_step mutant (advance & e_valid held at 1) survived the draw of run
+       record_2_2: returns seed 5, which caught it from release 2.0 on, no longer met the hold that shows it.
+     - medium
+     - Release 2.2's bench runs returns seed 21 in place of seed 5; it fails on the mutated lane at a context record's
+       changed bit.
+     - Mutant draw of run release_2_2c. In release 3.1's draw (run record_3_1) the queues run caught the mutant.
 
 .. list-table::
    :header-rows: 1

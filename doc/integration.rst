@@ -180,6 +180,23 @@ arc of the six models within its bound; the worst, scan_out[10]'s earliest clock
 its bound, and the capture-write bus's worst 0.45. The first release run (release_3_0, layout of run record_3_0) had
 failed one arc, as the next section explains.
 
+Releases 2.2 and 3.1 repair releases 2.1 and 3.0 (Specification, Release 2.2 and 3.1), and ``make handoff`` writes
+their sets into ``build/1ghz_lp/views`` and ``build/40core/views`` as before. For the chip top they change these:
+
+* Release 2.2 drops into release 2.1's place: the outline, the pins, their shapes and their order are release 1.2's,
+  held by the sign-off's frozen check and ``make grade-lef-compare LAYOUT_SET=1ghz_lp``. Release 3.1 keeps release
+  2.2's ports, sides and pin order (``make derivative-pins-check``) on an outline of its own, 188.68 x 207.36 um
+  (39,124 um2), 0.49 x 0.54 um larger than release 3.0's, so its pin coordinates move and ``pins.csv`` gives them.
+* The image-walk block may rely on the repaired rules of the Interface specification: the pause rule for dense trace
+  on as few as two cores of each lane (Output handshake), at most 3 records after a pop mark before its return
+  (Return reserve), the restart of a core enabled again at its first sync packet, and a status record for each
+  request while the output buffer is not full (Configuration).
+* The workload power is 68.29 mW for release 2.2 (release 2.1 64.24 mW) and 72.66 mW for release 3.1 (release 3.0
+  69.11 mW), and the static IR drop with the macro powers scaled to 1 GHz is 1.15% (8.0 mV) and 1.12% (7.8 mV). Four
+  slices of release 3.1 draw about 291 mW on the workload.
+* The timing models, mode SDCs, OCC programming table, netlist, SPEF and GDS are new layouts' and must be taken whole,
+  and the mean clock arrivals moved (Clocks).
+
 Pin wires and the models
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -479,6 +496,66 @@ On release 3.0 (run record_3_0b, the sign-off's measure) the mean arrivals are:
      - shift
      - 285.1
      - 181.7
+
+On release 2.2 (run record_2_2, the sign-off's measure) the mean arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Mean arrival at SS (ps)
+     - Mean arrival at FF (ps)
+   * - clk_core
+     - func
+     - 270.0
+     - 175.9
+   * - clk_core
+     - capture
+     - 303.6
+     - 195.2
+   * - clk_rx
+     - func
+     - 258.9
+     - 148.7
+   * - clk_rx
+     - capture
+     - 288.9
+     - 166.0
+   * - scan_clk
+     - shift
+     - 284.0
+     - 179.8
+
+On release 3.1 (run record_3_1, the sign-off's measure) the mean arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Mean arrival at SS (ps)
+     - Mean arrival at FF (ps)
+   * - clk_core
+     - func
+     - 271.6
+     - 177.6
+   * - clk_core
+     - capture
+     - 308.1
+     - 198.4
+   * - clk_rx
+     - func
+     - 281.1
+     - 163.4
+   * - clk_rx
+     - capture
+     - 311.3
+     - 181.0
+   * - scan_clk
+     - shift
+     - 301.3
+     - 191.5
 
 The first release 3.0 layout (run record_3_0) gave clk_rx 240.5 ps in func at SS; with the port cells beside the
 bus pins the tree came out differently, so the top balances to these figures.

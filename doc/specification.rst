@@ -1304,6 +1304,20 @@ waiting status record now forces a write to the buffer when it cannot bypass it,
 write after the read that empties the buffer, and wins a bank conflict, so it waits at most one cycle unless the
 buffer is full.
 
+Layout
+~~~~~~
+
+Release 2.2 keeps release 2.1's die, core, pins, bus regions and spares; 52.47% of the core is taken at the floorplan
+(52.1% with release 2.1's RTL). Release 3.1's outline follows its synthesized area at 52%, as release 3.0's did, and
+comes out at 188.68 x 207.36 um (39,124 um2) with release 2.2's ports, sides and pin order. The flow's steps are
+release 2.1's and release 3.0's with three changes. Release 3.0's far-load rule of the ECO stages (a twin halfway to
+far loads under a register clock gate, the gate raised a size per 10 um of the move) now serves release 2.2 too: on
+its first layout return entry 5's gated branch reached a leaf in the east port strip 73 um from its gate, at 58.3 ps.
+The ECO stages know the macro gates by their dont-touch hold and leave them at their size, since their run has no list
+of them. In release 3.1 the gates of the south bank 1 macros would stand beside drivers 64 and 72 um from their feeds,
+where an ICGx5 left the feed's input at 52.2 ps on the routed wires, so a macro gate more than 40 um from its feed
+stands halfway to it, sized for the longer half.
+
 Bench and model
 ~~~~~~~~~~~~~~~
 
@@ -1319,3 +1333,76 @@ run: return_wait in the returns runs, dense_pause in the queues run, reenable an
 model follows the new re-enable rule, and the derivative's tag phase restarts each source enabled again with a sync
 packet. ``make repair-bench-release-2-1`` and ``make repair-bench-release-3-0`` run the four tests alone on the RTL
 from before the repair, and each fails with its own line.
+
+Results
+~~~~~~~
+
+Measured by the sign-off on the layouts of runs record_2_2 (DEF MD5 b51ca0ae297832d7c0a38f826783a595) and record_3_1
+(DEF MD5 3686b340217cc7b6cf1397ed8eaa4a64), and by their own checks (insertion, own skew, slew, hold buffers, power
+by group), against releases 2.1 and 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+     - Release 3.0
+     - Release 3.1
+   * - Setup at SS, func / capture / shift (ps)
+     - +25.2 / +25.2 / +706.6
+     - +37.2 / +37.2 / +692.5
+     - +20.8 / +20.8 / +709.0
+     - +20.8 / +20.8 / +649.8
+   * - Hold at FF / SS (ps)
+     - +4.1 / +20.8
+     - +4.0 / +19.8
+     - +3.3 / +20.1
+     - +4.3 / +16.2
+   * - Capture insertion, skew (own, sign-off), clock-path slew at SS / FF (ps)
+     - 342.4, 58.8 and 63.0, 44.1 / 39.1
+     - 333.3, 51.3 and 62.3, 41.3 / 35.4
+     - 324.9, 46.2 and 55.3, 42.9 / 36.4
+     - 325.4, 55.8 and 73.6, 43.0 / 39.7
+   * - Static IR drop
+     - 1.14% (8.0 mV)
+     - 1.15% (8.0 mV)
+     - 1.12% (7.8 mV)
+     - 1.12% (7.8 mV)
+   * - Wire length (um)
+     - 581,321
+     - 560,746
+     - 618,935
+     - 577,384
+   * - Workload power (mW)
+     - 64.24
+     - 68.29
+     - 69.11
+     - 72.66
+   * - Output buffer's power (mW)
+     - 8.93
+     - 13.14
+     - 8.93
+     - 13.07
+   * - SLVT share of logic cells, logic cells
+     - 4.6%, 54,310
+     - 4.1%, 54,395
+     - 6.7%, 58,113
+     - 5.2%, 57,043
+   * - Hold buffers
+     - 1,820
+     - 1,942
+     - 2,061
+     - 1,797
+
+The workload power rises by 4.05 mW in release 2.2 and 3.55 mW in release 3.1. Of that, the output buffer's fixed
+power in the locked limits is 2.5 mW and the four more macros' leakage 0.52 mW. Its clock-pin energy rises from 0.90 to
+2.10 mW in release 2.2, each bank macro now clocked in 9.7% of the edges, because records are written beside the reads
+of a backlog instead of waiting in the lanes for the buffer to empty. A variant that wrote only under queue pressure
+kept those accesses down but dropped words at 800 MHz (runs, Releases 2.2 and 3.1). Both releases stay under the 80
+mW ceiling. The setup margin of release 2.2 is on lane 0's parse (``u_lane0.e_long_valid`` to
+``u_lane0.open_bits[12]``), and release 3.1's on lane 1's (to ``u_lane1.open_bits[8]``). The latest capture sinks of
+clk_core are registers in both, of the formatter's return entries (release 2.2) and packer (release 3.1), so no macro
+pin is among the latest any more. Release 3.1's clock skew by the sign-off's measure rose from 55.3 to 73.6 ps, under
+the 80 ps limit, and its own clock report gives 55.8 ps (func clk_core, from a lane 0 control register at 246.6 ps to
+the OCC's window flops at 302.4 ps).

@@ -62,3 +62,12 @@ release_3_0 (release sign-off of a60e9fb, release 3.0; SIGNOFF PASS; compare-vie
 40core_far_twin (far loads under a register gate get a twin halfway to them; no clock pin over 43 ps at the last ECO stage; the release layout a563ab9b),eco,7.5,0.0,5.2,0,0,22053
 record_3_0b (sign-off with --record of release 3.0's layout a563ab9b with the bus port cells beside their pins; SIGNOFF PASS 29),sign-off,20.8,0.0,3.3,0,0,22053
 release_3_0b (release sign-off of 478d7ba fast-forwarded to 49fbb59, release 3.0; SIGNOFF PASS 30; every own check passed; same layout as record_3_0b),sign-off,20.8,0.0,3.3,0,0,22053
+2_2_first (release 2.2's first RTL, window count and read-wins bank conflicts; own clock report first at 58.3 ps on return entry 5's far leaf until release 3.0's far-load rule served release 2.2 too; quick sign-off setup +33.6 ps),eco,33.6,0.0,4.3,175,0,not kept
+3_1_first (release 3.1's first RTL; quick sign-off setup +26.4 ps),eco,26.4,0.0,4.0,30,0,not kept
+2_2_pressure (writes into the buffer only under queue pressure, read beside the last return push; the first ECO stage stopped on raising a held macro gate; dense_pause dropped 31 words at 1.25 ns with 200-cycle pauses),route,not run,not run,not run,not kept,not run,not kept
+2_2_banked (writes beside every read, read beside the last return push found from the queue's next count; quick sign-off setup +13.7 ps on a packer slot gate raised to ICGx8DC; 52.6% at the floorplan),eco,13.7,0.0,4.4,not kept,0,not kept
+release_2_2 (release sign-off of c6fe3cb on the 2_2_banked RTL; stopped: check-final failed at 52.6% starting utilization in the fixed outline),own checks,not run,not run,not run,not kept,0,not kept
+3_1_far_gate (the last push found from the count, no restart flags; two output-buffer macro gates 64 and 72 um from their feeds left a feed input at 52.2 ps),eco,not kept,not kept,not kept,not kept,0,not kept
+release_2_2b (release sign-off of 3a4615b with --release and --record; every own check passed; the sign-off refused the two options together and ran nothing; layout b51ca0ae),own checks,not run,not run,not run,not kept,0,not kept
+record_2_2 (sign-off with --record of release 2.2's layout b51ca0ae on a clean checkout of 25c7c36; SIGNOFF PASS 29; survivor 102 found),sign-off,37.2,0.0,4.0,0,0,19866
+record_3_1 (sign-off with --record of release 3.1's layout 3686b340 on a clean checkout of 189c85e, after every own check passed on 25c7c36 with the same layout; SIGNOFF PASS 29),sign-off,20.8,0.0,4.3,0,0,21912
