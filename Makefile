@@ -406,14 +406,13 @@ clean:
 # Small layout picture of the routed design: drawn large enough that the cells show, then reduced
 # With LAYOUT_SET=eco1 the ECO's used spares and new nets get a colour of their own.
 PICTURE_NAME := $(if $(filter eco1,$(LAYOUT_SET)),layout_release_1_2,$(if $(filter 1ghz,$(LAYOUT_SET)),layout_release_2_0,$(if \
-	$(filter 1ghz_lp,$(LAYOUT_SET)),layout_release_2_1,$(if $(filter 40core,$(LAYOUT_SET)),layout_release_3_0,layout_route))))
+	$(filter 1ghz_lp,$(LAYOUT_SET)),layout_release_2_2,$(if $(filter 40core,$(LAYOUT_SET)),layout_release_3_1,layout_route))))
 picture: $(FINAL_DEF)
 	mkdir -p $(CHECKS_OUT)/picture
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(realpath $(CHECKS_OUT))/picture/$(PICTURE_NAME).png \
 		$(if $(filter 1ghz,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="u_pass_through.stage*") \
-		$(if $(filter 40core,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="u_return_stack*u_macro" LAYOUT_HIGHLIGHT_BLOCKAGE=1) \
-		$(if $(filter 1ghz_lp,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="*.u_clock_gate.u_cell *.u_write_gate.u_cell *.u_read_gate.u_cell" \
-		LAYOUT_HIGHLIGHT_NETS="clkbuf_macro_*") \
+		$(if $(filter 40core,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="u_formatter*u_out_bank*u_macro" LAYOUT_HIGHLIGHT_BLOCKAGE=1) \
+		$(if $(filter 1ghz_lp,$(LAYOUT_SET)),LAYOUT_HIGHLIGHT="u_formatter*u_out_bank*u_macro") \
 		$(if $(SPARES_USED),LAYOUT_USED_SPARES=$(SPARES_USED) LAYOUT_DETAIL_AREA="5 85 95 125" \
 		LAYOUT_DETAIL_PICTURE=$(realpath $(CHECKS_OUT))/picture/$(PICTURE_NAME)_detail.png) \
 		$(DRAW) scripts/draw_layout.tcl \
