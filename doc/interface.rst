@@ -397,9 +397,9 @@ Integration rules for the image-walk block:
 * While it waits for a return record it must keep taking records. From the edge at which a pop mark is taken, at most 3
   records are sent ahead of its return or empty-stack record, not counting the return-path records of earlier pops. They are
   the records that the output register, its two-entry skid and a read from the output buffer already hold at that edge, and
-  trace records that enter the output stage after it while fewer than 3 stand ahead. So the image-walk block must accept at least 3 records after the mark while it waits, and
-  may then hold rec_ready low until the return arrives. Before releases 2.2 and 3.1, up to 6 records could stand ahead of the
-  return.
+  trace records that enter the output stage after it while fewer than 3 stand ahead. So the image-walk block must accept at
+  least 3 records after the mark while it waits, and may then hold rec_ready low until the return arrives. Before releases
+  2.2 and 3.1, up to 6 records could stand ahead of the return.
 
 Capture-write bus
 -----------------
@@ -476,14 +476,15 @@ replaced. Bits [31:14] are not checked. Value bits above a register's field (dec
 core_enable_high bit 31) are ignored, and so is the core tag of every register but decode_control.
 
 Tag 63 has no enable bit. Clearing a core's enable bit puts the core out of sync, as a reset of the clk_core domain does,
-but keeps its last IP, context and decode controls. Words queued before the disable are still decoded. A packet cut by the disable, and an 8'h02 at the end of the last word
-queued before it, are discarded without a record and without a count. After the enable is set again, the core's words are
-dropped and counted in dropped_words until a word holds a sync packet at byte offset 0 or 4. Decoding restarts at that sync
-packet with no overflow record, and the IP base is lost because a sync packet clears IP valid. If the core was already out
-of sync after a drop, a held decode_control write or an ingest reset, or a decode_control write is held for it while it is
-disabled, that state stands, and its next sync gives the overflow record of that cause. The restart needs two free entries in the core's queue. Otherwise the word with the sync
-packet is dropped and counted, and the core stays out of sync. Before releases 2.2 and 3.1, the first words after a
-re-enable were decoded as they came.
+but keeps its last IP, context and decode controls. Words queued before the disable are still decoded. A packet cut by the
+disable, and an 8'h02 at the end of the last word queued before it, are discarded without a record and without a count.
+After the enable is set again, the core's words are dropped and counted in dropped_words until a word holds a sync packet at
+byte offset 0 or 4. Decoding restarts at that sync packet with no overflow record, and the IP base is lost because a sync
+packet clears IP valid. If the core was already out of sync after a drop, a held decode_control write or an ingest reset, or
+a decode_control write is held for it while it is disabled, that state stands, and its next sync gives the overflow record
+of that cause. The restart needs two free entries in the core's queue. Otherwise the word with the sync packet is dropped
+and counted, and the core stays out of sync. Before releases 2.2 and 3.1, the first words after a re-enable were decoded as
+they came.
 
 Example (bytes in hex, byte 0 first): tag 29 carries ``02 82 02 82 00 00 00 00`` and ``04 00 00 00 00 00 00 8D``, its enable
 bit is cleared and set again, and it then carries ``02 82 02 82 2D 11 22 00`` and ``06 00 00 00 00 00 00 00``. The records are
