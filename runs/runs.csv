@@ -71,3 +71,4 @@ release_2_2 (release sign-off of c6fe3cb on the 2_2_banked RTL; stopped: check-f
 release_2_2b (release sign-off of 3a4615b with --release and --record; every own check passed; the sign-off refused the two options together and ran nothing; layout b51ca0ae),own checks,not run,not run,not run,not kept,0,not kept
 record_2_2 (sign-off with --record of release 2.2's layout b51ca0ae on a clean checkout of 25c7c36; SIGNOFF PASS 29; survivor 102 found),sign-off,37.2,0.0,4.0,0,0,19866
 record_3_1 (sign-off with --record of release 3.1's layout 3686b340 on a clean checkout of 189c85e, after every own check passed on 25c7c36 with the same layout; SIGNOFF PASS 29),sign-off,20.8,0.0,4.3,0,0,21912
+release_2_2c (release sign-off of 5d6d51f with --release, release 2.2; SIGNOFF PASS 30; every own check passed; make exit 0 in 55 min; same layout as record_2_2; returns seed 21 catches the update_step mutant),sign-off,37.2,0.0,4.0,0,0,19866

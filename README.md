@@ -1,25 +1,56 @@
 # Nisqually-PTD
 
 Nisqually-PTD is the processor-trace decode slice of a trace-probe ASIC. It takes the words of one 40 Gb/s trace port at
-625 MHz, keeps the trace of up to 32 host cores apart (40 in release 3.0), decodes each core's packets into branch records with two 4-byte-per-cycle
+625 MHz, keeps the trace of up to 32 host cores apart (40 in releases 3.0 and 3.1), decodes each core's packets into branch records with two 4-byte-per-cycle
 lanes, and sends 256-bit records east to the image-walk block, which answers with call and return marks served from per-core
 return stacks. A 256-bit capture-write bus passes north to south through it in exactly two cycles. The block is hardened flat
 in ASAP7 on the slow corner (SS, 0.63 V, 100 C), with about 50,000 placed cells and 18 SRAM macros, in two grades:
-800 MHz (releases 1.0 to 1.2) and 1 GHz (releases 2.0 and 2.1), drop-in parts in the same outline. Release 2.1 gates
+800 MHz (releases 1.0 to 1.2) and 1 GHz (releases 2.0 to 2.2), drop-in parts in the same outline. Release 2.1 gates
 each macro's clock and draws 64 mW on the workload where release 2.0 drew 105. Release 3.0 is a derivative of release
 2.1 for 40 host cores, with 58,000 placed cells, 20 SRAM macros and an outline of its own, for probes of up to 160
-cores built from four slices.
+cores built from four slices. Releases 2.2 and 3.1 repair releases 2.1 and 3.0: four defects that every release up
+to then carries, with an output buffer of two banks of 128x64 macros, so they have 22 and 24 SRAM macros.
 
-![Routed layout of release 3.0](runs/layout_release_3_0.png)
+![Routed layout of release 3.1](runs/layout_release_3_1.png)
 
-The picture is the routed design of release 3.0, with the fill and the taps left out, the spare-cell clusters in orange
-and, highlighted, the ten return-stack macros: four per lane along the north and south edges west of the corridor of
-the capture-write bus, whose edges the two rulers mark, and the fifth of each lane east of it. The elastic buffer sits
-on the west edge with the reassembly macros east of it, and the output buffer on the east side.
-`runs/layout_release_2_1.png`, `runs/layout_release_2_0.png` and `runs/layout_release_1_2.png` show releases 2.1, 2.0
-and 1.2.
+The picture is the routed design of release 3.1, with the fill and the taps left out, the spare-cell clusters in orange
+and, highlighted, the eight 128x64 macros of the banked output buffer on the east side, in two columns of four facing
+the formatter's pin channel, each 256x64 of the earlier 2x2 block replaced by a pair, one of each bank. The return-stack
+macros stand along the north and south edges, four per lane west of the corridor of the capture-write bus, whose edges
+the two rulers mark, and the fifth of each lane east of it. The elastic buffer sits on the west edge with the
+reassembly macros east of it. `runs/layout_release_2_2.png`, `runs/layout_release_3_0.png`,
+`runs/layout_release_2_1.png`, `runs/layout_release_2_0.png` and `runs/layout_release_1_2.png` show releases 2.2, 3.0,
+2.1, 2.0 and 1.2.
 
 ## Status
+
+**Releases 2.2 and 3.1** repair releases 2.1 and 3.0. Four defects, each with input that the Interface specification
+allows, stand in every release from 1.0 to 3.0, and `make repair-bench-fail` showed each of the four new tests failing
+on the RTL of releases 1.1, 1.2, 2.0, 2.1 and 3.0 (release 1.0 has release 1.1's RTL): dense trace on two cores of each
+lane loses words after one allowed rec_ready pause (dense_pause), an image-walk block that takes the 3 records after a
+pop mark and then waits hangs (return_wait), a core disabled in the middle of a packet and enabled again reports a
+false target (reenable), and two status requests a few cycles apart give one record while a backlog drains
+(status_pair). Nothing timed the edge from which rec_valid and cap_out_ctrl are 0 after rst_core_n falls; the
+Specification (Resets) now states it from the bounds that are timed (the third clk_core edge). The repair
+(`repair/rtl.patch`, applied after release 2.1's patch) banks the output buffer into two banks of four 128x64 macros,
+counts the records ahead of a return from its pop mark, restarts a re-enabled core at its first sync packet, and lets
+a waiting status record write at once; the Specification (Release 2.2 and 3.1) derives it, the design review (Review
+of the repair) holds the defects and the review's findings, and `runs/release_2_2.rst` records the runs. The output
+buffer's macros depart from the requirements' four 256x64, so release 2.2 has 22 SRAM macros and release 3.1 has 24.
+Release 3.1 is signed off on run record_3_1: on a clean checkout of commit 25c7c36 beside the current locked files,
+make built the layouts (release 3.1's DEF MD5 3686b340217cc7b6cf1397ed8eaa4a64) and every own check of the
+derivative's layout passed, and on the same checkout brought to commit 189c85e, which changes only release 2.2's bench
+runs, `signoff run signoff/nisqually_ptd_40core.toml --record` gave SIGNOFF PASS, 29 passed, and wrote its record
+rows. Release 2.2 is signed off on run release_2_2c: on a clean checkout of commit 5d6d51f, which adds the
+record rows of both, `make signoff SIGNOFF_SETS=1ghz_lp SIGNOFF_ARGS=--release` ran every own check of release 2.2's
+layout (DEF MD5 b51ca0ae297832d7c0a38f826783a595) and `signoff run signoff/nisqually_ptd_1ghz_lp.toml --release`,
+and gave SIGNOFF PASS, 30 passed, with every own check passed and make's exit 0 after 55 minutes. Its record rows come from run record_2_2 (SIGNOFF PASS, 29 passed) on the same layout, before its bench took
+returns seed 21 for seed 5. Release 3.1 had no run with `--release`. Commits after 5d6d51f change only the README,
+`doc/`, `runs/`, `tb/pending` and the picture names and highlights of `make picture`. Release 2.2 draws 68.29 mW on the workload
+(release 2.1 64.24) and release 3.1 72.66 mW (release 3.0 69.11), under the 80 mW ceiling, mostly the locked fixed
+power of eight 128x64 macros against four 256x64 (Specification, Release 2.2 and 3.1, Results). Release 2.2 is a
+drop-in part for releases 1.2 to 2.1; release 3.1's outline grows to 188.676 x 207.360 um (39,123.9 um2) with release
+2.2's ports and pin order. Releases 2.1 and 3.0 stay as released (commits 3272d84 and 478d7ba), with their defects.
 
 **Release 3.0** is commit 478d7ba, the 40-core derivative, signed off on run release_3_0b: on a clean checkout beside
 the current locked files make built all five layouts in 9.4 minutes, releases 1.1's, 1.2's, 2.0's and 2.1's byte for
@@ -104,34 +135,34 @@ f12feffe6ac77923d4e72e05673b3b18) and signed it off again with its own configura
 no spare cells and plain fill.
 
 The RTL of releases 1.0 to 1.2 is frozen at commit 01eee95, with the outline of 186.516 x 187.650 um that 52%
-utilization gives (35,000 um2); both grades keep it, and release 3.0 has its own. The figures below come from run release_1_2 on the ECO's layout,
-run release_2_0 on the grade's, run release_2_1 on release 2.1's and run record_3_0b on release 3.0's, whose layout run release_3_0b rebuilt (records in `runs/`). Every figure on a macro path rests on the typical-only SRAM
+utilization gives (35,000 um2); both grades and release 2.2 keep it, and releases 3.0 and 3.1 have their own. The figures below come from run release_1_2 on the ECO's layout,
+run release_2_0 on the grade's, run release_2_1 on release 2.1's, run record_3_0b on release 3.0's, whose layout run release_3_0b rebuilt, and runs record_2_2 and record_3_1 on releases 2.2 and 3.1 (records in `runs/`). Every figure on a macro path rests on the typical-only SRAM
 views, with the 10% derate that the constraints give them, so it is an estimate.
 
-| Target | Specification | Release 1.2, 800 MHz (run release_1_2) | Release 2.0, 1 GHz (run release_2_0) | Release 2.1, 1 GHz (run release_2_1) | Release 3.0, 40 cores, 1 GHz (run record_3_0b) |
-|---|---|---|---| --- | --- |
-| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | 5.000 GB/s, 0 words dropped (bench at 1.0 ns) | 5.000 GB/s, 0 words dropped | 5.000 GB/s, 0 words dropped, 40 tags |
-| Setup at SS, func and capture | clk_core 1.25 ns (800 MHz) or 1.0 ns (1 GHz), clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | +29.6 ps, the worst of both clocks (lane 1's parse) | +25.2 ps (lane 1's parse) | +20.8 ps (lane 1's parse) |
-| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.0 ps | +697.8 ps | +706.6 ps | +709.0 ps |
-| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | +4.6 ps at FF, +17.0 ps at SS | +4.1 ps at FF, +20.8 ps at SS | +3.3 ps at FF, +20.1 ps at SS |
-| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | 322.4 ps at most (capture clk_core) | 342.4 ps at most (capture clk_core, an output-buffer macro pin) | 324.9 ps at most (capture clk_core, lane 0's first return-stack macro pin, 2.0 ps after the latest register) |
-| Skew | at most 80 ps per domain and mode | 49.6 ps by the own clock report; 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | 40.8 ps by the own clock report; 56.3 ps by the sign-off's measure | 58.8 ps by the own clock report; 63.0 ps by the sign-off's measure | 46.2 ps by the own clock report; 55.3 ps by the sign-off's measure |
-| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | 41.4 ps at most at SS, 35.8 ps at FF | 44.1 ps at most at SS, 39.1 ps at FF | 42.9 ps at most at SS, 36.4 ps at FF |
-| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | 5.1% (2,723 of 53,676 cells), 62.6% of the cells' leakage | 4.6% (2,472 of 54,310 cells), 62.0% of the cells' leakage | 6.7% (3,882 of 58,113 cells), 66.5% of the cells' leakage |
-| Starting utilization | 52% | 51.9% at the floorplan; routed 57.6% with the spares, 94.5% with the decaps | 52.1% at the floorplan in the fixed outline; routed 58.0% with the spares | 52.1% at the floorplan; routed 58.2% with the spares | 52.0% at the floorplan; routed 57.9% with the spares |
-| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | the same, with release 1.2's pins and pin order | the same, with release 1.2's pins and pin order | 186.03 x 204.66 um (1.100), die 188.19 x 206.82 um, with release 2.1's pin order |
-| Die area (release 3.0) | 37,500 to 40,500 um2, the outline that 52% gives | not applicable | not applicable | not applicable | 38,921.5 um2 |
-| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | 53,676 routed (910 spare cells, 1,645 hold buffers), plus the taps and the fill | 54,310 routed (910 spare cells, 20 macro gates, 1,820 hold buffers), plus the taps and the fill | 58,113 routed (858 spare cells, 22 macro gates, 2,061 hold buffers), plus the taps and the fill |
-| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 |
-| Router DRC | none | 0 markers; the ECO's router left 0 as well | 0 markers | 0 markers | 0 markers |
-| Static IR drop | 3% per rail, macro powers at the grade's rate | 1.20% (8.4 mV), fed over the M8 pins | 1.40% (9.8 mV) | 1.14% (8.0 mV) | 1.12% (7.8 mV) |
-| Power, workload | reported | 86.07 mW | 104.55 mW (clock tree 4.80, sequential 9.27, combinational 6.26, macros 84.21, leakage 2.43) | 64.24 mW (clock tree 4.73, sequential 9.32, combinational 6.40, macros 43.79, leakage 2.43) | 69.11 mW (clock tree 5.01, sequential 9.56, combinational 6.80, macros 47.74) |
-| Power ceiling, workload (release 2.1) | at most 80 mW at 1 GHz | not applicable | 104.55 mW, no ceiling then | 64.24 mW | 69.11 mW |
-| Scan | 32 chains of at most 500 flops | 32 chains of 417 and 418 with the 70 spare flops, ordered on the clock tree, shifted through on the netlist | the same | the same, the macro gates open in shift | 32 chains of 456 and 457, shifted through on the netlist |
-| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | met at clk_core 1.0 ns; narrowest clk_core pulse 0.501 ns with the layout's delays (450 ps allowed) | met at clk_core 1.0 ns; narrowest clk_core pulse 0.500 ns with the layout's delays | met at clk_core 1.0 ns; narrowest clk_core pulse 0.501 ns with the layout's delays |
-| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches |
-| Mutants | 90% in each class | 93.3% and 90% | 93.3% and 90%; two survivors proved equal, two listed in `tb/pending` | 93.3% and 90%; no new survivor | 93.3% and 90%; release 2.1's four survivors, listed in `tb/pending` |
-| Metal-only fix (release 1.2) | no cell added, removed, resized or moved; at most 14 nets rerouted (Specification, Changes after tape-out) | 0, 0, 0, 0; 14 nets, on M1 to M4 and V1 to V3 only | not applicable (a new layout) | not applicable | not applicable |
+| Target | Specification | Release 1.2, 800 MHz (run release_1_2) | Release 2.0, 1 GHz (run release_2_0) | Release 2.1, 1 GHz (run release_2_1) | Release 3.0, 40 cores, 1 GHz (run record_3_0b) | Release 2.2, 1 GHz, repaired (run record_2_2) | Release 3.1, 40 cores, repaired (run record_3_1) |
+|---|---|---|---| --- | --- | --- | --- |
+| Port throughput, workload | 5.0 GB/s, no word dropped | 5.000 GB/s, 0 words dropped | 5.000 GB/s, 0 words dropped (bench at 1.0 ns) | 5.000 GB/s, 0 words dropped | 5.000 GB/s, 0 words dropped, 40 tags | 5.000 GB/s, 0 words dropped; dense trace on two cores of each lane with the allowed pauses, 0 dropped | 5.000 GB/s, 0 words dropped, 40 tags; dense trace on two cores of each lane with the allowed pauses, 0 dropped |
+| Setup at SS, func and capture | clk_core 1.25 ns (800 MHz) or 1.0 ns (1 GHz), clk_rx 1.6 ns, 38 and 48 ps uncertainty, 5% OCV | +98.5 ps, the worst of both clocks | +29.6 ps, the worst of both clocks (lane 1's parse) | +25.2 ps (lane 1's parse) | +20.8 ps (lane 1's parse) | +37.2 ps (lane 0's parse) | +20.8 ps (lane 1's parse) |
+| Setup at SS, shift | scan_clk 10 ns, 300 ps uncertainty | +906.0 ps | +697.8 ps | +706.6 ps | +709.0 ps | +692.5 ps | +649.8 ps |
+| Hold at SS and FF, every mode | 8 ps uncertainty | +4.8 ps at FF, +18.2 ps at SS | +4.6 ps at FF, +17.0 ps at SS | +4.1 ps at FF, +20.8 ps at SS | +3.3 ps at FF, +20.1 ps at SS | +4.0 ps at FF (3.979), +19.8 ps at SS | +4.3 ps at FF, +16.2 ps at SS |
+| Insertion delay from each clock pin | at most 350 ps per domain and mode, OCC included | 331.1 ps at most (capture clk_core) | 322.4 ps at most (capture clk_core) | 342.4 ps at most (capture clk_core, an output-buffer macro pin) | 324.9 ps at most (capture clk_core, lane 0's first return-stack macro pin, 2.0 ps after the latest register) | 333.3 ps at most (capture clk_core) | 325.4 ps at most (capture clk_core, a register of the formatter's packer) |
+| Skew | at most 80 ps per domain and mode | 49.6 ps by the own clock report; 64.7 ps by the sign-off's measure, which counts the scan lock-up latch at its falling edge | 40.8 ps by the own clock report; 56.3 ps by the sign-off's measure | 58.8 ps by the own clock report; 63.0 ps by the sign-off's measure | 46.2 ps by the own clock report; 55.3 ps by the sign-off's measure | 51.3 ps by the own clock report; 62.3 ps by the sign-off's measure | 55.8 ps by the own clock report; 73.6 ps by the sign-off's measure |
+| Clock-path slew | 45 ps, the layout's constraints | 44.2 ps at most at SS, 35.0 ps at FF, every tree pin | 41.4 ps at most at SS, 35.8 ps at FF | 44.1 ps at most at SS, 39.1 ps at FF | 42.9 ps at most at SS, 36.4 ps at FF | 41.3 ps at most at SS, 35.4 ps at FF | 43.0 ps at most at SS, 39.7 ps at FF |
+| SLVT share | at most 32% of cells | 4.9% (2,553 of 52,592 cells) | 5.1% (2,723 of 53,676 cells), 62.6% of the cells' leakage | 4.6% (2,472 of 54,310 cells), 62.0% of the cells' leakage | 6.7% (3,882 of 58,113 cells), 66.5% of the cells' leakage | 4.1% (2,233 of 54,395 cells) | 5.2% (2,987 of 57,043 cells) |
+| Starting utilization | 52% | 51.9% at the floorplan; routed 57.6% with the spares, 94.5% with the decaps | 52.1% at the floorplan in the fixed outline; routed 58.0% with the spares | 52.1% at the floorplan; routed 58.2% with the spares | 52.0% at the floorplan; routed 57.9% with the spares | 52.5% at the floorplan in the fixed outline (52.47%); routed 58.6% with the spares | 52.0% at the floorplan; routed 57.7% with the spares |
+| Core outline | 1:1 to 1.2:1, taller along the bus | 184.36 x 185.49 um (1.006), die 186.516 x 187.650 um | the same, with release 1.2's pins and pin order | the same, with release 1.2's pins and pin order | 186.03 x 204.66 um (1.100), die 188.19 x 206.82 um, with release 2.1's pin order | the same, with release 1.2's pins and pin order | 186.52 x 205.20 um (1.100), die 188.676 x 207.360 um, with release 2.2's pin order |
+| Die area (release 3.0) | 37,500 to 40,500 um2, the outline that 52% gives | not applicable | not applicable | not applicable | 38,921.5 um2 | not applicable | 39,123.9 um2 |
+| Placed cells | about 50,000 | 52,592 routed (910 spare cells, 1,454 hold buffers), plus the taps and the fill (52,507 decaps) | 53,676 routed (910 spare cells, 1,645 hold buffers), plus the taps and the fill | 54,310 routed (910 spare cells, 20 macro gates, 1,820 hold buffers), plus the taps and the fill | 58,113 routed (858 spare cells, 22 macro gates, 2,061 hold buffers), plus the taps and the fill | 54,395 routed (910 spare cells, 24 macro gates, 1,942 hold buffers), plus the taps and the fill | 57,043 routed (858 spare cells, 26 macro gates, 1,797 hold buffers), plus the taps and the fill |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 |
+| Router DRC | none | 0 markers; the ECO's router left 0 as well | 0 markers | 0 markers | 0 markers | 0 markers | 0 markers |
+| Static IR drop | 3% per rail, macro powers at the grade's rate | 1.20% (8.4 mV), fed over the M8 pins | 1.40% (9.8 mV) | 1.14% (8.0 mV) | 1.12% (7.8 mV) | 1.15% (8.0 mV) | 1.12% (7.8 mV) |
+| Power, workload | reported | 86.07 mW | 104.55 mW (clock tree 4.80, sequential 9.27, combinational 6.26, macros 84.21, leakage 2.43) | 64.24 mW (clock tree 4.73, sequential 9.32, combinational 6.40, macros 43.79, leakage 2.43) | 69.11 mW (clock tree 5.01, sequential 9.56, combinational 6.80, macros 47.74) | 68.29 mW (clock tree 4.34, sequential 9.23, combinational 6.71, macros 48.01) | 72.66 mW (clock tree 4.57, sequential 9.74, combinational 6.46, macros 51.89) |
+| Power ceiling, workload (release 2.1) | at most 80 mW at 1 GHz | not applicable | 104.55 mW, no ceiling then | 64.24 mW | 69.11 mW | 68.29 mW | 72.66 mW |
+| Scan | 32 chains of at most 500 flops | 32 chains of 417 and 418 with the 70 spare flops, ordered on the clock tree, shifted through on the netlist | the same | the same, the macro gates open in shift | 32 chains of 456 and 457, shifted through on the netlist | 32 chains of 417 and 418, shifted through on the netlist | 32 chains of 456 and 457, shifted through on the netlist |
+| OCC pulses | exactly the programmed pulses, none on the other domain, none under 45% of the period | met for every count on both OCCs at full rates, with zero delay and with the layout's delays at SS and FF | met at clk_core 1.0 ns; narrowest clk_core pulse 0.501 ns with the layout's delays (450 ps allowed) | met at clk_core 1.0 ns; narrowest clk_core pulse 0.500 ns with the layout's delays | met at clk_core 1.0 ns; narrowest clk_core pulse 0.501 ns with the layout's delays | met at clk_core 1.0 ns; narrowest clk_core pulse 0.498 ns with the layout's delays | met at clk_core 1.0 ns; narrowest clk_core pulse 0.499 ns with the layout's delays |
+| Coverage | 90% of lines and branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.50% of branches | 99.88% of lines, 99.52% of branches | 99.88% of lines, 99.52% of branches |
+| Mutants | 90% in each class | 93.3% and 90% | 93.3% and 90%; two survivors proved equal, two listed in `tb/pending` | 93.3% and 90%; no new survivor | 93.3% and 90%; release 2.1's four survivors, listed in `tb/pending` | 93.3% and 90% (run release_2_2c); survivors listed in `tb/pending` or proved equal | 96.7% and 90%; survivors listed in `tb/pending` or proved equal |
+| Metal-only fix (release 1.2) | no cell added, removed, resized or moved; at most 14 nets rerouted (Specification, Changes after tape-out) | 0, 0, 0, 0; 14 nets, on M1 to M4 and V1 to V3 only | not applicable (a new layout) | not applicable | not applicable | not applicable | not applicable |
 
 The clock trunk has the plan's double spacing but not its double width, because ASAP7 allows no such width on M6 and M7
 (record clock_tree_first); only the root wire of clk_core is 0.16 um wide.
@@ -153,12 +184,13 @@ ECO's layout and its two failing cases, and the patched bench's new test on the 
 on the release 1.1 RTL. For the 1 GHz grade it runs the sign-off of the grade's sources (lock, design, the bench at
 1.0 ns, coverage, mutants), the grade's flow through placement with its own checks and the early sign-off, the check of
 the grade's pin table against release 1.2's layout, and the grade's reset seed with its expected failure on the
-release 1.2 RTL. For release 2.1 it runs the sign-off of its sources (lock, design, the bench at 1.0 ns, coverage,
-mutants) and the wrapper proofs with their failing controls, and for release 3.0 the sign-off of its sources with the
-bench at 40 cores. It closes with a line `N passed, N failed`. On a clean checkout of commit 49fbb59 with an empty HOME it
-gave 11 passed, 0 failed, in 48 minutes at lower priority beside release 3.0's release run and DRC draws (a load of
-about 30 on 15 cores); commit 0149586 gave the same in 30 minutes beside that release's first run. Commit 3272d84, before release 3.0's addition, gave 10 passed in 23
-minutes on an otherwise quiet machine.
+release 1.2 RTL. For release 2.2 it runs the sign-off of its sources (lock, design, the bench at 1.0 ns, coverage,
+mutants) and the wrapper proofs with their failing controls, for release 3.1 the sign-off of its sources with the
+bench at 40 cores, and the repair's four tests alone on the RTL of releases 2.1 and 3.0, where each must fail with its
+own line. It closes with a line `N passed, N failed`. On a clean checkout of commit 25c7c36 with an empty HOME it gave 12 passed,
+0 failed, in 25 minutes at the lowest priority beside the sign-off runs of releases 2.2 and 3.1 (a load of about 20 on
+15 cores); commit 49fbb59, before the repair, gave 11 passed in 48 minutes beside release 3.0's release run, and commit
+3272d84, before release 3.0's addition, 10 passed in 23 minutes on an otherwise quiet machine.
 
 The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout. It runs the project's own checks
 of release 1.1's final layout and `signoff run signoff/nisqually_ptd.toml`, then the same own checks of the release 1.2
@@ -168,13 +200,13 @@ the two syntheses and its failing case, and the equivalence proof of the ECO's n
 grade (the pin table and the abstract against release 1.2's with the abstract's failing case, the saturation and
 slot-mutant proofs with their failing controls, the continue_end proof on the grade's lane, the reset seed and its
 expected failure on release 1.2's RTL, and the leakage by threshold voltage with its failing case) and `signoff run
-signoff/nisqually_ptd_1ghz.toml`, and last the own checks of release 2.1's layout with those of the release (the pin
+signoff/nisqually_ptd_1ghz.toml`, and last the own checks of release 2.2's layout with those of the release (the pin
 table, the abstract against release 1.2's, the leakage by threshold voltage, the power report by group with its
 failing case, the wrapper proofs, the reset check of the macro gates with its failing cases, and release 2.0's three
 proofs on the lanes and the dispatcher, which the release leaves as they were) and `signoff run
-signoff/nisqually_ptd_1ghz_lp.toml`, and last the own checks of release 3.0's layout with those of the derivative
+signoff/nisqually_ptd_1ghz_lp.toml`, and last the own checks of release 3.1's layout with those of the derivative
 (the pin order against release 2.1's layout and the corridor check, each with its failing case, the leakage by
-threshold voltage, the power report, the wrapper proofs, the reset check of its 22 macro gates and release 2.0's three
+threshold voltage, the power report, the wrapper proofs, the reset check of its 26 macro gates and release 2.0's three
 proofs) and `signoff run signoff/nisqually_ptd_40core.toml`. `SIGNOFF_SETS` picks the configurations (`base`, `eco1`,
 `1ghz`, `1ghz_lp`, `40core`; all five by default), and `SIGNOFF_ARGS=--release` makes it a release. The sign-off of the patched sources (bench, coverage, mutants
 of the release 1.2 configuration), release 2.1's flow and layout checks, the own checks other than those named above,
@@ -204,7 +236,7 @@ Python 3 and ImageMagick. The ASAP7 platform is read from
 | `model/`, `tb/` | The reference model and the self-checking testbench; `tb/gate/` holds the netlist benches (scan shift, OCC pulses, reset from X), `tb/cell_models/` models of the kit cells that the RTL instantiates, and `tb/pending` the weaknesses that the locked bench leaves |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, `capture.sdc`) and the layout's own set; `constraints/1ghz/` the same for the 1 GHz grade, `constraints/1ghz_lp/` release 2.1's, links to the grade's but for the layout's own set, and `constraints/40core/` release 3.0's, links to release 2.1's |
 | `flow/` | Floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/grade_1ghz.tcl` the grade's steps, `flow/grade_1ghz_lp.tcl` release 2.1's and `flow/derivative_40core.tcl` release 3.0's |
-| `eco/`, `grade_1ghz/`, `grade_1ghz_lp/`, `derivative_40core/` | Release 1.2's patch and design file; the grade's RTL patch, design file and pin table of release 1.2; release 2.1's RTL patch and design file; release 3.0's RTL patch, bench and model patch and design file |
+| `eco/`, `grade_1ghz/`, `grade_1ghz_lp/`, `repair/`, `derivative_40core/` | Release 1.2's patch and design file; the grade's RTL patch, design file and pin table of release 1.2; release 2.1's RTL patch and design file; the repair's RTL patch and bench and model patch of releases 2.2 and 3.1; the derivative's RTL patch, bench and model patch and design file |
 | `tests/` | Broken and shadow inputs of the own checks, and `tests/proofs/` the formal proofs' properties |
 | `tools/` | Everything that names the team's tools |
 | `signoff/` | Sign-off configurations, the specification's locked limits of each grade |
@@ -231,18 +263,49 @@ cover, and `make picture` draws the layout. Release 1.2's ECO is built by `make 
 on every flow, check and view target above, into `build/1ghz/` (`make grade-source` writes its patched copy); `make
 grade-pins-check`, `make grade-lef-compare`, `make saturation-proof`, `make slot-mutant-proof`, `make
 grade-mutant-proof`, `make grade-bench-reset`, `make grade-bench-release-1-2` and `make leakage-by-vt` are its own
-checks. Release 2.1 builds with `LAYOUT_SET=1ghz_lp` into `build/1ghz_lp/` (`make low-power-source` writes its
-patched copy, `make low-power-layout` runs the flow to its final layout after the third ECO stage); `make
-power-report` (on any layout set), `make wrapper-proofs` and `make reset-x-gates-test` are its own checks. Release
-3.0 builds with `LAYOUT_SET=40core` into `build/40core/` (`make derivative-source` writes its patched copy, the RTL
-and the bench apart, and `make low-power-layout` runs its flow to the final layout); `make derivative-pins-check`,
-`make check-corridor-test` and the bench targets of `scripts/derivative_bench.mk` are its own. Each stage runs on 4 threads, so make repeats a layout exactly. The integration notes list the views that the
+checks. Release 2.2 (release 2.1 with the repair) builds with `LAYOUT_SET=1ghz_lp` into `build/1ghz_lp/` (`make
+low-power-source` writes its patched copy, the RTL and the bench apart, `make low-power-layout` runs the flow to its
+final layout after the third ECO stage); `make power-report` (on any layout set), `make wrapper-proofs` and `make
+reset-x-gates-test` are its own checks, and `make repair-bench-release-2-1` and `make repair-bench-release-3-0` run
+the repair's four tests on the RTL of releases 2.1 and 3.0, where each must fail (`make repair-bench-fail` takes any
+other RTL). Release 3.1 (release 3.0 with the repair) builds with `LAYOUT_SET=40core` into `build/40core/` (`make
+derivative-source` writes its patched copy, the RTL and the bench apart, and `make low-power-layout` runs its flow to
+the final layout); `make derivative-pins-check`, `make check-corridor-test` and the bench targets of
+`scripts/derivative_bench.mk` are its own. Releases 2.1 and 3.0 themselves build from their commits (Status). Each stage runs on 4 threads, so make repeats a layout exactly. The integration notes list the views that the
 chip top takes.
 
 ## Open items
 
-Releases 1.1, 1.2, 2.0, 2.1 and 3.0 close every item of the sign-off command and every own check; what follows is
-left to the chip top or is a known limit of the kit, and holds for every release unless it names one.
+Releases 1.1 to 3.1 close every item of the sign-off command and every own check; what follows is left to the chip
+top, a known limit of the kit or a miss of the repair, and holds for every release unless it names one. Items that name
+releases 2.1 and 3.0 hold for those releases as released.
+
+- Releases 1.0 to 3.0 carry the four defects that releases 2.2 and 3.1 repair (Status); only 2.2 and 3.1 are repaired.
+- The repair was to leave every figure stated before as it was or better. These got worse. Workload power: 68.29 mW
+  against release 2.1's 64.24 and 72.66 against release 3.0's 69.11, of which 2.5 mW is the locked fixed power of
+  eight 128x64 macros against four 256x64, 0.52 mW their leakage, and about 1.2 mW more clock-pin energy, since
+  records are written beside the reads of a backlog; a variant that wrote only under queue pressure dropped words at
+  800 MHz. Release 2.2: hold at FF +3.98 ps against +4.08, static IR drop 1.15% against 1.14%, 1,942 hold buffers
+  against 1,820, shift setup +692.5 ps against +706.6, narrowest clk_core OCC pulse 0.498 ns against 0.500. Release
+  3.1: clock skew 73.6 ps by the sign-off's measure against 55.3 (55.8 against 46.2 by the own report, under the 80 ps
+  limit), capture insertion 325.4 ps against 324.9, clock-path slew 43.0 / 39.7 ps against 42.9 / 36.4, hold at SS
+  +16.2 ps against +20.1, shift setup +649.8 ps against +709.0. Setup at SS improved to +37.2 ps in release 2.2 and
+  stayed at +20.8 ps in release 3.1.
+- The output buffer of releases 2.2 and 3.1 has eight fakeram7_128x64 macros where the requirements name four 256x64,
+  so the blocks have 22 and 24 SRAM macros where the requirements name 18 for the plan.
+- The sign-off's timer does not time through the reset synchronizer's set arc: a bound from rst_core_n through it to
+  the registers behind rec_valid and cap_out_ctrl matched no path (runs, Releases 2.2 and 3.1). The third-edge rule of
+  the Interface specification (Resets) rests on the bounds that are timed and on the set arc's Liberty delay
+  (Specification, Resets).
+- The sign-off takes twelve bench runs at most, so the repair's four tests run at the end of existing runs (returns,
+  queues, decode), and dense_pause runs there at 1.0 ns with 100-cycle pauses only; at 1.25 ns and with 200-cycle
+  pauses it was run by hand (runs, Releases 2.2 and 3.1).
+- make's proofs of the two lane survivors (`make slot-mutant-proof`, `make grade-mutant-proof`) and of the saturation of
+  discarded_words read release 2.0's lane and dispatcher, which the repair changed (the restart entry). Both lane
+  proofs passed by hand on release 2.2's lane at 16 cores per lane, and none was run on release 3.1's lane at 20 or on
+  the repaired dispatcher (`tb/pending`).
+- Release 3.1 has no sign-off run with `--release`; its record run is the sign-off of its layout. A run with
+  `--release --record` (release_2_2b) is refused by the sign-off, which ran nothing then.
 
 - Release 3.0's first release run (release_3_0, commit a60e9fb) failed one arc of `make compare-views
   LAYOUT_SET=40core` by 0.03 ps: with 5 to 30 um of wire between the cap_in pins and their first cells, the models'
@@ -325,5 +388,5 @@ left to the chip top or is a known limit of the kit, and holds for every release
   grade's clock-driver sizing loop, which repeats the tree stage's for the same reason, the grade's constraints, which
   repeat release 1.2's with their 1 GHz bounds, release 2.1's layout constraints, which repeat release 2.0's because
 synthesis reads no file through a link, the twin buffer of the ECO stages, which follows the tree stage's clock buffer
-insertion, the derivative's pin step, which finds the corridor's blockage as the grade's bus-stage step does, the three wrapper proofs' harnesses, which differ only in their ports, and the proof targets, which follow
+insertion, the derivative's pin step, which finds the corridor's blockage as the grade's bus-stage step does, the three wrapper proofs' harnesses, which differ only in their ports, the copy of release 2.2's bench and model in `scripts/low_power.mk`, which follows the derivative's in `scripts/derivative.mk`, and the proof targets, which follow
 `scripts/mutant_proof.mk` (the wrapper proofs' run macro follows `scripts/proofs.mk`).
