@@ -187,9 +187,9 @@ the grade's pin table against release 1.2's layout, and the grade's reset seed w
 release 1.2 RTL. For release 2.2 it runs the sign-off of its sources (lock, design, the bench at 1.0 ns, coverage,
 mutants) and the wrapper proofs with their failing controls, for release 3.1 the sign-off of its sources with the
 bench at 40 cores, and the repair's four tests alone on the RTL of releases 2.1 and 3.0, where each must fail with its
-own line. It closes with a line `N passed, N failed`. On a clean checkout of commit 25c7c36 with an empty HOME it gave 12 passed,
-0 failed, in 25 minutes at the lowest priority beside the sign-off runs of releases 2.2 and 3.1 (a load of about 20 on
-15 cores); commit 49fbb59, before the repair, gave 11 passed in 48 minutes beside release 3.0's release run, and commit
+own line. It closes with a line `N passed, N failed`. On a clean checkout of commit ae075a5 with an empty HOME it gave 12 passed,
+0 failed, in 16 minutes on an otherwise quiet machine, and commit 25c7c36 the same in 25 minutes at the lowest priority
+beside the sign-off runs of releases 2.2 and 3.1 (a load of about 20 on 15 cores); commit 49fbb59, before the repair, gave 11 passed in 48 minutes beside release 3.0's release run, and commit
 3272d84, before release 3.0's addition, 10 passed in 23 minutes on an otherwise quiet machine.
 
 The whole sign-off is `make signoff`, which rebuilds what it needs from a clean checkout. It runs the project's own checks
