@@ -311,6 +311,7 @@ ci:
 ci-flow: place timing checks check-floorplan check-floorplan-test check-cells-test early
 
 # Release 1.2's patched sources and its ECO on the release 1.1 layout
+include scripts/metal_eco.mk
 include scripts/eco.mk
 
 # Release 2.0's 1 GHz grade: its sources and the checks of its own

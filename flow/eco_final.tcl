@@ -1,4 +1,4 @@
-# Release 1.2 ECO, last step: the spliced layout checked, saved, extracted and timed
+# Metal-only ECO, last step: the spliced layout checked, saved, extracted and timed
 
 source [file join [file dirname [info script]] libraries.tcl]
 set_thread_count 4
@@ -38,10 +38,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/7_eco.spef
 read_spef $out_dir/7_eco.spef
 
-# Timing of the joined paths after the change, beside the release 1.1 figures
+# Timing of the joined paths after the change, beside the figures before it
+# ECO_REPORT_NETS names the joined nets, and ECO_PATH_REPORTS pairs of a net
+# and the report file of its worst setup path.
 set channel [open $report_dir/7_3_after.txt w]
-foreach name {_011138_ _011139_ _018398_ _018359_ _018361_ _021334_ _021336_ eco_address_low_zero
-        eco_address_unclaimed eco_config_ignored eco_discard_count_n eco_discard_count} {
+foreach name $::env(ECO_REPORT_NETS) {
     foreach {check corner} {max ss min ff} {
         set path [lindex [find_timing_paths -through [get_nets $name] -path_delay $check -corner $corner \
             -group_path_count 1] 0]
@@ -51,10 +52,10 @@ foreach name {_011138_ _011139_ _018398_ _018359_ _018361_ _021334_ _021336_ eco
     }
 }
 close $channel
-report_checks -through [get_nets eco_discard_count] -path_delay max -corner ss -format full_clock_expanded \
-    -fields {capacitance slew fanout input_pin} > $report_dir/7_3_after_path.txt
-report_checks -through [get_nets eco_config_ignored] -path_delay max -corner ss -format full_clock_expanded \
-    -fields {capacitance slew fanout input_pin} > $report_dir/7_3_after_ignored_path.txt
+foreach {name file} $::env(ECO_PATH_REPORTS) {
+    report_checks -through [get_nets $name] -path_delay max -corner ss -format full_clock_expanded \
+        -fields {capacitance slew fanout input_pin} > $report_dir/$file
+}
 
 # The whole layout
 foreach {check side corner} {setup max ss hold min ss hold min ff} {

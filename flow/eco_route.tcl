@@ -1,4 +1,4 @@
-# Release 1.2 ECO, routing step: the nets that the change touched, in the copy where every other
+# Metal-only ECO, routing step: the nets that the change touched, in the copy where every other
 # net's wires stand as special wiring
 
 source [file join [file dirname [info script]] libraries.tcl]
@@ -18,14 +18,16 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 
 # Layers
-# The changed nets of release 1.1 lie on M1 to M4, so the new wires keep to M2
-# to M4 as well and no mask above M4 changes. The nets run at most about 50 um.
-set_routing_layers -signal M2-M4
+# ECO_TOP_LAYER is the highest layer that the changed nets had or may take
+# (M4 for release 1.2, whose changed nets lie on M1 to M4), so that no mask
+# above it changes. The nets run at most about 50 um.
+set top_layer $::env(ECO_TOP_LAYER)
+set_routing_layers -signal M2-$top_layer
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M4-$top_layer 0.15
 
 global_route -congestion_report_file $report_dir/7_2_congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -output_drc $report_dir/7_2_route_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $report_dir/7_2_route_drc.rpt -verbose 1
 
 set channel [open $report_dir/7_2_route_drc.rpt]
 set violations [regexp -all {violation type} [read $channel]]

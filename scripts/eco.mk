@@ -9,25 +9,16 @@ ECO_SRC := $(ECO)/src
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SOURCE_RTL))
 ECO_LOGS := $(ECO)/logs
 ECO_SYNTH := $(ECO)/1_synth.v
-ECO_CONNECT_DEF := $(ECO)/7_1_connect.def
-ECO_CHANGED := $(ECO)/nets_rerouted.txt
 ECO_SPARES := $(ECO)/spares_used.csv
-ECO_HELD_DEF := $(ECO)/7_2_held.def
-ECO_ROUTED_DEF := $(ECO)/7_2_routed.def
-ECO_SPLICED_DEF := $(ECO)/7_3_spliced.def
 ECO_DB := $(ECO)/7_eco.odb
 ECO_DEF := $(ECO)/7_eco.def
 ECO_SPEF := $(ECO)/7_eco.spef
 ECO_NETLIST := $(ECO)/7_final.v
 ECO_GDS := $(ECO)/7_final.gds
 ECO_CONFIG := signoff/nisqually_ptd_eco1.toml
-HOLD_WIRES := openroad -python -exit
 
 .PHONY: eco-source eco-synth eco-layout eco-gds eco-bench eco-bench-release-1-1 eco-compare eco-compare-test \
 	eco-equivalence
-
-$(ECO_LOGS):
-	mkdir -p $@
 
 # Patched copy of the sources
 eco-source: $(ECO_SRC)/applied
@@ -46,43 +37,18 @@ $(ECO_SYNTH): $(ECO_SRC)/applied $(CONSTRAINTS) tools/synth.tcl | $(ECO_LOGS)
 	$(SYNTHESIZE) $@ $(ECO)/reports $(ECO)/synth_stages $(FLOW_SDC) $(ECO_RTL) > $(ECO_LOGS)/1_synth.log 2>&1 \
 		|| { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
 
-# Spares connected on the release 1.1 database
-$(ECO_CONNECT_DEF) $(ECO_CHANGED) $(ECO_SPARES) &: $(BASE_DB) $(BASE_SPEF) $(CTS_SDC) $(SPARE_PLAN) \
-		flow/eco_spares.tcl $(SETUP_SCRIPTS) | $(ECO_LOGS)
-	FLOW_OUT=$(ECO) FLOW_DB=$(BASE_DB) FLOW_SDC=$(CTS_SDC) FLOW_SPEF=$(BASE_SPEF) SPARE_PLAN=$(SPARE_PLAN) \
-		$(LAYOUT) flow/eco_spares.tcl > $(ECO_LOGS)/7_1_connect.log 2>&1 \
-		|| { grep '^eco:' $(ECO_LOGS)/7_1_connect.log; tail -5 $(ECO_LOGS)/7_1_connect.log; exit 1; }
-	grep '^eco:' $(ECO_LOGS)/7_1_connect.log
+# Spares connected on the release 1.1 database, the changed nets routed and
+# spliced back, and the final database, netlist, extracted wires and GDS, with
+# the timing through the joined nets and the new ones
+ECO_REPORT_NETS := _011138_ _011139_ _018398_ _018359_ _018361_ _021334_ _021336_ eco_address_low_zero \
+	eco_address_unclaimed eco_config_ignored eco_discard_count_n eco_discard_count
+ECO_PATH_REPORTS := eco_discard_count 7_3_after_path.txt eco_config_ignored 7_3_after_ignored_path.txt
+$(eval $(call metal_eco,$(ECO),$(BASE_DB),$(BASE_SPEF),$(CTS_SDC),flow/eco_spares.tcl,SPARE_PLAN=$(SPARE_PLAN),\
+	$(SPARE_PLAN),$(ECO_SPARES),M4,$(ECO_REPORT_NETS),$(ECO_PATH_REPORTS)))
 
-# The changed nets routed in a copy where every other net's wires are fixed,
-# and spliced back into the connected layout
-$(ECO_HELD_DEF): $(ECO_CONNECT_DEF) $(ECO_CHANGED) flow/eco_hold_wires.py | $(ECO_LOGS)
-	$(HOLD_WIRES) flow/eco_hold_wires.py $(ECO_CONNECT_DEF) $(ECO_CHANGED) $@ > $(ECO_LOGS)/7_2_held.log 2>&1 \
-		|| { tail -5 $(ECO_LOGS)/7_2_held.log; exit 1; }
-	grep '^eco:' $(ECO_LOGS)/7_2_held.log
-
-$(ECO_ROUTED_DEF): $(ECO_HELD_DEF) flow/eco_route.tcl flow/libraries.tcl | $(ECO_LOGS)
-	FLOW_OUT=$(ECO) ECO_HELD_DEF=$(ECO_HELD_DEF) $(LAYOUT) flow/eco_route.tcl > $(ECO_LOGS)/7_2_route.log 2>&1 \
-		|| { tail -5 $(ECO_LOGS)/7_2_route.log; exit 1; }
-	grep '^eco:' $(ECO_LOGS)/7_2_route.log
-
-$(ECO_SPLICED_DEF): $(ECO_CONNECT_DEF) $(ECO_ROUTED_DEF) $(ECO_CHANGED) scripts/def_splice.py
-	python3 scripts/def_splice.py --base $(ECO_CONNECT_DEF) --routed $(ECO_ROUTED_DEF) --nets $(ECO_CHANGED) --out $@
-
-# Final database, netlist and extracted wires
 eco-layout: $(ECO_DB)
 
-$(ECO_DB) $(ECO_DEF) $(ECO_SPEF) $(ECO_NETLIST) &: $(ECO_SPLICED_DEF) $(CTS_SDC) flow/eco_final.tcl \
-		flow/libraries.tcl | $(ECO_LOGS)
-	FLOW_OUT=$(ECO) ECO_SPLICED_DEF=$(ECO_SPLICED_DEF) FLOW_SDC=$(CTS_SDC) \
-		$(LAYOUT) flow/eco_final.tcl > $(ECO_LOGS)/7_3_final.log 2>&1 \
-		|| { grep '^eco:' $(ECO_LOGS)/7_3_final.log; tail -5 $(ECO_LOGS)/7_3_final.log; exit 1; }
-	grep '^eco:' $(ECO_LOGS)/7_3_final.log
-
 eco-gds: $(ECO_GDS)
-
-$(ECO_GDS): $(ECO_DEF) scripts/stream_gds.sh | $(ECO_LOGS)
-	scripts/stream_gds.sh $(ECO_DEF) $@ > $(ECO_LOGS)/7_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/7_gds.log; exit 1; }
 
 # The spare check must refuse the ECO's layout with a used spare input left on
 # its tie net and with an unused spare input moved off its own. The first row
