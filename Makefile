@@ -6,9 +6,10 @@ include tools/tools.mk
 
 # The layout that a call builds and checks: release 1.1's (base), the release
 # 1.2 ECO on it (eco1), the 1 GHz grade of release 2.0 (1ghz), which has a
-# flow, constraints and sources of its own, or release 2.1 (1ghz_lp), the grade
-# with its macros' clocks gated. The own checks, the views and the sign-off
-# read the set's final layout and write under its own folder.
+# flow, constraints and sources of its own, release 2.3 (1ghz_lp), the grade
+# with its macros' clocks gated, repaired and with the return window's ECO, or
+# release 3.2 (40core), its 40-core derivative. The own checks, the views and
+# the sign-off read the set's final layout and write under its own folder.
 LAYOUT_SET ?= base
 SOURCE_RTL := $(sort $(wildcard rtl/*.v))
 GRADE := build/1ghz
@@ -16,9 +17,11 @@ GRADE_SRC := $(GRADE)/src
 GRADE_CONFIG := signoff/nisqually_ptd_1ghz.toml
 LOW_POWER := build/1ghz_lp
 LOW_POWER_SRC := $(LOW_POWER)/src
+LOW_POWER_BASE := $(LOW_POWER)/base_src
 LOW_POWER_CONFIG := signoff/nisqually_ptd_1ghz_lp.toml
 DERIVATIVE := build/40core
 DERIVATIVE_SRC := $(DERIVATIVE)/src
+DERIVATIVE_BASE := $(DERIVATIVE)/base_src
 DERIVATIVE_CONFIG := signoff/nisqually_ptd_40core.toml
 GRADE_FLOW_ENV := FLOORPLAN_DIE="186.516 187.650" FLOW_PIN_TABLE=grade_1ghz/pins_release_1_2.csv
 ifeq ($(LAYOUT_SET),1ghz)
@@ -36,8 +39,8 @@ FLOW := $(LOW_POWER)/flow
 LATE := $(LOW_POWER)/flow_cts
 SIGNOFF_CONFIG := $(LOW_POWER_CONFIG)
 LIMITS := signoff/nisqually_ptd_1ghz_lp.limits.toml
-RTL := $(patsubst rtl/%,$(LOW_POWER_SRC)/rtl/%,$(SOURCE_RTL))
-SOURCE_DEPS := $(LOW_POWER_SRC)/rtl_applied
+RTL := $(patsubst rtl/%,$(LOW_POWER_BASE)/rtl/%,$(SOURCE_RTL))
+SOURCE_DEPS := $(LOW_POWER_BASE)/rtl_applied
 CONSTRAINT_DIR := constraints/1ghz_lp
 # Release 2.0's steps with the macro clock gates' own, and release 1.2's die and core
 FLOW_ENV := FLOW_GRADE=flow/grade_1ghz_lp.tcl $(GRADE_FLOW_ENV)
@@ -46,8 +49,8 @@ FLOW := $(DERIVATIVE)/flow
 LATE := $(DERIVATIVE)/flow_cts
 SIGNOFF_CONFIG := $(DERIVATIVE_CONFIG)
 LIMITS := signoff/nisqually_ptd_40core.limits.toml
-RTL := $(patsubst rtl/%,$(DERIVATIVE_SRC)/rtl/%,$(SOURCE_RTL))
-SOURCE_DEPS := $(DERIVATIVE_SRC)/rtl_applied
+RTL := $(patsubst rtl/%,$(DERIVATIVE_BASE)/rtl/%,$(SOURCE_RTL))
+SOURCE_DEPS := $(DERIVATIVE_BASE)/rtl_applied
 CONSTRAINT_DIR := constraints/40core
 # Release 2.1's steps with the derivative's own, on an outline of its own
 FLOW_ENV := FLOW_GRADE=flow/derivative_40core.tcl FLOW_PIN_TABLE=grade_1ghz/pins_release_1_2.csv
@@ -127,21 +130,22 @@ DESIGN_JSON := grade_1ghz/design.json
 # The OCC bench runs clk_core at the grade's period.
 NETSIM_PLUSARGS := +core_period_ns=1.0
 else ifeq ($(LAYOUT_SET),1ghz_lp)
-# Two more ECO stages mend the clock-path slew that the one before left.
-FINAL_DB := $(LATE)/6_3_eco.odb
-FINAL_DEF := $(LATE)/6_3_eco.def
-FINAL_SPEF := $(LATE)/6_3_eco.spef
-FINAL_NETLIST := $(LATE)/6_3_final.v
-FINAL_GDS := $(LATE)/6_3_final.gds
+# Two more ECO stages mend the clock-path slew that the one before left, and
+# the return window's metal-only ECO makes release 2.3 of release 2.2.
+FINAL_DB := $(LATE)/window/7_eco.odb
+FINAL_DEF := $(LATE)/window/7_eco.def
+FINAL_SPEF := $(LATE)/window/7_eco.spef
+FINAL_NETLIST := $(LATE)/window/7_final.v
+FINAL_GDS := $(LATE)/window/7_final.gds
 CHECKS_OUT := $(LOW_POWER)
 DESIGN_JSON := grade_1ghz_lp/design.json
 NETSIM_PLUSARGS := +core_period_ns=1.0
 else ifeq ($(LAYOUT_SET),40core)
-FINAL_DB := $(LATE)/6_3_eco.odb
-FINAL_DEF := $(LATE)/6_3_eco.def
-FINAL_SPEF := $(LATE)/6_3_eco.spef
-FINAL_NETLIST := $(LATE)/6_3_final.v
-FINAL_GDS := $(LATE)/6_3_final.gds
+FINAL_DB := $(LATE)/window/7_eco.odb
+FINAL_DEF := $(LATE)/window/7_eco.def
+FINAL_SPEF := $(LATE)/window/7_eco.spef
+FINAL_NETLIST := $(LATE)/window/7_final.v
+FINAL_GDS := $(LATE)/window/7_final.gds
 CHECKS_OUT := $(DERIVATIVE)
 DESIGN_JSON := derivative_40core/design.json
 NETSIM_PLUSARGS := +core_period_ns=1.0
@@ -323,6 +327,9 @@ include scripts/low_power.mk
 # Release 3.0: the 40-core derivative
 include scripts/derivative.mk
 
+# Releases 2.3 and 3.2: the return window's ECO
+include scripts/window.mk
+
 # Every check on the final layout: the project's own checks, then the sign-off command
 OWN_CHECKS := check-final check-spares clock-report scan-enable-report scan-chains scan-sim occ-sim occ-sim-sdf reset-x-sim \
 	handoff compare-views hold-report release-figures
@@ -330,8 +337,8 @@ OWN_CHECKS := check-final check-spares clock-report scan-enable-report scan-chai
 SIGNOFF_ARGS ?=
 # SIGNOFF_SETS picks the layouts, each with its own checks and its own
 # sign-off configuration: release 1.1's, the release 1.2 ECO on it, the
-# 1 GHz grade of release 2.0, release 2.1 and the 40-core derivative of
-# release 3.0, in that order.
+# 1 GHz grade of release 2.0, release 2.3 and the 40-core derivative of
+# release 3.2, in that order.
 SIGNOFF_SETS ?= base eco1 1ghz 1ghz_lp 40core
 signoff:
 	status=0; \
@@ -348,13 +355,13 @@ SET_FILES := $(GRADE_SRC)/applied $(SYNTH_NETLIST) $(BASE_DEF) $(BASE_NETLIST) $
 SET_CONFIG := $(GRADE_CONFIG)
 SET_CHECKS := $(OWN_CHECKS) $(GRADE_OWN_CHECKS)
 else ifeq ($(LAYOUT_SET),1ghz_lp)
-SET_FILES := $(LOW_POWER_SRC)/applied $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
+SET_FILES := $(LOW_POWER_SRC)/applied $(RELEASE_SYNTH) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 SET_CONFIG := $(LOW_POWER_CONFIG)
-SET_CHECKS := $(OWN_CHECKS) $(LOW_POWER_OWN_CHECKS)
+SET_CHECKS := $(OWN_CHECKS) $(LOW_POWER_OWN_CHECKS) $(WINDOW_OWN_CHECKS)
 else ifeq ($(LAYOUT_SET),40core)
-SET_FILES := $(DERIVATIVE_SRC)/applied $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
+SET_FILES := $(DERIVATIVE_SRC)/applied $(RELEASE_SYNTH) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 SET_CONFIG := $(DERIVATIVE_CONFIG)
-SET_CHECKS := $(OWN_CHECKS) $(DERIVATIVE_OWN_CHECKS)
+SET_CHECKS := $(OWN_CHECKS) $(DERIVATIVE_OWN_CHECKS) $(WINDOW_OWN_CHECKS)
 else ifeq ($(LAYOUT_SET),eco1)
 SET_FILES := $(BASE_DEF) $(BASE_NETLIST) $(BASE_GDS) $(ECO_SRC)/applied $(ECO_SYNTH) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
 SET_CONFIG := $(ECO_CONFIG)
@@ -407,7 +414,7 @@ clean:
 # Small layout picture of the routed design: drawn large enough that the cells show, then reduced
 # With LAYOUT_SET=eco1 the ECO's used spares and new nets get a colour of their own.
 PICTURE_NAME := $(if $(filter eco1,$(LAYOUT_SET)),layout_release_1_2,$(if $(filter 1ghz,$(LAYOUT_SET)),layout_release_2_0,$(if \
-	$(filter 1ghz_lp,$(LAYOUT_SET)),layout_release_2_2,$(if $(filter 40core,$(LAYOUT_SET)),layout_release_3_1,layout_route))))
+	$(filter 1ghz_lp,$(LAYOUT_SET)),layout_release_2_3,$(if $(filter 40core,$(LAYOUT_SET)),layout_release_3_2,layout_route))))
 picture: $(FINAL_DEF)
 	mkdir -p $(CHECKS_OUT)/picture
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(realpath $(CHECKS_OUT))/picture/$(PICTURE_NAME).png \

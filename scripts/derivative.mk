@@ -1,11 +1,14 @@
-# Release 3.0: the 40-core derivative (CORES_PER_LANE = 20)
-# Its RTL is release 2.1's (build/1ghz_lp/src) plus the derivative's own
+# Release 3.0: the 40-core derivative (CORES_PER_LANE = 20), and releases 3.1
+# and 3.2, its repairs
+# Its RTL is release 2.3's (build/1ghz_lp/src) plus the derivative's own
 # patch, whose first hunk sets the top's CORES_PER_LANE default to 20. Its
 # bench and model are the locked ones with the release 1.2 patch plus the
 # derivative's bench patch, which checks its core count against the RTL's. make
 # applies both to a copy in build/40core/src. Every flow and check target
 # builds the derivative with LAYOUT_SET=40core, from constraints/40core and
-# flow/derivative_40core.tcl.
+# flow/derivative_40core.tcl. As for release 2.3, the layout is release 3.1's,
+# from release 2.2's RTL with the same patch (build/40core/base_src), and
+# release 3.2's change is made on it by a metal-only ECO.
 
 DERIVATIVE_RTL_PATCH := derivative_40core/rtl.patch
 DERIVATIVE_BENCH_PATCH := derivative_40core/bench.patch
@@ -16,14 +19,20 @@ derivative-source: $(DERIVATIVE_SRC)/applied
 # The RTL and the bench are copied apart, so that a change of the bench patch
 # leaves the synthesized netlist and the layout standing: synthesis reads the
 # RTL's stamp, and everything that runs the bench reads the whole copy's.
-$(DERIVATIVE_SRC)/rtl_applied: $(LOW_POWER_SRC)/rtl_applied $(DERIVATIVE_RTL_PATCH)
+# $(call derivative_rtl,FOLDER,FROM): the derivative's patch on a copy of a
+# release's RTL
+define derivative_rtl
+$(1)/rtl_applied: $(2)/rtl_applied $(DERIVATIVE_RTL_PATCH)
 	if grep '^+++ ' $(DERIVATIVE_RTL_PATCH) | grep -v '^+++ b/rtl/'; then \
 		echo "$(DERIVATIVE_RTL_PATCH) touches files outside rtl/"; exit 1; fi
-	rm -rf $(DERIVATIVE_SRC)/rtl
-	mkdir -p $(DERIVATIVE_SRC)
-	cp -r $(LOW_POWER_SRC)/rtl $(DERIVATIVE_SRC)/
-	patch -p1 -d $(DERIVATIVE_SRC) < $(DERIVATIVE_RTL_PATCH)
-	touch $@
+	rm -rf $(1)/rtl
+	mkdir -p $(1)
+	cp -r $(2)/rtl $(1)/
+	patch -p1 -d $(1) < $(DERIVATIVE_RTL_PATCH)
+	touch $$@
+endef
+$(eval $(call derivative_rtl,$(DERIVATIVE_SRC),$(LOW_POWER_SRC)))
+$(eval $(call derivative_rtl,$(DERIVATIVE_BASE),$(LOW_POWER_BASE)))
 
 $(DERIVATIVE_SRC)/applied: $(DERIVATIVE_SRC)/rtl_applied $(LOW_POWER_SRC)/applied $(DERIVATIVE_BENCH_PATCH)
 	if grep '^+++ ' $(DERIVATIVE_BENCH_PATCH) | grep -Ev '^\+\+\+ b/(tb|model)/'; then \

@@ -1,32 +1,46 @@
-# Release 2.1: the 1 GHz grade with its macros' clocks gated, and release 2.2,
-# its repair
+# Release 2.1: the 1 GHz grade with its macros' clocks gated, release 2.2,
+# its repair, and release 2.3, release 2.2 with the return window mended
 # Its RTL is release 2.0's (build/1ghz/src) plus the release's own patch,
 # which touches rtl/ only: a clock gate in front of each macro clock pin,
 # enabled by that port's own access enable. Release 2.2's patch (repair/) adds
 # the banked output buffer, the return window, the restart after a disable and
-# the status write. make applies both to a copy in build/1ghz_lp/src, beside the
-# locked bench and model with the release 1.2 patch and the repair's bench
-# patch. Every flow and check target builds the release with
-# LAYOUT_SET=1ghz_lp, from constraints/1ghz_lp and flow/grade_1ghz_lp.tcl.
+# the status write, and release 2.3's (repair/window.patch) counts the records
+# ahead of each pop from its own mark. make applies all three to a copy in
+# build/1ghz_lp/src, beside the locked bench and model with the release 1.2
+# patch and the repair's bench patch. The layout is release 2.2's, built from a
+# copy of its RTL in build/1ghz_lp/base_src, and release 2.3's change is made on
+# it by a metal-only ECO (scripts/window.mk). Every flow and check target
+# builds the release with LAYOUT_SET=1ghz_lp, from constraints/1ghz_lp and
+# flow/grade_1ghz_lp.tcl.
 
 LOW_POWER_PATCH := grade_1ghz_lp/rtl.patch
 REPAIR_RTL_PATCH := repair/rtl.patch
 REPAIR_BENCH_PATCH := repair/bench.patch
+WINDOW_RTL_PATCH := repair/window.patch
 
 .PHONY: low-power-source
 low-power-source: $(LOW_POWER_SRC)/applied
 
 # The RTL and the bench are copied apart, so that a change of the bench patch
 # leaves the synthesized netlist and the layout standing.
-$(LOW_POWER_SRC)/rtl_applied: $(GRADE_SRC)/applied $(LOW_POWER_PATCH) $(REPAIR_RTL_PATCH)
+$(LOW_POWER_SRC)/rtl_applied: $(LOW_POWER_BASE)/rtl_applied $(WINDOW_RTL_PATCH)
+	if grep '^+++ ' $(WINDOW_RTL_PATCH) | grep -v '^+++ b/rtl/'; then echo "$(WINDOW_RTL_PATCH) touches files outside rtl/"; exit 1; fi
+	rm -rf $(LOW_POWER_SRC)/rtl
+	mkdir -p $(LOW_POWER_SRC)
+	cp -r $(LOW_POWER_BASE)/rtl $(LOW_POWER_SRC)/
+	patch -p1 -d $(LOW_POWER_SRC) < $(WINDOW_RTL_PATCH)
+	touch $@
+
+# Release 2.2's RTL, which the layout is built from
+$(LOW_POWER_BASE)/rtl_applied: $(GRADE_SRC)/applied $(LOW_POWER_PATCH) $(REPAIR_RTL_PATCH)
 	for patch in $(LOW_POWER_PATCH) $(REPAIR_RTL_PATCH); do \
 		if grep '^+++ ' $$patch | grep -v '^+++ b/rtl/'; then echo "$$patch touches files outside rtl/"; exit 1; fi; \
 	done
-	rm -rf $(LOW_POWER_SRC)/rtl
-	mkdir -p $(LOW_POWER_SRC)
-	cp -r $(GRADE_SRC)/rtl $(LOW_POWER_SRC)/
-	patch -p1 -d $(LOW_POWER_SRC) < $(LOW_POWER_PATCH)
-	patch -p1 -d $(LOW_POWER_SRC) < $(REPAIR_RTL_PATCH)
+	rm -rf $(LOW_POWER_BASE)/rtl
+	mkdir -p $(LOW_POWER_BASE)
+	cp -r $(GRADE_SRC)/rtl $(LOW_POWER_BASE)/
+	patch -p1 -d $(LOW_POWER_BASE) < $(LOW_POWER_PATCH)
+	patch -p1 -d $(LOW_POWER_BASE) < $(REPAIR_RTL_PATCH)
 	touch $@
 
 $(LOW_POWER_SRC)/applied: $(LOW_POWER_SRC)/rtl_applied $(REPAIR_BENCH_PATCH)
@@ -53,7 +67,8 @@ $(REPAIR_BEFORE)/release_3_0/rtl_applied: $(REPAIR_BEFORE)/release_2_1/rtl_appli
 	patch -p1 -d $(REPAIR_BEFORE)/release_3_0 < derivative_40core/rtl.patch
 	touch $@
 
-# Second and third ECO stages, and the GDS of the release's final layout
+# Second and third ECO stages, the GDS of release 2.2's layout, and the
+# release's final layout
 .PHONY: low-power-layout
 low-power-layout: $(FINAL_DB) $(FINAL_GDS)
 
@@ -71,8 +86,8 @@ endef
 $(eval $(call low_power_eco,6_2_eco,6_1_eco))
 $(eval $(call low_power_eco,6_3_eco,6_2_eco))
 
-$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.sh | $(LATE_LOGS)
-	scripts/stream_gds.sh $(FINAL_DEF) $@ > $(LATE_LOGS)/6_3_gds.log 2>&1 \
+$(LATE)/6_3_final.gds: $(LATE)/6_3_eco.def scripts/stream_gds.sh | $(LATE_LOGS)
+	scripts/stream_gds.sh $(LATE)/6_3_eco.def $@ > $(LATE_LOGS)/6_3_gds.log 2>&1 \
 		|| { tail -20 $(LATE_LOGS)/6_3_gds.log; exit 1; }
 endif
 
