@@ -28,19 +28,34 @@ WINDOW_NETS := $(if $(filter 40core,$(LAYOUT_SET)),_014228_ net4241,_013038_ _01
 $(eval $(call metal_eco,$(WINDOW),$(LATE)/6_3_eco.odb,$(LATE)/6_3_eco.spef,$(CTS_SDC),flow/eco_window.tcl,\
 	FLOW_ECO_SET=$(LAYOUT_SET),,,M4,$(WINDOW_NETS),$(lastword $(WINDOW_NETS)) 7_3_after_path.txt))
 
-window-layout: $(FINAL_DB) $(FINAL_GDS)
+# The same change on the synthesized netlist that the layout was built from,
+# which the sign-off reads as the release's netlist. In release 3.1's netlist
+# no net carries !return_valid, so the inverter that read window_open's output
+# takes return_valid instead, and the pins on each side of it change places.
+WINDOW_SYNTH := $(WINDOW)/1_synth.v
+WINDOW_SYNTH_MOVES_1ghz_lp := _047559_/A=_013038_:_014908_ _047596_/A=_013038_:_014908_ _047599_/B=_013038_:_014908_
+WINDOW_SYNTH_MOVES_40core := _050621_/A=_014228_:_016305_ _083304_/A1=_014228_:_016309_ _083309_/B1=_014228_:_016309_ \
+	_050622_/C=_016309_:_016305_ _083304_/B2=_016309_:_016305_ _083309_/A1=_016309_:_016305_
+$(WINDOW_SYNTH): $(SYNTH_NETLIST) scripts/netlist_eco.py | $(WINDOW)/logs
+	python3 scripts/netlist_eco.py $(SYNTH_NETLIST) $@ $(WINDOW_SYNTH_MOVES_$(LAYOUT_SET)) > $(WINDOW)/logs/1_synth.log
 
-# The ECO's netlist against the release's RTL, and against its synthesis by
-# random-pattern signatures
+window-layout: $(FINAL_DB) $(FINAL_GDS) $(WINDOW_SYNTH)
+
+# The ECO's netlist against the release's RTL, and it and the changed
+# synthesized netlist against the RTL's own synthesis by random-pattern
+# signatures
 WINDOW_PATTERNS := 65536
 window-equivalence: $(FINAL_NETLIST) $(RELEASE_SYNTH)
 	$(PROVE_EQUIVALENCE) $(abspath $(CHECKS_OUT))/window_equivalence $(FINAL_NETLIST) $(RELEASE_SYNTH_DIR)/synth_stages \
 		$(RELEASE_RTL)
 
-window-compare: $(FINAL_NETLIST) $(RELEASE_SYNTH)
-	python3 scripts/eco_compare.py --patterns $(WINDOW_PATTERNS) check $(RELEASE_SYNTH) $(FINAL_NETLIST) \
-		> $(WINDOW)/check.txt || { tail -20 $(WINDOW)/check.txt; exit 1; }
-	tail -3 $(WINDOW)/check.txt
+window-compare: $(FINAL_NETLIST) $(WINDOW_SYNTH) $(RELEASE_SYNTH)
+	for netlist in $(FINAL_NETLIST) $(WINDOW_SYNTH); do \
+		python3 scripts/eco_compare.py --patterns $(WINDOW_PATTERNS) check $(RELEASE_SYNTH) $$netlist \
+			> $(WINDOW)/check_$$(basename $$netlist .v).txt || { tail -20 $(WINDOW)/check_$$(basename $$netlist .v).txt; \
+			exit 1; }; \
+		echo "$$netlist: $$(tail -2 $(WINDOW)/check_$$(basename $$netlist .v).txt | head -1)"; \
+	done
 
 # The signature check must refuse the layout from before the ECO, and name the
 # count's registers.

@@ -20,11 +20,11 @@ name = "capture"
 sdc = ["constraints/1ghz_lp/capture.sdc"]
 
 # The release's RTL, bench and model are copies in build/1ghz_lp/src: release
-# 2.0's with the release's own RTL patches. The netlist that equiv proves the
-# layout against is the synthesis of that RTL, and the layout is release 2.2's
-# with the ECO of scripts/window.mk.
+# 2.0's with the release's own RTL patches. The layout is release 2.2's with
+# the ECO of scripts/window.mk, and the netlist that equiv proves it against is
+# release 2.2's synthesized netlist with the same change.
 [files]
-synth = "$release/release_synth/1_synth.v"
+synth = "$release/flow_cts/window/1_synth.v"
 def = "$release/flow_cts/window/7_eco.def"
 gds = "$release/flow_cts/window/7_final.gds"
 

@@ -18,11 +18,11 @@ name = "capture"
 sdc = ["constraints/40core/capture.sdc"]
 
 # The derivative's RTL, bench and model are copies in build/40core/src:
-# release 2.3's with the derivative's own patches. The netlist that equiv
-# proves the layout against is the synthesis of that RTL, and the layout is
-# release 3.1's with the ECO of scripts/window.mk.
+# release 2.3's with the derivative's own patches. The layout is release
+# 3.1's with the ECO of scripts/window.mk, and the netlist that equiv proves it
+# against is release 3.1's synthesized netlist with the same change.
 [files]
-synth = "$release/release_synth/1_synth.v"
+synth = "$release/flow_cts/window/1_synth.v"
 def = "$release/flow_cts/window/7_eco.def"
 gds = "$release/flow_cts/window/7_final.gds"
 
