@@ -14,6 +14,7 @@ REPAIR_BENCH_FAILURE_dense_pause := BENCH FAIL dense_pause: dropped_words [1-9]
 REPAIR_BENCH_FAILURE_return_wait := BENCH FAIL return_wait: tag [0-9]*: no return record offered within 100 cycles
 REPAIR_BENCH_FAILURE_reenable := BENCH FAIL reenable case 1 (full IP cut by the disable): tag 29 record 2 is target
 REPAIR_BENCH_FAILURE_status_pair := BENCH FAIL status_pair: two requests [0-9]* clk_rx cycles apart gave 1 status record
+REPAIR_BENCH_FAILURE_pop_pairs := BENCH FAIL pop_pairs: trace words dropped with pops 2 cycles apart on tag 17
 
 repair_bench_cores = $(or $(REPAIR_BENCH_CORES),$(shell sed -n \
 	's/^ *parameter CORES_PER_LANE *= *\([0-9][0-9]*\).*/\1/p' $(REPAIR_BENCH_RTL)/nisqually_ptd.v 2>/dev/null))
