@@ -63,7 +63,7 @@
       "+test=workload +seed=1 +period_ns=1.0",
       "+test=overload +seed=8 +period_ns=1.0",
       "+test=returns +seed=2 +period_ns=1.0",
-      "+test=returns +seed=21 +period_ns=1.0",
+      "+test=returns +seed=13 +period_ns=1.0",
       "+test=queues +seed=3 +period_ns=1.0",
       "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5 +period_ns=1.0",
       "+test=reset +seed=3 +period_ns=1.0",

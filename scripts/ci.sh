@@ -33,13 +33,13 @@ signoff run signoff/nisqually_ptd_1ghz.toml --only lock,design,bench,coverage,mu
     --out build/1ghz/signoff_function -j 4 > build/ci/signoff_function_1ghz.log 2>&1 &
 grade_function_job=$!
 
-# The same for release 2.2, release 2.1 repaired, on its patched sources
+# The same for release 2.3, release 2.1 repaired with its return window mended, on its patched sources
 make low-power-source LAYOUT_SET=1ghz_lp > build/ci/low_power_source.log 2>&1
 signoff run signoff/nisqually_ptd_1ghz_lp.toml --only lock,design,bench,coverage,mutants \
     --out build/1ghz_lp/signoff_function -j 4 > build/ci/signoff_function_1ghz_lp.log 2>&1 &
 low_power_function_job=$!
 
-# The same for release 3.1, the 40-core derivative repaired, with its bench at 40 cores
+# The same for release 3.2, the 40-core derivative repaired, with its bench at 40 cores
 make derivative-source LAYOUT_SET=40core > build/ci/derivative_source.log 2>&1
 signoff run signoff/nisqually_ptd_40core.toml --only lock,design,bench,coverage,mutants \
     --out build/40core/signoff_function -j 4 > build/ci/signoff_function_40core.log 2>&1 &
@@ -74,9 +74,11 @@ make LAYOUT_SET=1ghz_lp wrapper-proofs > build/ci/wrapper_proofs.log 2>&1 &
 wrapper_job=$!
 
 # The repair's four bench tests, each alone, on release 2.1's and 3.0's RTL from
-# before the repair, where each must fail with its own line
+# before the repair, and pop_pairs on release 2.2's and 3.1's, where each must
+# fail with its own line
 repair_bench_started=$SECONDS
-{ make LAYOUT_SET=1ghz_lp repair-bench-release-2-1 && make LAYOUT_SET=40core repair-bench-release-3-0; } \
+{ make LAYOUT_SET=1ghz_lp repair-bench-release-2-1 && make LAYOUT_SET=40core repair-bench-release-3-0 &&
+    make LAYOUT_SET=1ghz_lp window-bench-release && make LAYOUT_SET=40core window-bench-release; } \
     > build/ci/repair_bench.log 2>&1 &
 repair_bench_job=$!
 
