@@ -1,16 +1,6 @@
 # Release 1.2 ECO, first step: ignored configuration writes join the discarded-word count,
 # built from spare cells on the release 1.1 layout. Nothing is placed, moved or resized here.
 
-source [file join [file dirname [info script]] setup.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-read_spef $::env(FLOW_SPEF)
-
-set block [ord::get_db_block]
-set out_dir $::env(FLOW_OUT)
-set report_dir $out_dir/reports
-file mkdir $report_dir
-
 source [file join [file dirname [info script]] spare_eco.tcl]
 
 # Nets that the change joins

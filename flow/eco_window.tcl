@@ -8,16 +8,6 @@
 # logic's reads of window_open's output (!window_open) move to the net that
 # carries !return_valid, and the register stays in its scan chain only.
 
-source [file join [file dirname [info script]] setup.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-read_spef $::env(FLOW_SPEF)
-
-set block [ord::get_db_block]
-set out_dir $::env(FLOW_OUT)
-set report_dir $out_dir/reports
-file mkdir $report_dir
-
 source [file join [file dirname [info script]] spare_eco.tcl]
 
 # Nets that the change joins

@@ -1,6 +1,16 @@
-# Procedures of the metal-only ECO stages that connect spare cells on a routed
-# database. The stage sets ::block, ::out_dir and ::spares (from the plan that
-# placement wrote) before it calls them.
+# Session and procedures of the connection step of a metal-only ECO on a routed
+# database with its extracted wires. A stage that connects spare cells sets
+# ::spares from the plan that placement wrote and opens ::used.
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+read_spef $::env(FLOW_SPEF)
+
+set block [ord::get_db_block]
+set out_dir $::env(FLOW_OUT)
+set report_dir $out_dir/reports
+file mkdir $report_dir
 
 # A net that the change joins, held to the cell that drives it in the layout
 # the change was planned on, so that a rebuilt database that differs stops the
