@@ -513,3 +513,30 @@ the second the review's findings on the planned repair.
      - The Interface specification (Configuration) states both.
      - None beyond the text.
 
+
+Review of the return window mend
+--------------------------------
+
+Releases 2.2 and 3.1 held every trace record out of the output stage while pops came two cycles apart, because a pop
+marked two cycles after another took over the earlier pop's count of the records ahead. The mend of releases 2.3 and
+3.2 changes the count's select in the formatter and nothing of the architecture: no unit, memory, clock, port, budget
+or floorplan item changes, and the layouts keep every cell. So no review of a planned change was held. The mend was
+worked through cycle by cycle against the return queue's rules (Specification, Return window), and it stands on the
+runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Light trace on tags 4 and 9 with a push and a pop on tag 17 every 2 cycles: no trace record was offered while
+       the pops went on, and 1,151 of 1,200 words were dropped (1,159 on release 3.1). One core's push and pop at every
+       edge beside its own trace dropped most of its words too.
+     - high
+     - Each pop counts the records ahead of it from its own mark; the count's select is return_valid, and window_open
+       goes (Specification, Release 2.3 and 3.2).
+     - pop_pairs (in the returns runs), eight patterns of pops; fails on release 2.2's and 3.1's RTL (``make
+       window-bench-release``). Equivalence of the ECO's netlist with the patched RTL (``make window-equivalence``).

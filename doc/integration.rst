@@ -197,6 +197,17 @@ their sets into ``build/1ghz_lp/views`` and ``build/40core/views`` as before. Fo
 * The timing models, mode SDCs, OCC programming table, netlist, SPEF and GDS are new layouts' and must be taken whole,
   and the mean clock arrivals moved (Clocks).
 
+Releases 2.3 and 3.2 mend the return window of releases 2.2 and 3.1 by a metal-only ECO (Specification, Release 2.3
+and 3.2), and ``make handoff`` writes their sets into the same folders. For the chip top they change these:
+
+* They drop into release 2.2's and 3.1's places: cells, clock tree, pins, outline and the masks from V5 (release 2.3)
+  and V7 (release 3.2) up are those releases', held by the sign-off's frozen check. The mean clock arrivals, the
+  workload power and the IR drop are release 2.2's and 3.1's.
+* The image-walk block may pop at any spacing that the Interface specification allows. Releases 2.2 and 3.1 held
+  every trace record back while pops came two cycles apart, and their queues then dropped light trace; pops on
+  consecutive edges still take the whole port while they last, as in every release.
+* The netlist, SPEF, GDS and timing models are the ECO layout's and replace release 2.2's and 3.1's whole.
+
 Pin wires and the models
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

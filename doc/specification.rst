@@ -1238,7 +1238,7 @@ specification allows: the port rate with dense trace on as few as two cores of e
 pauses (Output handshake), at most three records ahead of a return from its pop mark (Return reserve), a restart after
 a disable (Configuration), and a status record of its own for each request while the output buffer is not full
 (Configuration). The same code stands in every release from 1.0, so releases 1.0 to 2.0 carry the same four defects
-(README). make builds the repaired releases with ``LAYOUT_SET=1ghz_lp`` and ``LAYOUT_SET=40core``.
+(README). make builds their layouts as the base of releases 2.3 and 3.2 (Release 2.3 and 3.2).
 
 Output buffer
 ~~~~~~~~~~~~~
@@ -1272,13 +1272,22 @@ Return window
 ~~~~~~~~~~~~~
 
 A pop's record reaches the return queue two edges after the mark register takes the pop, at the end of the stack read.
-In those two cycles the formatter counts the records ahead of the pop from the mark: those that the output register,
-its skid and a landing buffer read hold, and every trace record that enters the output stage after it. A trace record
-may enter only while fewer than three stand ahead, so at most three are sent before the return. Overlapping pops share
-the count of the first, which can only count too many. Once the record is in the return queue, the queue is served
-ahead of everything, and a buffer read may issue beside the push that empties it, so that a return costs the port one
-cycle, as the plan's margin assumes. The pop latency is unchanged: the return is queued at the second edge after the
-mark and rec_valid rises with it at the third at the earliest.
+In those two cycles the formatter counts the records ahead of the pop from its own mark: those that the output
+register, its skid and a landing buffer read hold, and every trace record that enters the output stage after it. A
+trace record may enter only while fewer than three stand ahead, so at most three are sent before the return. In the
+mark cycle the count is read from the output stage, and ``ahead_count`` carries it, with a record that enters beside
+it, into the second cycle, in which ``return_valid`` selects it. Records of an earlier pop that have left the port are
+not ahead of a later one, so with a pop every second cycle each return takes one output record and the trace the other.
+
+A pop marked in the second cycle of the pop before needs no count of its own, and gets none. The output stage holds
+three records ahead of it only when no record can enter anyway (three in the stage, or two and a landing read), and in
+its own second cycle the earlier pop's record waits in the return queue beside the arriving one, which keeps trace out.
+Once a record is in the return queue, the queue is served ahead of everything, and a buffer read may issue beside the
+push that empties it, so that a return costs the port one cycle, as the plan's margin assumes. Pops on consecutive
+edges therefore take the whole port for as long as they last. The pop latency is unchanged: the return is queued at the
+second edge after the mark and rec_valid rises with it at the third at the earliest. Releases 2.2 and 3.1 selected the
+count with a register of the window (``window_open``, a pop mark or record in the cycle before), so a pop two cycles
+after another took over the earlier pop's count, which never falls (Release 2.3 and 3.2).
 
 Restart after a disable
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1406,3 +1415,101 @@ clk_core are registers in both, of the formatter's return entries (release 2.2) 
 pin is among the latest any more. Release 3.1's clock skew by the sign-off's measure rose from 55.3 to 73.6 ps, under
 the 80 ps limit, and its own clock report gives 55.8 ps (func clk_core, from a lane 0 control register at 246.6 ps to
 the OCC's window flops at 302.4 ps).
+
+Release 2.3 and 3.2: the return window mended
+---------------------------------------------
+
+Releases 2.3 and 3.2 are releases 2.2 and 3.1 with one RTL change (``repair/window.patch``, applied after release
+2.2's patches), made on their layouts by a metal-only ECO, and signed off again with the same locked limits. In
+releases 2.2 and 3.1 a pop marked two cycles after another took over the earlier pop's count of the records ahead,
+which never falls, so with a pop every second cycle no trace record entered the output stage for as long as the pops
+went on. The count's select is now ``return_valid``, and the register that held it goes (Return window). make builds
+the releases with ``LAYOUT_SET=1ghz_lp`` and ``LAYOUT_SET=40core``: release 2.2's and 3.1's layouts from their own RTL
+in ``base_src``, then the ECO (``scripts/window.mk``, ``flow/eco_window.tcl``).
+
+ECO
+~~~
+
+The change is one select and needs no new cell. In both synthesized netlists the gates that read the select
+register's output (``window_open``, QN) can read the complement of ``return_valid`` instead, which release 2.2's
+layout has on an INVx2 output and release 3.1's on an AND2 of the two stacks' ``result_valid`` outputs. The ECO moves
+those four loads to that net. The register stays in its scan chain, where its output still drives the next flop's scan
+input, and no logic reads it any more. Both nets are routed again in a copy of the layout where every other net's wires
+are fixed, on M1 to M4, and spliced back. Their old wires reached M5 (release 2.2) and M7 (release 3.1), so the masks
+from V5 and V7 up are unchanged. No cell is placed, moved or resized, and the clock tree, the fill and the pins stay as
+they were, which the sign-off's frozen check holds against release 2.2's and 3.1's layouts.
+
+The same pin moves on release 2.2's and 3.1's synthesized netlists (``scripts/netlist_eco.py``) give the releases'
+netlists, which the sign-off proves the layouts against. Release 3.1's synthesized netlist has no net for the
+complement of ``return_valid``, so there the inverter that read ``window_open`` reads ``return_valid`` and its readers
+and those of ``window_open`` change places. ``make window-equivalence`` proves the ECO's netlist equal to the patched
+RTL, and ``make window-compare`` holds the registers' next states of both netlists to a synthesis of the patched RTL
+on 65,536 random patterns (the layout from before the ECO fails that on ``ahead_count``). The flow's timer puts the
+worst setup path through the new reader net at 47.2 ps in release 2.3 and 40.0 ps in release 3.2, above each layout's
+worst path (29.3 and 8.7 ps by that timer).
+
+Bench
+~~~~~
+
+The test pop_pairs runs at the end of the returns runs, after return_wait, in eight patterns at 1.0 ns: light trace
+on tags 4 and 9 (a word at every second clk_rx edge on each) with a push and a pop on tag 17 every 2 cycles, one
+core's IP stream (a full and a compressed IP packet per three words) with the same core's push and pop at every edge,
+pops every 3 and every 4 cycles, gaps drawn from 1 to 9 and from 1 to 3 cycles, runs of 18 pops on consecutive edges,
+and pops at gaps of 2 to 9 cycles while the backlog of a 200-cycle rec_ready pause drains. For each pattern it checks
+every record against the model, dropped_words 0, at most 3 records taken ahead of each return-path record from its
+mark (earlier pops' return-path records not counted), and the pop latency. ``make window-bench-release`` runs it alone
+on release 2.2's or 3.1's RTL, where it fails in the first pattern with 1,151 and 1,159 words dropped. Release 2.3's
+bench runs returns seed 13 in place of seed 21, which no longer caught lane 1's update_step mutant with the patched
+formatter.
+
+Results
+~~~~~~~
+
+Measured by the sign-off on runs release_2_3 and release_3_2, against runs record_2_2 and record_3_1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 2.3
+     - Release 3.1
+     - Release 3.2
+   * - Setup at SS, func / shift (ps)
+     - +37.2 / +692.5
+     - +37.2 / +692.5
+     - +20.8 / +649.8
+     - +20.8 / +649.8
+   * - Hold at FF / SS (ps)
+     - +3.98 / +19.8
+     - +3.98 / +19.8
+     - +4.30 / +16.2
+     - +4.30 / +16.2
+   * - Clock skew, sign-off's measure (ps)
+     - 62.3
+     - 62.3
+     - 73.6
+     - 73.6
+   * - Workload power (mW), static IR drop
+     - 68.29, 1.15%
+     - 68.29, 1.15%
+     - 72.66, 1.12%
+     - 72.66, 1.12%
+   * - Placed cells, synthesized cells
+     - 54,395, 46,080
+     - 54,395, 46,080
+     - 57,043, 49,011
+     - 57,043, 49,011
+   * - Wire length (um)
+     - 560,746
+     - 560,750
+     - 577,384
+     - 577,396
+   * - Mutant draws, all / control
+     - 93.3% / 90%
+     - 93.3% / 90%
+     - 96.7% / 90%
+     - 93.3% / 90%
+
+The two nets routed again add 4 um of wire in release 2.3 and 12 um in release 3.2. Release 3.2's draw keeps one more
+survivor than release 3.1's, lane 0's packer slot mutant, which release 3.1's draw had killed (``tb/pending``).

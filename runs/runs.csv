@@ -72,3 +72,9 @@ release_2_2b (release sign-off of 3a4615b with --release and --record; every own
 record_2_2 (sign-off with --record of release 2.2's layout b51ca0ae on a clean checkout of 25c7c36; SIGNOFF PASS 29; survivor 102 found),sign-off,37.2,0.0,4.0,0,0,19866
 record_3_1 (sign-off with --record of release 3.1's layout 3686b340 on a clean checkout of 189c85e, after every own check passed on 25c7c36 with the same layout; SIGNOFF PASS 29),sign-off,20.8,0.0,4.3,0,0,21912
 release_2_2c (release sign-off of 5d6d51f with --release, release 2.2; SIGNOFF PASS 30; every own check passed; make exit 0 in 55 min; same layout as record_2_2; returns seed 21 catches the update_step mutant),sign-off,37.2,0.0,4.0,0,0,19866
+eco_held_count (count per pop with the select from the pop mark; three spare cells on release 2.2's layout; setup through the new select -6.2 ps by the flow's timer; not kept),eco,-6.2,not kept,5.0,0,0,not kept
+eco_rv_2_3 (select return_valid; window_open's four readers moved to !return_valid on release 2.2's layout; 2 nets routed again; layout 423e478b),eco,29.3,0.0,5.0,0,0,not kept
+eco_rv_3_2 (the same on release 3.1's layout; 2 nets routed again; layout 02727283),eco,8.7,0.0,5.4,0,0,not kept
+trial_2_3 (sign-off of layout 423e478b with a fresh synthesis of the patched RTL as the netlist; SIGNOFF PASS 30; 46,684 synthesized cells; update_step survivor),sign-off,37.2,0.0,4.0,0,0,19866
+trial_3_2 (sign-off of layout 02727283 with a fresh synthesis of the patched RTL as the netlist; SIGNOFF PASS 30; packer slot survivor),sign-off,20.8,0.0,4.3,0,0,21912
+release_2_3 (release sign-off of db76f38 with --release, release 2.3; SIGNOFF PASS 30; every own check passed; make exit 0 in 96 min beside other runs; layout 423e478b),sign-off,37.2,0.0,4.0,0,0,19866
