@@ -81,8 +81,14 @@ sign-off's last lines were::
 
 Its mutant draws scored 93.3% and 90%, with lane 1's update_step mutant caught by returns seed 13.
 
-Run release_3_2, a clean checkout of commit 01f1889 with ``make signoff SIGNOFF_SETS=40core SIGNOFF_ARGS=--release``, had not
-ended at this commit.
+Run release_3_2: a clean checkout of commit 01f1889 beside the current locked files, ``make signoff SIGNOFF_SETS=40core
+SIGNOFF_ARGS=--release``, 88 minutes beside release 2.3's run. Every own check passed (29), and the sign-off's last
+lines were::
+
+    figures: bench_port_gbps=5 bench_dropped_words=0 bench_cycles=20480 synth_cells=49011 die_area_um2=39124 core_area_um2=38273 cell_area_um2=9994.1 wire_length_um=5.774e+05 power_mw=72.656 period_ns=1 setup_slack_ns=0.020845 hold_slack_ns=0.004297 ...
+    SIGNOFF PASS nisqually_ptd_40core: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its mutant draws scored 93.3% and 90%; lane 0's packer slot mutant survived, as in the trial.
 
 Release 2.3 against release 2.2 (run record_2_2), and release 3.2 against release 3.1 (run record_3_1):
 

@@ -78,3 +78,4 @@ eco_rv_3_2 (the same on release 3.1's layout; 2 nets routed again; layout 027272
 trial_2_3 (sign-off of layout 423e478b with a fresh synthesis of the patched RTL as the netlist; SIGNOFF PASS 30; 46,684 synthesized cells; update_step survivor),sign-off,37.2,0.0,4.0,0,0,19866
 trial_3_2 (sign-off of layout 02727283 with a fresh synthesis of the patched RTL as the netlist; SIGNOFF PASS 30; packer slot survivor),sign-off,20.8,0.0,4.3,0,0,21912
 release_2_3 (release sign-off of db76f38 with --release, release 2.3; SIGNOFF PASS 30; every own check passed; make exit 0 in 96 min beside other runs; layout 423e478b),sign-off,37.2,0.0,4.0,0,0,19866
+release_3_2 (release sign-off of 01f1889 with --release, release 3.2; SIGNOFF PASS 30; every own check passed; make exit 0 in 88 min beside release 2.3's run; layout 02727283; packer slot survivor),sign-off,20.8,0.0,4.3,0,0,21912

@@ -42,8 +42,11 @@ Release 2.3 is signed off on run release_2_3: on a clean checkout of commit db76
 make built release 2.2's layout byte for byte as released (DEF MD5 b51ca0ae...) and the ECO on it (DEF MD5
 423e478b300f59fc073501f7a713e43f), every own check of the layout passed, the ECO's four among them, and `make signoff
 SIGNOFF_SETS=1ghz_lp SIGNOFF_ARGS=--release` gave SIGNOFF PASS, 30 passed, in 96 minutes beside other runs.
-Release 3.2's release run (release_3_2, a clean checkout of commit 01f1889) had not ended at this commit. Commits after db76f38 change the ECO connection scripts' set-up, which rebuilds all three ECO layouts
-byte for byte, `tb/pending`, the README, `doc/`, `runs/` and the pictures. Every figure of the sign-off is release
+Release 3.2 is signed off on run release_3_2: on a clean checkout of commit 01f1889, make built release 3.1's layout
+byte for byte as released (DEF MD5 3686b340...) and the ECO on it (DEF MD5 02727283373698e3c9bee9f6e04ad9b0), every
+own check passed, and `make signoff SIGNOFF_SETS=40core SIGNOFF_ARGS=--release` gave SIGNOFF PASS, 30 passed, in 88
+minutes beside release 2.3's run. Commits after db76f38 change the ECO connection scripts' set-up, which rebuilds all
+three ECO layouts byte for byte, `tb/pending`, the README, `doc/`, `runs/` and the pictures. Every figure of the sign-off is release
 2.2's and 3.1's but the wire length, 4 and 12 um longer, and release 3.2's mutant draw (Open items).
 
 **Releases 2.2 and 3.1** repair releases 2.1 and 3.0. Four defects, each with input that the Interface specification
