@@ -83,11 +83,13 @@ check-corridor-test: $(PLACED_DEF) | $(LOGS)
 DERIVATIVE_DIE_UM = $(shell sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(FINAL_DEF) | \
 	awk '{ printf "%.3f %.3f", $$1 / 1000, $$2 / 1000 }')
 
-# The own checks that only release 3.0 has, beside those of every layout. Its
-# RTL patch changes only the top's core count, so release 2.1's wrapper proofs
-# stand for its wrappers, and release 2.0's proofs on the lane and dispatcher
-# files, which it keeps unchanged, are run for its two lane survivors and the
-# saturation of discarded_words. Those proofs take the lane at its default of
-# 16 cores per lane.
+# The own checks that only the derivative has, beside those of every layout.
+# Its RTL patch changes only the top's core count, so release 2.1's wrapper
+# proofs stand for its wrappers, and release 2.0's proofs on the lane and
+# dispatcher files are run for its two lane survivors and the saturation of
+# discarded_words, on release 2.0's lane at 16 cores per lane.
+# derivative-slot-proof proves the slot survivor on release 3.2's own lane at
+# 20 cores per lane.
 DERIVATIVE_OWN_CHECKS := derivative-pins-check derivative-pins-check-test check-corridor-test leakage-by-vt leakage-by-vt-test \
-	reset-x-gates-test power-report power-report-test wrapper-proofs saturation-proof slot-mutant-proof grade-mutant-proof
+	reset-x-gates-test power-report power-report-test wrapper-proofs saturation-proof slot-mutant-proof grade-mutant-proof \
+	derivative-slot-proof

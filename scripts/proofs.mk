@@ -1,4 +1,4 @@
-# Formal proofs on the 1 GHz grade's RTL, each with a control copy that must fail.
+# Formal proofs on the 1 GHz grade's RTL and on release 3.2's lane, each with a control copy that must fail.
 # The .sby files in tests/proofs name the paths below, relative to the top of the checkout.
 
 PROOF_DIR := $(GRADE)/proofs
@@ -72,4 +72,25 @@ $(SLOT_MUTANT_DIR)/ptd_lane_mutant.v: $(GRADE_SRC)/applied scripts/proof_copy.py
 
 $(SLOT_MUTANT_DIR)/ptd_lane_control.v: $(GRADE_SRC)/applied scripts/proof_copy.py
 	python3 scripts/proof_copy.py --rtl $(GRADE_SRC)/rtl/ptd_lane.v --out $@ --gates 6 \
+		--rename ptd_lane ptd_lane_mutant --replace "$(SLOT_SUM)" "((offset[14:12] + 3'd1) & 3'b101) == z[2:0]"
+
+# The same mutant on release 3.2's lane at the derivative's 20 cores per lane,
+# the lane that the sign-off's draw of release 3.2 mutates; the lane file is
+# release 2.2's repaired one, and the miter takes the core count from the .sby
+DERIVATIVE_SLOT_DIR := $(DERIVATIVE)/proofs/slot_mutant
+DERIVATIVE_SLOT_COPIES := $(addprefix $(DERIVATIVE_SLOT_DIR)/,ptd_lane.v ptd_lane_mutant.v ptd_lane_control.v)
+
+.PHONY: derivative-slot-proof
+derivative-slot-proof: $(DERIVATIVE_SLOT_COPIES) tests/proofs/lane_slot_mutant_40core.sby tests/proofs/lane_slot_miter.sv
+	$(call proof_pair,derivative-slot-proof,tests/proofs/lane_slot_mutant_40core.sby,$(DERIVATIVE_SLOT_DIR))
+
+$(DERIVATIVE_SLOT_DIR)/ptd_lane.v: $(DERIVATIVE_SRC)/rtl_applied scripts/proof_copy.py
+	python3 scripts/proof_copy.py --rtl $(DERIVATIVE_SRC)/rtl/ptd_lane.v --out $@ --gates 6
+
+$(DERIVATIVE_SLOT_DIR)/ptd_lane_mutant.v: $(DERIVATIVE_SRC)/rtl_applied scripts/proof_copy.py
+	python3 scripts/proof_copy.py --rtl $(DERIVATIVE_SRC)/rtl/ptd_lane.v --out $@ --gates 6 \
+		--rename ptd_lane ptd_lane_mutant --replace "$(SLOT_SUM)" "((offset[14:12] + 3'd1) & 3'b011) == z[2:0]"
+
+$(DERIVATIVE_SLOT_DIR)/ptd_lane_control.v: $(DERIVATIVE_SRC)/rtl_applied scripts/proof_copy.py
+	python3 scripts/proof_copy.py --rtl $(DERIVATIVE_SRC)/rtl/ptd_lane.v --out $@ --gates 6 \
 		--rename ptd_lane ptd_lane_mutant --replace "$(SLOT_SUM)" "((offset[14:12] + 3'd1) & 3'b101) == z[2:0]"

@@ -1,4 +1,9 @@
 // Miter of lane 0 against its copy with the slot-placement mutant, with the invariants that make it inductive
+// SLOT_CORES sets the lane's cores: 16 unless the proof's script defines it (20 for the 40-core derivative)
+
+`ifndef SLOT_CORES
+`define SLOT_CORES 16
+`endif
 
 `define LANE_STATE(lane) { \
     lane.request_valid, lane.request_core, lane.last_core, lane.landing_core, lane.buffer_count, \
@@ -24,13 +29,15 @@ module lane_slot_miter (
     input         clk,
     input         reset,
     input         scan_enable,
-    input  [15:0] queue_ready,
+    input  [`SLOT_CORES-1:0] queue_ready,
     input         read_grant,
     input  [63:0] read_data,
     input  [1:0]  read_kind,
     input         hold
 );
 
+    localparam       C           = `SLOT_CORES;
+    localparam       CB          = $clog2(C);
     localparam [1:0] EVENT_IP    = 2'd1;
     localparam [1:0] KIND_CONFIG = 2'd1;
 
@@ -44,8 +51,8 @@ module lane_slot_miter (
 
     // Lane 0 and the mutant copy on the same inputs
     wire       mutant_request;
-    wire [3:0] gold_core;
-    wire [3:0] mutant_core;
+    wire [CB-1:0] gold_core;
+    wire [CB-1:0] mutant_core;
     wire [2:0] gold_count;
     wire [2:0] mutant_count;
     wire [319:0] gold_slots;
@@ -56,7 +63,7 @@ module lane_slot_miter (
     wire [2:0] mutant_errors;
 
     ptd_lane #(
-        .CORES_PER_LANE (16),
+        .CORES_PER_LANE (C),
         .LANE           (0)
     ) gold (
         .clk           (clk),
@@ -77,7 +84,7 @@ module lane_slot_miter (
     );
 
     ptd_lane_mutant #(
-        .CORES_PER_LANE (16),
+        .CORES_PER_LANE (C),
         .LANE           (0)
     ) mutant (
         .clk           (clk),
