@@ -1512,4 +1512,7 @@ Measured by the sign-off on runs release_2_3 and release_3_2, against runs recor
      - 93.3% / 90%
 
 The two nets routed again add 4 um of wire in release 2.3 and 12 um in release 3.2. Release 3.2's draw keeps one more
-survivor than release 3.1's, lane 0's packer slot mutant, which release 3.1's draw had killed (``tb/pending``).
+survivor than release 3.1's: lane 0's packer slot mutant, which both draws hold. The sign-off proved it equivalent in
+release 3.1's draw and drew another in its place; in release 3.2's its proof of it ended without a verdict. ``make
+derivative-slot-proof`` proves the mutated lane equal to release 3.2's at 20 cores per lane, so no bench can catch it
+(``tb/pending``).

@@ -127,6 +127,46 @@ Release 2.3 against release 2.2 (run record_2_2), and release 3.2 against releas
      - 93.3% / 90%
 
 Not run: a sign-off with ``--record`` of either layout, so the record rows are release 2.2's and 3.1's, which both
-release runs matched within the record check's bounds. The packer slot mutant that release 3.2's draw keeps got no
-better test.
+release runs matched within the record check's bounds.
+
+Release 3.2's packer slot survivor
+----------------------------------
+
+Release 3.2's draw keeps lane 0's packer slot mutant (bit 2 of ``offset[14:12] + 3'd1`` held at 0 in the slot
+placement of ``ptd_lane.v``), which release 3.1's draw does not count. Runs on 2026-12-27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What was run
+     - Result
+   * - mut28_rtl_3_1, mut28_rtl_3_2
+     - copies of release 3.1's and 3.2's RTL with the mutation on all five slots and a print where it could act (event
+       record wide at slot offset 3 or more), each against its own release's bench, all twelve runs of its design file
+     - all 24 runs pass; the print never fires, so no run reaches the state that the mutation changes
+   * - mutants_3_1
+     - ``signoff run signoff/nisqually_ptd_40core.toml --only design,bench,mutants`` on a worktree of commit
+       5d6d51f with an empty build folder (release 3.1's sources)
+     - 96.7% and 90%; mutant 28 is the same mutation, marked equivalent by the sign-off's proof ("3 others proved
+       equivalent"), and another was drawn for it
+   * - mutants_3_2, mutants_3_2_patience
+     - the same on release 3.2's sources, once as configured and once from a scratch configuration with patience = 3
+     - 93.3% and 90% both times; mutant 28 survived, its proof log empty in both, so patience does not reach that proof
+   * - derivative_slot_proof
+     - ``make derivative-slot-proof``: the slot proof of ``make slot-mutant-proof`` on release 3.2's lane at 20 cores per
+       lane, the miter at 20 (queue_ready 20 bits wide in the proof's model)
+     - proof PASS by k-induction in 269 s, control (bit 1 held at 0) FAIL in the base case in 96 s
+
+The mutant is equivalent, on release 3.2's lane as on release 2.0's, so no bench can catch it, and release 3.2's draw
+counts it only because the sign-off's proof of it ended without a verdict. ``make derivative-slot-proof`` is one of
+the derivative's own checks from commit 6ccb96a on; run release_3_2 predates it.
+
+Landing
+-------
+
+The first landing of this work (commit db04fad) failed CI in one job, repair_bench: the build of pop_pairs' bench on
+release 2.2's RTL stopped with ``fatal error: cannot write PCH file: No space left on device``, and the job failed, as
+a build that can't run must. The machine's disk had filled with build folders of earlier runs; they were removed. The
+other eleven jobs passed.
 

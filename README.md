@@ -300,7 +300,7 @@ reset-x-gates-test` are its own checks, and `make repair-bench-release-2-1` and 
 the repair's four tests on the RTL of releases 2.1 and 3.0, where each must fail (`make repair-bench-fail` takes any
 other RTL). Release 3.2 (release 3.0 with the repair and the mended return window) builds with `LAYOUT_SET=40core`
 into `build/40core/` (`make derivative-source` writes its patched copy, the RTL and the bench apart, and `make
-low-power-layout` runs its flow to the final layout); `make derivative-pins-check`, `make check-corridor-test` and the
+low-power-layout` runs its flow to the final layout); `make derivative-pins-check`, `make check-corridor-test`, `make derivative-slot-proof` and the
 bench targets of `scripts/derivative_bench.mk` are its own. In both sets the layout of release 2.2 or 3.1 is built
 from its own RTL in `base_src`, and `make window-layout` runs the ECO on it into `flow_cts/window/`, with the changed
 synthesized netlist beside it; `make window-equivalence`, `make window-compare`, `make window-compare-test` and `make
@@ -318,9 +318,10 @@ releases 2.1, 3.0, 2.2 and 3.1 hold for those releases as released.
   window's defect that releases 2.3 and 3.2 mend (Status).
 - The return window's mend was to leave every figure stated before as it was or better. Two moved: the wire length, by
   4 um in release 2.3 (560,750 against 560,746 um) and 12 um in release 3.2 (577,396 against 577,384 um), from the two
-  nets routed again, and release 3.2's mutant draw, 93.3% of all against release 3.1's 96.7%, since lane 0's packer
-  slot mutant, which release 3.1's draw killed, survives release 3.2's bench; no better test for it was written
-  (`tb/pending`). Every timing, power, IR, clock and cell figure is release 2.2's and 3.1's (Specification, Release
+  nets routed again, and release 3.2's mutant draw, 93.3% of all against release 3.1's 96.7%. The difference is lane
+  0's packer slot mutant, which both draws hold: in release 3.1's the sign-off proved it equivalent and drew another,
+  in release 3.2's its proof of it ended without a verdict, so it counts as a survivor. It is equivalent, so no test
+  can catch it: `make derivative-slot-proof` proves it equal on release 3.2's lane at 20 cores per lane (`tb/pending`). Every timing, power, IR, clock and cell figure is release 2.2's and 3.1's (Specification, Release
   2.3 and 3.2, Results). Release 2.3's bench runs returns seed 13 in place of seed 21 to keep lane 1's update_step
   mutant caught.
 - pop_pairs can break the 3-ahead rule only in its last pattern, which holds rec_ready low; only three of its eight
@@ -348,8 +349,9 @@ releases 2.1, 3.0, 2.2 and 3.1 hold for those releases as released.
   pauses it was run by hand (runs, Releases 2.2 and 3.1).
 - make's proofs of the two lane survivors (`make slot-mutant-proof`, `make grade-mutant-proof`) and of the saturation of
   discarded_words read release 2.0's lane and dispatcher, which the repair changed (the restart entry). Both lane
-  proofs passed by hand on release 2.2's lane at 16 cores per lane, and none was run on release 3.1's lane at 20 or on
-  the repaired dispatcher (`tb/pending`).
+  proofs passed by hand on release 2.2's lane at 16 cores per lane. `make derivative-slot-proof` proves the slot
+  survivor on release 3.2's lane at 20 cores per lane (the lane file of releases 2.2 to 3.2); the continue_end proof was
+  not run at 20, and no proof was run on the repaired dispatcher (`tb/pending`).
 - Release 3.1 has no sign-off run with `--release`; its record run is the sign-off of its layout. A run with
   `--release --record` (release_2_2b) is refused by the sign-off, which ran nothing then. The record rows of releases
   2.3 and 3.2 in `runs/signoff.csv` are still release 2.2's and 3.1's (runs record_2_2 and record_3_1), which the
