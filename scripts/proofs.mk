@@ -63,16 +63,20 @@ SLOT_COPIES := $(addprefix $(SLOT_MUTANT_DIR)/,ptd_lane.v ptd_lane_mutant.v ptd_
 slot-mutant-proof: $(SLOT_COPIES) tests/proofs/lane_slot_mutant.sby tests/proofs/lane_slot_miter.sv
 	$(call proof_pair,slot-mutant-proof,tests/proofs/lane_slot_mutant.sby,$(SLOT_MUTANT_DIR))
 
-$(SLOT_MUTANT_DIR)/ptd_lane.v: $(GRADE_SRC)/applied scripts/proof_copy.py
-	python3 scripts/proof_copy.py --rtl $(GRADE_SRC)/rtl/ptd_lane.v --out $@ --gates 6
+# $(call slot_copies,FOLDER,SOURCE,STAMP): lane 0 of SOURCE/rtl in FOLDER, with its mutant and control copies
+define slot_copies
+$(1)/ptd_lane.v: $(3) scripts/proof_copy.py
+	python3 scripts/proof_copy.py --rtl $(2)/rtl/ptd_lane.v --out $$@ --gates 6
 
-$(SLOT_MUTANT_DIR)/ptd_lane_mutant.v: $(GRADE_SRC)/applied scripts/proof_copy.py
-	python3 scripts/proof_copy.py --rtl $(GRADE_SRC)/rtl/ptd_lane.v --out $@ --gates 6 \
-		--rename ptd_lane ptd_lane_mutant --replace "$(SLOT_SUM)" "((offset[14:12] + 3'd1) & 3'b011) == z[2:0]"
+$(1)/ptd_lane_mutant.v: $(3) scripts/proof_copy.py
+	python3 scripts/proof_copy.py --rtl $(2)/rtl/ptd_lane.v --out $$@ --gates 6 \
+		--rename ptd_lane ptd_lane_mutant --replace "$$(SLOT_SUM)" "((offset[14:12] + 3'd1) & 3'b011) == z[2:0]"
 
-$(SLOT_MUTANT_DIR)/ptd_lane_control.v: $(GRADE_SRC)/applied scripts/proof_copy.py
-	python3 scripts/proof_copy.py --rtl $(GRADE_SRC)/rtl/ptd_lane.v --out $@ --gates 6 \
-		--rename ptd_lane ptd_lane_mutant --replace "$(SLOT_SUM)" "((offset[14:12] + 3'd1) & 3'b101) == z[2:0]"
+$(1)/ptd_lane_control.v: $(3) scripts/proof_copy.py
+	python3 scripts/proof_copy.py --rtl $(2)/rtl/ptd_lane.v --out $$@ --gates 6 \
+		--rename ptd_lane ptd_lane_mutant --replace "$$(SLOT_SUM)" "((offset[14:12] + 3'd1) & 3'b101) == z[2:0]"
+endef
+$(eval $(call slot_copies,$(SLOT_MUTANT_DIR),$(GRADE_SRC),$(GRADE_SRC)/applied))
 
 # The same mutant on release 3.2's lane at the derivative's 20 cores per lane,
 # the lane that the sign-off's draw of release 3.2 mutates; the lane file is
@@ -84,13 +88,4 @@ DERIVATIVE_SLOT_COPIES := $(addprefix $(DERIVATIVE_SLOT_DIR)/,ptd_lane.v ptd_lan
 derivative-slot-proof: $(DERIVATIVE_SLOT_COPIES) tests/proofs/lane_slot_mutant_40core.sby tests/proofs/lane_slot_miter.sv
 	$(call proof_pair,derivative-slot-proof,tests/proofs/lane_slot_mutant_40core.sby,$(DERIVATIVE_SLOT_DIR))
 
-$(DERIVATIVE_SLOT_DIR)/ptd_lane.v: $(DERIVATIVE_SRC)/rtl_applied scripts/proof_copy.py
-	python3 scripts/proof_copy.py --rtl $(DERIVATIVE_SRC)/rtl/ptd_lane.v --out $@ --gates 6
-
-$(DERIVATIVE_SLOT_DIR)/ptd_lane_mutant.v: $(DERIVATIVE_SRC)/rtl_applied scripts/proof_copy.py
-	python3 scripts/proof_copy.py --rtl $(DERIVATIVE_SRC)/rtl/ptd_lane.v --out $@ --gates 6 \
-		--rename ptd_lane ptd_lane_mutant --replace "$(SLOT_SUM)" "((offset[14:12] + 3'd1) & 3'b011) == z[2:0]"
-
-$(DERIVATIVE_SLOT_DIR)/ptd_lane_control.v: $(DERIVATIVE_SRC)/rtl_applied scripts/proof_copy.py
-	python3 scripts/proof_copy.py --rtl $(DERIVATIVE_SRC)/rtl/ptd_lane.v --out $@ --gates 6 \
-		--rename ptd_lane ptd_lane_mutant --replace "$(SLOT_SUM)" "((offset[14:12] + 3'd1) & 3'b101) == z[2:0]"
+$(eval $(call slot_copies,$(DERIVATIVE_SLOT_DIR),$(DERIVATIVE_SRC),$(DERIVATIVE_SRC)/rtl_applied))
