@@ -73,6 +73,12 @@ wrapper_started=$SECONDS
 make LAYOUT_SET=1ghz_lp wrapper-proofs > build/ci/wrapper_proofs.log 2>&1 &
 wrapper_job=$!
 
+# Lane 0's packer slot mutant proved equal on release 2.0's lane and on release
+# 3.2's at 20 cores per lane, each with its failing control
+slot_proof_started=$SECONDS
+{ make slot-mutant-proof && make derivative-slot-proof; } > build/ci/slot_proofs.log 2>&1 &
+slot_proof_job=$!
+
 # The repair's four bench tests, each alone, on release 2.1's and 3.0's RTL from
 # before the repair, and pop_pairs on release 2.2's and 3.1's, where each must
 # fail with its own line
@@ -115,6 +121,9 @@ report signoff_function_1ghz $? $((SECONDS - started))
 
 wait "$wrapper_job"
 report wrapper_proofs $? $((SECONDS - wrapper_started))
+
+wait "$slot_proof_job"
+report slot_proofs $? $((SECONDS - slot_proof_started))
 
 wait "$repair_bench_job"
 report repair_bench $? $((SECONDS - repair_bench_started))

@@ -214,7 +214,8 @@ the grade's pin table against release 1.2's layout, and the grade's reset seed w
 release 1.2 RTL. For release 2.3 it runs the sign-off of its sources (lock, design, the bench at 1.0 ns, coverage,
 mutants) and the wrapper proofs with their failing controls, for release 3.2 the sign-off of its sources with the
 bench at 40 cores, the repair's four tests alone on the RTL of releases 2.1 and 3.0, and pop_pairs alone on the RTL of
-releases 2.2 and 3.1, where each must fail with its own line. It closes with a line `N passed, N failed`. On a clean checkout of commit db76f38 with an empty HOME it gave 12 passed, 0 failed, in 50
+releases 2.2 and 3.1, where each must fail with its own line. The proof of lane 0's packer slot mutant runs on release
+2.0's lane and on release 3.2's at 20 cores per lane, each with its failing control. It closes with a line `N passed, N failed`. On a clean checkout of commit db76f38 with an empty HOME it gave 12 passed, 0 failed, in 50
 minutes at the lowest priority beside the release run of release 2.3. On a clean checkout of commit ae075a5 with an empty HOME it gave 12 passed,
 0 failed, in 16 minutes on an otherwise quiet machine, and commit 25c7c36 the same in 25 minutes at the lowest priority
 beside the sign-off runs of releases 2.2 and 3.1 (a load of about 20 on 15 cores); commit 49fbb59, before the repair, gave 11 passed in 48 minutes beside release 3.0's release run, and commit
@@ -237,7 +238,7 @@ synthesis and its failing case, and pop_pairs failing on release 2.2's RTL) and 
 signoff/nisqually_ptd_1ghz_lp.toml`, and last the own checks of release 3.2's layout with those of the derivative
 (the pin order against release 2.2's layout and the corridor check, each with its failing case, the leakage by
 threshold voltage, the power report, the wrapper proofs, the reset check of its 26 macro gates, release 2.0's three
-proofs and the ECO's own) and `signoff run signoff/nisqually_ptd_40core.toml`. `SIGNOFF_SETS` picks the configurations (`base`, `eco1`,
+proofs, the slot-mutant proof on its own lane at 20 cores per lane, and the ECO's own) and `signoff run signoff/nisqually_ptd_40core.toml`. `SIGNOFF_SETS` picks the configurations (`base`, `eco1`,
 `1ghz`, `1ghz_lp`, `40core`; all five by default), and `SIGNOFF_ARGS=--release` makes it a release. The sign-off of the patched sources (bench, coverage, mutants
 of the release 1.2 configuration), release 2.1's flow and layout checks, the own checks other than those named above,
 and the DRC draws run in `make signoff` only, not in CI. From a clean checkout it took 56 minutes on run release_1_0, 68 minutes on run release_1_1, 136
