@@ -162,6 +162,16 @@ The mutant is equivalent, on release 3.2's lane as on release 2.0's, so no bench
 counts it only because the sign-off's proof of it ended without a verdict. ``make derivative-slot-proof`` is one of
 the derivative's own checks from commit 6ccb96a on; run release_3_2 predates it.
 
+Run release_3_2b: a clean checkout of commit c6597ef beside the current locked files, ``make signoff
+SIGNOFF_SETS=40core SIGNOFF_ARGS=--release``, 99 minutes beside the CI dry run below. make built release 3.1's layout
+(3686b340) and the ECO on it (02727283) again, every own check passed (30, ``derivative-slot-proof`` among them: proof
+PASS, control FAIL), and the sign-off's last line was::
+
+    SIGNOFF PASS nisqually_ptd_40core: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with every figure as on run release_3_2: setup +20.8 ps, hold at FF +4.30 ps, 72.66 mW, IR drop 1.12%, wire length
+577,396 um, mutants 93.3% and 90% ("28 of 30 caught (2 others proved equivalent, 1 set aside)").
+
 Landing
 -------
 
@@ -169,4 +179,9 @@ The first landing of this work (commit db04fad) failed CI in one job, repair_ben
 release 2.2's RTL stopped with ``fatal error: cannot write PCH file: No space left on device``, and the job failed, as
 a build that can't run must. The machine's disk had filled with build folders of earlier runs; they were removed. The
 other eleven jobs passed.
+
+CI dry run of commit 8024bc5, which adds the job slot_proofs: a clean checkout beside the current locked files, an
+empty HOME, ``bash .ci/run`` at the lowest priority beside run release_3_2b: 13 passed, 0 failed, in 48 minutes. Its
+slot_proofs job: the proof on release 2.0's lane PASS in 245 s with its control FAIL in 135 s, on release 3.2's lane
+PASS in 273 s with its control FAIL in 98 s.
 

@@ -45,7 +45,10 @@ SIGNOFF_SETS=1ghz_lp SIGNOFF_ARGS=--release` gave SIGNOFF PASS, 30 passed, in 96
 Release 3.2 is signed off on run release_3_2: on a clean checkout of commit 01f1889, make built release 3.1's layout
 byte for byte as released (DEF MD5 3686b340...) and the ECO on it (DEF MD5 02727283373698e3c9bee9f6e04ad9b0), every
 own check passed, and `make signoff SIGNOFF_SETS=40core SIGNOFF_ARGS=--release` gave SIGNOFF PASS, 30 passed, in 88
-minutes beside release 2.3's run. Commits after db76f38 change the ECO connection scripts' set-up, which rebuilds all
+minutes beside release 2.3's run. Run release_3_2b repeated that on a clean checkout of commit c6597ef, with `make
+derivative-slot-proof` among the own checks: the same layout (02727283...), all 30 own checks passed, SIGNOFF PASS, 30
+passed, make's exit 0 after 99 minutes beside a CI dry run; commits after c6597ef change the proof rules' form, which
+writes the same proof copies, the CI driver and the README. Commits after db76f38 change the ECO connection scripts' set-up, which rebuilds all
 three ECO layouts byte for byte, `tb/pending`, the README, `doc/`, `runs/` and the pictures. Every figure of the sign-off is release
 2.2's and 3.1's but the wire length, 4 and 12 um longer, and release 3.2's mutant draw (Open items).
 
@@ -215,7 +218,8 @@ release 1.2 RTL. For release 2.3 it runs the sign-off of its sources (lock, desi
 mutants) and the wrapper proofs with their failing controls, for release 3.2 the sign-off of its sources with the
 bench at 40 cores, the repair's four tests alone on the RTL of releases 2.1 and 3.0, and pop_pairs alone on the RTL of
 releases 2.2 and 3.1, where each must fail with its own line. The proof of lane 0's packer slot mutant runs on release
-2.0's lane and on release 3.2's at 20 cores per lane, each with its failing control. It closes with a line `N passed, N failed`. On a clean checkout of commit db76f38 with an empty HOME it gave 12 passed, 0 failed, in 50
+2.0's lane and on release 3.2's at 20 cores per lane, each with its failing control. It closes with a line `N passed, N failed`. On a clean checkout of commit 8024bc5 with an empty HOME it gave 13 passed,
+0 failed, in 48 minutes at the lowest priority beside run release_3_2b. On a clean checkout of commit db76f38 with an empty HOME it gave 12 passed, 0 failed, in 50
 minutes at the lowest priority beside the release run of release 2.3. On a clean checkout of commit ae075a5 with an empty HOME it gave 12 passed,
 0 failed, in 16 minutes on an otherwise quiet machine, and commit 25c7c36 the same in 25 minutes at the lowest priority
 beside the sign-off runs of releases 2.2 and 3.1 (a load of about 20 on 15 cores); commit 49fbb59, before the repair, gave 11 passed in 48 minutes beside release 3.0's release run, and commit
