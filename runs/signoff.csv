@@ -58,11 +58,11 @@ nisqually_ptd_40core,exceptions,34
 nisqually_ptd_40core,hold_slack_ns,0.004297
 nisqually_ptd_40core,max_delays_ns,3.4
 nisqually_ptd_40core,period_ns,1
-nisqually_ptd_40core,power_mw,72.6563
+nisqually_ptd_40core,power_mw,72.6564
 nisqually_ptd_40core,setup_slack_ns,0.020845
 nisqually_ptd_40core,synth_cells,49011
 nisqually_ptd_40core,timed_endpoints,94778
-nisqually_ptd_40core,wire_length_um,577384
+nisqually_ptd_40core,wire_length_um,577396
 nisqually_ptd_eco1,bench_cycles,16384
 nisqually_ptd_eco1,bench_dropped_words,0
 nisqually_ptd_eco1,bench_port_gbps,5
