@@ -1465,7 +1465,8 @@ formatter.
 Results
 ~~~~~~~
 
-Measured by the sign-off on runs release_2_3 and release_3_2, against runs record_2_2 and record_3_1:
+Measured by the sign-off on runs release_2_3 and release_3_2 (run release_3_2b gave the same), against runs record_2_2
+and record_3_1:
 
 .. list-table::
    :header-rows: 1

@@ -126,8 +126,13 @@ Release 2.3 against release 2.2 (run record_2_2), and release 3.2 against releas
      - 96.7% / 90%
      - 93.3% / 90%
 
-Not run: a sign-off with ``--record`` of either layout, so the record rows are release 2.2's and 3.1's, which both
-release runs matched within the record check's bounds.
+The record rows of both configurations come from their record runs on the release layouts, after the release runs:
+run record_3_2 (``signoff run signoff/nisqually_ptd_40core.toml --record`` on run release_3_2b's checkout brought to
+commit 8024bc5, 44 minutes) and run record_2_3 (the same for ``nisqually_ptd_1ghz_lp`` on a clean checkout of commit
+8024bc5, whose make built release 2.2's layout b51ca0ae and the ECO layout 423e478b again in 6 minutes; 40 minutes).
+Both gave SIGNOFF PASS, 29 passed, the record check not applicable while recording. Against the rows of runs record_2_2
+and record_3_1 only the wire length (560,750 and 577,396 um) and the fourth decimal of the power (68.2909 and 72.6564
+mW) changed.
 
 Release 3.2's packer slot survivor
 ----------------------------------

@@ -81,3 +81,4 @@ trial_3_2 (sign-off of layout 02727283 with a fresh synthesis of the patched RTL
 "release_3_2 (release sign-off of 01f1889 with --release, release 3.2; SIGNOFF PASS 30; every own check passed; make exit 0 in 88 min beside release 2.3's run; layout 02727283; packer slot survivor)",sign-off,20.8,0.0,4.3,0,0,21912
 "release_3_2b (release sign-off of c6597ef with --release, release 3.2, derivative-slot-proof among the own checks; SIGNOFF PASS 30; every own check passed (30); make exit 0 in 99 min beside a CI dry run; layout 02727283; packer slot survivor proved equal by the own check)",sign-off,20.8,0.0,4.3,0,0,21912
 "record_3_2 (sign-off with --record of release 3.2's layout 02727283 on run release_3_2b's checkout brought to 8024bc5, after that run's own checks on the same layout; SIGNOFF PASS 29; record rows of nisqually_ptd_40core now release 3.2's)",sign-off,20.8,0.0,4.3,0,0,21912
+"record_2_3 (sign-off with --record of release 2.3's layout 423e478b on a clean checkout of 8024bc5, whose make built release 2.2's layout b51ca0ae and the ECO again; run release_2_3 ran the own checks on the same layout; SIGNOFF PASS 29; record rows of nisqually_ptd_1ghz_lp now release 2.3's)",sign-off,37.2,0.0,4.0,0,0,19866

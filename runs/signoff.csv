@@ -42,11 +42,11 @@ nisqually_ptd_1ghz_lp,exceptions,34
 nisqually_ptd_1ghz_lp,hold_slack_ns,0.003979
 nisqually_ptd_1ghz_lp,max_delays_ns,3.4
 nisqually_ptd_1ghz_lp,period_ns,1
-nisqually_ptd_1ghz_lp,power_mw,68.2908
+nisqually_ptd_1ghz_lp,power_mw,68.2909
 nisqually_ptd_1ghz_lp,setup_slack_ns,0.037184
 nisqually_ptd_1ghz_lp,synth_cells,46080
 nisqually_ptd_1ghz_lp,timed_endpoints,86825
-nisqually_ptd_1ghz_lp,wire_length_um,560746
+nisqually_ptd_1ghz_lp,wire_length_um,560750
 nisqually_ptd_40core,bench_cycles,20480
 nisqually_ptd_40core,bench_dropped_words,0
 nisqually_ptd_40core,bench_port_gbps,5

@@ -42,15 +42,15 @@ Release 2.3 is signed off on run release_2_3: on a clean checkout of commit db76
 make built release 2.2's layout byte for byte as released (DEF MD5 b51ca0ae...) and the ECO on it (DEF MD5
 423e478b300f59fc073501f7a713e43f), every own check of the layout passed, the ECO's four among them, and `make signoff
 SIGNOFF_SETS=1ghz_lp SIGNOFF_ARGS=--release` gave SIGNOFF PASS, 30 passed, in 96 minutes beside other runs.
-Release 3.2 is signed off on run release_3_2: on a clean checkout of commit 01f1889, make built release 3.1's layout
-byte for byte as released (DEF MD5 3686b340...) and the ECO on it (DEF MD5 02727283373698e3c9bee9f6e04ad9b0), every
-own check passed, and `make signoff SIGNOFF_SETS=40core SIGNOFF_ARGS=--release` gave SIGNOFF PASS, 30 passed, in 88
-minutes beside release 2.3's run. Run release_3_2b repeated that on a clean checkout of commit c6597ef, with `make
-derivative-slot-proof` among the own checks: the same layout (02727283...), all 30 own checks passed, SIGNOFF PASS, 30
-passed, make's exit 0 after 99 minutes beside a CI dry run; commits after c6597ef change the proof rules' form, which
-writes the same proof copies, the CI driver and the README. Commits after db76f38 change the ECO connection scripts' set-up, which rebuilds all
-three ECO layouts byte for byte, `tb/pending`, the README, `doc/`, `runs/` and the pictures. Every figure of the sign-off is release
-2.2's and 3.1's but the wire length, 4 and 12 um longer, and release 3.2's mutant draw (Open items).
+Release 3.2 is signed off on run release_3_2b: on a clean checkout of commit c6597ef, make built release 3.1's layout
+byte for byte as released (DEF MD5 3686b340...) and the ECO on it (DEF MD5 02727283373698e3c9bee9f6e04ad9b0), all 30
+own checks passed, `make derivative-slot-proof` among them, and `make signoff SIGNOFF_SETS=40core
+SIGNOFF_ARGS=--release` gave SIGNOFF PASS, 30 passed, in 99 minutes beside a CI dry run. Run release_3_2, on commit
+01f1889 before that own check, had given the same. The record rows of both come from runs record_2_3 and record_3_2 on
+the same layouts. Commits after db76f38 change the ECO connection scripts' set-up, which rebuilds all three ECO
+layouts byte for byte; commits after c6597ef change the proof rules' form, which writes the same proof copies, and the
+CI driver; the rest change `tb/pending`, the README, `doc/`, `runs/` and the pictures. Every figure of the sign-off is
+release 2.2's and 3.1's but the wire length, 4 and 12 um longer, and release 3.2's mutant draw (Open items).
 
 **Releases 2.2 and 3.1** repair releases 2.1 and 3.0. Four defects, each with input that the Interface specification
 allows, stand in every release from 1.0 to 3.0, and `make repair-bench-fail` showed each of the four new tests failing
@@ -358,9 +358,10 @@ releases 2.1, 3.0, 2.2 and 3.1 hold for those releases as released.
   survivor on release 3.2's lane at 20 cores per lane (the lane file of releases 2.2 to 3.2); the continue_end proof was
   not run at 20, and no proof was run on the repaired dispatcher (`tb/pending`).
 - Release 3.1 has no sign-off run with `--release`; its record run is the sign-off of its layout. A run with
-  `--release --record` (release_2_2b) is refused by the sign-off, which ran nothing then. The record rows of releases
-  2.3 and 3.2 in `runs/signoff.csv` are still release 2.2's and 3.1's (runs record_2_2 and record_3_1), which the
-  release runs of 2.3 and 3.2 matched within the record check's bounds; no record run was made for them.
+  `--release --record` (release_2_2b) is refused by the sign-off, which ran nothing then. The record rows of
+  `nisqually_ptd_1ghz_lp` and `nisqually_ptd_40core` in `runs/signoff.csv` are releases 2.3's and 3.2's, from runs
+  record_2_3 and record_3_2 (each SIGNOFF PASS, 29 passed, on the release layouts 423e478b and 02727283); they differ
+  from release 2.2's and 3.1's rows only in the wire length and in the fourth decimal of the power.
 
 - Release 3.0's first release run (release_3_0, commit a60e9fb) failed one arc of `make compare-views
   LAYOUT_SET=40core` by 0.03 ps: with 5 to 30 um of wire between the cap_in pins and their first cells, the models'
